@@ -1,0 +1,764 @@
+.. ==============================================================================
+.. plan.rst
+.. Design specification of the Dolerite-WRP warp controller
+.. ==============================================================================
+
+=================================
+Dolerite-WRP design specification
+=================================
+
+1 Design
+========
+
+Dolerite-WRP is a head-up display warp controller in IHP SG13G2. It sits
+between the parallel RGB output of an instrument-cluster SoC and an 800x480
+TFT picture unit, and pre-distorts each frame so that the image reflected by
+the windshield looks straight. The chip is flat: the level ``dolerite_wrp``
+holds the pad ring and one instance ``u_core`` of ``wrp_core``. It has about
+31,000 cells, nine SRAMs and 81 pads, and the core runs at 100 MHz. The pins
+and registers are specified in the interface document.
+
+1.1 Data flow
+-------------
+
+Input pixels are captured on PCLK_IN and cross into the CORE_CLK domain
+through an asynchronous FIFO. The mesh interpolator gives each pixel its
+output position from a 26x16 correction mesh held in a 512x32 SRAM. The splat
+weights the pixel's color bilinearly by the fractional part of that position
+and adds it into the 2x2 output pixels around it. The sums are kept in four
+accumulator banks, each of two 1024x64 SRAMs, which together hold a window of
+ten output rows. Once no input row can still reach an output row, the
+normalizer divides each pixel's color sums by its weight sum, clears the
+entry, and pushes the pixel into the output FIFO. The output side sends the
+row in the PCLK_IN domain, ten lines behind the input, with regenerated syncs.
+The SPI port loads the mesh and holds control, status and BIST registers.
+
+The units are listed below. Every SRAM, clock gate, clock mux and synchronizer
+is used through its wrapper.
+
+=================  =============  ==================  ===========  ================================
+Unit               Module         Instance            Domain       Function
+=================  =============  ==================  ===========  ================================
+Video capture      vin_capture    u_vin               PCLK_IN      pin registers, frame and line
+                                                                   starts, pixel push with flags
+Input FIFO         async_fifo     u_in_fifo           PCLK_IN to   16 words of 26 bits, Gray
+                                                      CORE_CLK     pointers
+Mesh interpolator  mesh_interp    u_interp            CORE_CLK     pixel coordinates, mesh
+                                                                   fetch, displacement, band check
+Splat              splat          u_splat             CORE_CLK     four targets, weights, bank
+                                                                   addresses, contributions
+Accumulator bank   acc_bank       u_bank0 to u_bank3  CORE_CLK     two SRAMs,
+                                                                   write-combining buffer, retire
+                                                                   port, BIST collars
+Normalizer         normalizer     u_norm              CORE_CLK     retire schedule, division,
+                                                                   output FIFO push
+Output FIFO        async_fifo     u_out_fifo          CORE_CLK to  32 words of 25 bits
+                                                      PCLK_IN
+Video output       vout_timing    u_vout              PCLK_IN      syncs ten lines late, output
+                                                                   registers, PCLK_OUT
+SPI port           spi_slave      u_spi               SCK          mode 0 framing, request crossing
+Registers          reg_file       u_regs              CORE_CLK     control, status, mesh load,
+                                                                   BIST control and results
+BIST               mbist_ctrl     u_bist              CORE_CLK     March sequencer for the collars
+Wrappers           sram_1024x64,                                   SRAM macros, clock gate, clock
+                   sram_512x32,                                    mux, two-stage synchronizer,
+                   clock_gate,                                     reset synchronizer
+                   clock_mux,
+                   sync_2ff,
+                   reset_sync
+=================  =============  ==================  ===========  ================================
+
+1.2 Size
+--------
+
+The size is set by ``WC_ENTRIES``, the write-combining entries per bank, with
+8 planned and 4 to 16 accepted. At 8 entries the design is estimated at 31,000
+cells, of which the banks take about 14,000. One more entry in every bank adds
+about 800 cells. At any accepted value the bank schedule of section 5 carries
+one pixel every three core cycles, so the throughput of section 6 does not
+depend on it.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. Their SDC names are the port
+names, as listed below.
+
+========  =================  ===================  =============================
+Clock     Source             Period               Logic
+========  =================  ===================  =============================
+CORE_CLK  pad, south centre  10 ns (func, bist),  interpolator, splat, banks,
+                             50 ns (shift)        normalizer, registers, BIST
+PCLK_IN   pad, north-west    30.3 ns or longer    video capture, FIFO ends,
+                                                  output timing
+SCK       pad, south         100 ns or longer     SPI framing
+PCLK_OUT  output port        PCLK_IN, inverted    generated clock for the panel
+========  =================  ===================  =============================
+
+Clock uncertainty is 0.3 ns for setup and 0.05 ns for hold on every clock,
+with 5% OCV derates.
+
+2.2 Modes
+---------
+
+Three timing modes are signed off, as listed below.
+
+=====  =========  =======  ======================================================
+Mode   TEST_MODE  SCAN_EN  Purpose
+=====  =========  =======  ======================================================
+func   0          0        video, SPI and registers
+bist   0          0        as func, with the BIST enable held at 1 so that collar
+                           and sequencer paths are timed as they run
+shift  1          free     every flip-flop on CORE_CLK at 50 ns through the test
+                           clock muxes, shift and capture paths timed together
+=====  =========  =======  ======================================================
+
+2.3 Resets
+----------
+
+RST_N is asserted asynchronously everywhere. The behaviour of each domain is
+listed below, and the pin view of each reset is given in the interface
+document.
+
+===========  ===========================  =====================================
+Domain       Reset                        Release
+===========  ===========================  =====================================
+CORE_CLK     rst_core_n from u_rst_core   second CORE_CLK edge after RST_N
+                                          rises, then a clear sweep
+PCLK_IN      rst_pclk_n from u_rst_pclk   second PCLK_IN edge after RST_N rises
+SCK          asynchronous, RST_N low or   SPI_CS_N falling
+             SPI_CS_N high
+SCK request  RST_N only                   with RST_N, so that a write survives
+                                          SPI_CS_N rising
+Video path   rst_video_n and its PCLK_IN  end of the SOFT_RESET pulse, then a
+             copy, from RST_N or          clear sweep
+             CTRL.SOFT_RESET
+===========  ===========================  =====================================
+
+The SCK domain has no synchronizer, because SCK stops between frames and a
+synchronizer would release only after the second SCK edge of the first frame,
+so that frame would be seen two bits short. The falling edge of SPI_CS_N is
+timed against the first SCK edge instead. Under TEST_MODE the reset
+synchronizers are bypassed to RST_N, and the SPI frame logic takes RST_N only,
+so that scan can shift through it.
+
+Every core-side video unit keeps its own modulo-3 phase counter, which counts
+0, 1, 2 from the release of rst_video_n, so all counters agree. After RST_N,
+SOFT_RESET and every BIST run the banks run a clear sweep, and STATUS.READY
+stays 0 until it ends. A frame whose first pixel reaches the core while
+READY is 0 is ignored whole.
+
+3 Pixel arithmetic
+==================
+
+This section is bit-exact. The reference model implements it as written, and
+warped output is compared with that model pixel for pixel. Shifts written
+``>>>`` are arithmetic and ``>>`` logical, and all values are integers.
+
+3.1 Mesh
+--------
+
+Mesh point (i, j), with i from 0 to 25 and j from 0 to 15, lies at pixel
+(32i, 32j) and is held at word 26j + i of the mesh SRAM. The word is
+{dy[15:0], dx[15:0]}, each a two's complement 12.4 number in units of 1/16
+pixel.
+
+3.2 Interpolation
+-----------------
+
+For input pixel (x, y), with x from 0 to 799 and y from 0 to 479, the mesh
+cell and fractions are::
+
+    i = x >> 5, fx = x & 31, j = y >> 5, fy = y & 31
+
+Each of dx and dy is interpolated vertically first, with P the mesh value::
+
+    L   = P(i, j) (32 - fy) + P(i, j + 1) fy
+    Rt  = P(i + 1, j) (32 - fy) + P(i + 1, j + 1) fy
+    D   = L (32 - fx) + Rt fx
+    d16 = (D + 512) >>> 10
+
+D is in units of 1/16 pixel times 1,024, and d16 rounds it half up to 1/16
+pixel. L and Rt need 21 bits and D 26 bits, signed. Because the largest x
+and y give i = 24 and j = 14, the points i + 1 and j + 1 always exist.
+
+3.3 Position and band check
+---------------------------
+
+The output position of the pixel follows from the interpolated dx16 and dy16::
+
+    px16 = 16x + dx16    X = px16 >>> 4    u = px16 & 15
+    py16 = 16y + dy16    Y = py16 >>> 4    v = py16 & 15
+
+Y - y equals dy16 >>> 4. It must lie in the band [-8, -2] derived in section
+4. Outside the band all four contributions of the pixel are dropped and
+STATUS.MESH_RANGE is set. Only pixels in the band go to the splat.
+
+3.4 Weights and contributions
+-----------------------------
+
+The four targets and their weights are listed below. The weights before the
+shift sum to 256, so a full weight of 1.0 is 64 after it.
+
+==============  =============================
+Target          Weight
+==============  =============================
+(X, Y)          w00 = ((16 - u)(16 - v)) >> 2
+(X + 1, Y)      w10 = (u (16 - v)) >> 2
+(X, Y + 1)      w01 = ((16 - u) v) >> 2
+(X + 1, Y + 1)  w11 = (u v) >> 2
+==============  =============================
+
+A target with X outside 0 to 799 or Y outside 0 to 479 is dropped, with no
+status. A contribution is four 16-bit lanes {w, w B, w G, w R}, with R, G and
+B the bytes [23:16], [15:8] and [7:0] of the input pixel. Every pixel issues
+one contribution to each of the four banks, because its four targets have all
+four row and column parities. A dropped target still takes its bank slot.
+
+3.5 Weight cap
+--------------
+
+A contribution is dropped in all four lanes when the weight sum already held
+for its target is above 192. This bounds every lane without saturation logic.
+Before an add the weight sum is at most 192 and a contribution adds at most
+64, so the weight sum stays at or below 256. Each color sum is at most 255
+times its weight sum, which gives 256 x 255 = 65,280 at most, below 65,536.
+No lane can overflow.
+
+Saturating the lanes instead would let a compressed area, where many input
+pixels meet in one output pixel, clip the color sums at 65,535 while the weight
+sum kept growing. The quotient would then fall and the area turn dark. With
+the cap, the extra pixels are left out and the color stays right.
+
+3.6 Normalization
+-----------------
+
+The normalizer divides each color sum C of a retired pixel by its weight sum
+W, rounding half up::
+
+    c = (2C + W) / (2W)
+
+The division is an integer division. Since C is at most 255 W, c is at most
+255. The numerator needs 17 bits and the denominator 10 bits. A pixel with
+W = 0 is sent as (0, 0, 0), with no status. This is normal, because the band
+keeps every contribution above its input row: row 479 receives no weight in
+any frame, and rows near it receive none with a mid-band mesh. Magnified
+areas can also leave pixels with no weight.
+
+4 Displacement band
+===================
+
+The window holds ten output rows, and output row Y lives in slot Y mod 10.
+Output row R is sent at the pins during input line R + 10. The normalizer
+retires it during lines R + 9 and R + 10, so it must be complete when line
+R + 8 ends. Line R + 9 is one line of margin, in which the retire can start
+ahead of the output.
+
+A pixel of input line y with k = dy16 >>> 4 reaches rows y + k and y + k + 1.
+The two limits of the band follow:
+
+* The lowest row that line y reaches is y + k. Row R then receives nothing
+  after line R + 8 when k >= -8.
+* Row R + 10 shares its slot with row R, which is cleared as it is retired,
+  up to the end of line R + 10. The highest row that line y reaches is
+  y + k + 1, so row R + 10 is reached no earlier than line R + 11 when
+  k <= -2.
+
+The band is therefore k in [-8, -2], and every pixel lands one to eight rows
+above its input row. At any input line y the live rows are y - 10 to y - 1,
+exactly the ten slots.
+
+The mesh rule follows from the band. Every mesh point must have dy16 in
+[-128, -17], that is dy from -8.0 to -1.0625 pixels. The interpolated d16 is a
+weighted mean of four such points, rounded to an integer, so it stays in the
+same range and every pixel is in the band. A mesh that breaks the rule loses
+the pixels outside the band and sets MESH_RANGE.
+
+5 Accumulator banks
+===================
+
+5.1 Addressing
+--------------
+
+A contribution to output pixel (X, Y) goes to bank b, macro m and word a, as
+listed below.
+
+========  ================================  ========
+Item      Value                             Range
+========  ================================  ========
+bank b    2 (Y mod 2) + (X mod 2)           0 to 3
+column c  X >> 1                            0 to 399
+macro m   c mod 2                           0, 1
+word a    ((Y mod 10) >> 1) 200 + (c >> 1)  0 to 999
+========  ================================  ========
+
+A bank holds the five slots of one row parity, each of 200 words per macro,
+so 1,000 of the 1,024 words are used. Consecutive pixels of a row alternate
+between two banks, and the successive pixels of a row within one bank
+alternate between its two macros.
+
+5.2 Entry
+---------
+
+An entry is 64 bits in four 16-bit lanes, laid out as below. Each lane sits
+under its own quarter of the macro's pin edge.
+
+=====  ============
+Bits   Lane
+=====  ============
+63:48  weight sum W
+47:32  blue sum
+31:16  green sum
+15:0   red sum
+=====  ============
+
+5.3 Slot schedule
+-----------------
+
+A free-running counter divides core time into three-cycle frames, and each
+bank has the fixed schedule below, the same in all four banks. Phase 0 and
+phase 2 of a bank are different cycles, so they never use one macro at once.
+
+=====  =========================================================================
+Phase  SRAM operation
+=====  =========================================================================
+0      read for the incoming contribution, issued before the buffer lookup
+1      write of the entry evicted from the write-combining buffer, if any
+2      retire read on one macro and clear write of the previous retired entry on
+       the other macro
+=====  =========================================================================
+
+A pending clear is written in the next phase 2 even when no retire read goes
+with it. Pairing the clear with the next retire read instead would leave the
+last entry of a row uncleared until that bank's next retire, a line later,
+and a contribution of row R + 10 to the same word could land in between and
+then be wiped.
+
+5.4 Read-modify-write loop
+--------------------------
+
+The loop from read address to write of the same entry is five cycles, as
+listed below for a read address registered at edge t.
+
+==============  ==============================================================
+Edge            Step
+==============  ==============================================================
+t               read address registered
+t + 1           SRAM latches the address
+t + 2           DOUT registered, with no logic between
+t + 2 to t + 3  compare with the buffer and the eviction register, weight cap,
+                16-bit adds on the hit entry or the SRAM data
+t + 3           result in the buffer, eviction chosen
+t + 5           eviction written to the SRAM in phase 1
+==============  ==============================================================
+
+The compare and the 16-bit add share one cycle, and the cap is checked on the
+selected weight sum in parallel with the add.
+
+5.5 Write-combining buffer
+--------------------------
+
+The buffer holds ``WC_ENTRIES`` entries, is fully associative and replaces the
+oldest entry. An entry leaves it only by eviction or by retirement. Its rules
+are these:
+
+* The eviction register stays visible to the compare until it is replaced,
+  so that it covers every read that the SRAM sampled before the eviction
+  write landed. The next pixel's read is latched at t + 4, before the write
+  lands at t + 5, and is compared from t + 5 to t + 6.
+* A hit in the buffer takes priority over a hit in the eviction register.
+* A retire read is compared in the same way. On a hit the buffer or eviction
+  register data is used, the buffer entry is dropped without a write, and the
+  clear then zeroes the SRAM word.
+* A retire that hits the eviction register also invalidates it, so that row
+  R + 10 cannot add to the old sum of row R.
+
+5.6 Retire and clear sweep
+--------------------------
+
+Output row R lives in the two banks of its parity. Each bank retires one entry
+per three-cycle frame, so a row of 800 pixels is retired in 1,200 cycles at
+most, half a line. The normalizer is paced by the output FIFO, which the
+output side drains during line R + 10. Each retired word is cleared in the
+next phase 2 of its bank.
+
+The clear sweep writes zero to all 1,000 words of the eight bank macros in
+parallel, one word a cycle, and empties every buffer entry and eviction
+register. It takes 1,000 cycles and runs after RST_N, after SOFT_RESET, after
+every BIST run, and during input lines 0 and 1 of the frame that follows an
+aborted frame. No contribution can land before line 2 of a frame, because
+k <= -2 sends every target of lines 0 and 1 above row 0, where it is dropped.
+
+6 Throughput
+============
+
+The interpolator takes at most one pixel from the input FIFO per three-cycle
+frame, in phase 0. The schedule of section 5.3 has no stall, so a line of 800
+pixels takes 2,400 cycles and the core carries 100 / 3 = 33.3 Mpixel/s. The
+panel needs 800 x 480 x 60 = 23.0 Mpixel/s of active pixels, and a 33 MHz
+input with 800 active pixels in a line of at least 864 cycles brings no more
+than 33.0 Mpixel/s within a line.
+
+LINE_LOAD measures the core, not the input. For each active line it is three
+times the number of three-cycle frames, from the frame of the line's first pop
+to that of its last pop, in which the interpolator took a pixel, or had one
+waiting and did not take it. Frames in which the FIFO was empty do not count,
+so a slow input does not raise the figure, and a backlogged input, which has a
+pixel waiting in every frame, counts one frame per pixel as well. A line
+without stalls reads exactly 2,400. The register holds the largest value over
+the rows of the last warped frame. The figure::
+
+    cycles_per_kpixel = 1,000 LINE_LOAD / 800
+
+is 3,000 for a stall-free line, which is the limit of the specification. Any
+stall in a line would exceed it.
+
+7 Memories and BIST
+===================
+
+7.1 SRAMs
+---------
+
+The nine SRAMs are single-port macros of the PDK with a BIST port, listed
+below. Their total area is 2,191,289 um2.
+
+===================  ================================  ===============  =========
+Instance             Macro                             Size (um)        Use
+===================  ================================  ===============  =========
+u_bank0..3/u_ram0    RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46  bank b,
+                                                                        macro 0
+u_bank0..3/u_ram1    RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46  bank b,
+                                                                        macro 1
+u_interp/u_mesh_ram  RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34  mesh,
+                                                                        416 words
+===================  ================================  ===============  =========
+
+The macro inside each wrapper is named u_macro. A_DLY is tied to 1, and A_BM
+and A_BIST_BM to all ones. A_CLK and A_BIST_CLK share one clock net, because
+DOUT is timed from A_CLK in both modes. Clock to DOUT is 7.35 ns at the slow
+corner and 2.70 ns at the fast one. These figures come from the macros'
+Liberty views and are estimates until the layout is extracted.
+
+7.2 Ownership
+-------------
+
+The macros have one owner at a time: video, the clear sweep or the BIST. A
+BIST start is accepted only with READY = 1, WARP_EN = 0, no warped frame in
+progress and no sweep running. While a BIST run, or the sweep after RST_N,
+SOFT_RESET or BIST, runs, writes of WARP_EN = 1, MESH_DATA and SOFT_RESET are refused and flagged.
+Reads are always answered. A BIST run destroys the mesh, so it clears
+STATUS.MESH_VALID, and WARP_EN cannot be set again until a complete mesh load
+sets it.
+
+7.3 March test
+--------------
+
+mbist_ctrl runs March C- on all nine macros in parallel through their BIST
+ports, broadcasting address, operation and background to a collar beside each
+macro. The elements are listed below, for N = 1,024 broadcast addresses.
+
+=======  =====  ===============
+Element  Order  Operations
+=======  =====  ===============
+1        any    write 0
+2        up     read 0, write 1
+3        up     read 1, write 0
+4        down   read 0, write 1
+5        down   read 1, write 0
+6        any    read 0
+=======  =====  ===============
+
+The test runs once with a solid background and once with a checkerboard.
+Data bit k at address a is the element's polarity XOR (checkerboard AND
+(k[0] XOR a[0])). The collar expands this to BIST_DIN, compares DOUT in the
+cycle after it is registered, and keeps a sticky fail bit, read as BIST_FAIL
+bit 2b + m for the banks and bit 8 for the mesh. BIST_EN changes only with one
+idle cycle before and after it.
+
+A run takes 2 x 10 x 1,024 = 20,480 operation cycles, plus the idle cycles
+around BIST_EN and the compare latency, about 20,600 cycles. The
+specification's limit is 24,999.
+
+The mesh macro decodes nine address bits, so broadcast addresses 512 to 1,023
+would alias onto words 0 to 511. In the descending elements they would write
+words early and fail a good macro. Its A_BIST_MEN is therefore held low for
+broadcast addresses of 512 and above.
+
+8 Scan
+======
+
+Every flip-flop is a scan flip-flop. The cells are swapped after the
+floorplan, and eight chains are stitched by location after the first global
+placement, with lengths within 5% of each other. No chain ends on the first
+stage of a synchronizer. Chain i enters on VIN_RGB[i] and leaves on
+VOUT_RGB[i]. The scan output muxes exist in wrp_core with their data inputs
+tied low until stitching.
+
+Under TEST_MODE the PCLK_IN and SCK trees take CORE_CLK through u_pclk_mux
+and u_sck_mux, the reset synchronizers are bypassed, and clock gates are
+enabled by their test input. Shift runs at 20 MHz with tester input and output
+delays of 20% of the period.
+
+9 Floorplan
+===========
+
+9.1 Core and die
+----------------
+
+Utilization is the standard-cell area without fill and decap, divided by the
+core area less the macro area. Its target of 56% sets a square core from the
+cell area A::
+
+    side = sqrt(A / 0.56 + 2,191,289 um2)
+
+The cell area is an estimate until the first placement measures it. The sizes
+that follow from it are listed below.
+
+===========  ================================================  ===============
+Item         Derivation                                        Value
+===========  ================================================  ===============
+Cell area A  31,000 cells after scan, trees and repair         0.76 mm2
+                                                               (estimate)
+Core side    sqrt(0.76 mm2 / 0.56 + 2.19 mm2)                  1,884 um
+Die margin   seal ring 70 + bond pad 70 + pad cell 180 + core  370 um a side
+             ring and clearance 50
+Die side     1,884 + 2 x 370                                   2,624 um
+Pads         22 pads of 80 um, two 180 um corners, seal ring   2,260 um a side
+===========  ================================================  ===============
+
+The pads leave about 360 um of filler on each side, so the die is set by the
+core. The outline is fixed at RTL freeze from the measured cell area.
+
+9.2 Pads
+--------
+
+The 81 pads are 65 signals and 16 supplies in an 88-lead QFN, which has 22
+leads a side. The pads per side are listed below.
+
+=====  =======================  ==========================  =====
+Side   Signals                  Supplies                    Total
+=====  =======================  ==========================  =====
+West   19 video in              VDD, VSS, IOVDD             22
+North  9 video in, 9 video out  VDD, VSS, IOVDD, IOVSS      22
+East   19 video out             VDD, VSS, IOVSS             22
+South  9 SPI and control        VDD, VSS, 2 IOVDD, 2 IOVSS  15
+=====  =======================  ==========================  =====
+
+Core VDD and VSS are on every side for the static drop, and the I/O supplies
+go where the count allows. The pad order on each side is listed below, west
+and east from north to south, north and south from west to east.
+
+========  ===========  ============  ============  =========
+Position  West         North         East          South
+========  ===========  ============  ============  =========
+1         VIN_RGB[18]  PCLK_IN       VOUT_RGB[18]  IOVDD
+2         VIN_RGB[17]  VIN_HSYNC     VOUT_RGB[17]  IOVSS
+3         VIN_RGB[16]  VIN_VSYNC     VOUT_RGB[16]  RST_N
+4         VIN_RGB[15]  VIN_DE        VOUT_RGB[15]  TEST_MODE
+5         VIN_RGB[14]  VIN_RGB[23]   VOUT_RGB[14]  SCAN_EN
+6         VIN_RGB[13]  VIN_RGB[22]   VOUT_RGB[13]  VDD
+7         IOVDD        VIN_RGB[21]   IOVSS         CORE_CLK
+8         VIN_RGB[12]  VIN_RGB[20]   VOUT_RGB[12]  VSS
+9         VIN_RGB[11]  VIN_RGB[19]   VOUT_RGB[11]  SCK
+10        VIN_RGB[10]  VDD           VOUT_RGB[10]  SPI_CS_N
+11        VIN_RGB[9]   VSS           VOUT_RGB[9]   SPI_MOSI
+12        VIN_RGB[8]   IOVDD         VOUT_RGB[8]   SPI_MISO
+13        VIN_RGB[7]   IOVSS         VOUT_RGB[7]   FAULT_N
+14        VDD          VOUT_RGB[19]  VDD           IOVSS
+15        VSS          VOUT_RGB[20]  VSS           IOVDD
+16        VIN_RGB[6]   VOUT_RGB[21]  VOUT_RGB[6]
+17        VIN_RGB[5]   VOUT_RGB[22]  VOUT_RGB[5]
+18        VIN_RGB[4]   VOUT_RGB[23]  VOUT_RGB[4]
+19        VIN_RGB[3]   VOUT_DE       VOUT_RGB[3]
+20        VIN_RGB[2]   VOUT_VSYNC    VOUT_RGB[2]
+21        VIN_RGB[1]   VOUT_HSYNC    VOUT_RGB[1]
+22        VIN_RGB[0]   PCLK_OUT      VOUT_RGB[0]
+========  ===========  ============  ============  =========
+
+PCLK_IN sits next to the north-west corner and PCLK_OUT next to the
+north-east corner. CORE_CLK is at the south centre between VDD and VSS. The
+signal pads are spread evenly over the side between the corners.
+
+9.3 Macro arrangement
+---------------------
+
+The accumulator macros stand in a west column and an east column, flush with
+the core's west and east edges, two banks each, with a spine between them.
+Each bank is a facing pair across a horizontal channel: macro 0 below it in
+MX and macro 1 above it in R0. The macro pins lie along one long edge, so both
+macros of a bank have their bit i pins at the same x, and the bank's data path
+is laid out bit-sliced along the channel, with the address and tag logic at
+mid-macro. The south channel holds banks 0 (west) and 1 (east), and the north
+channel banks 2 (west) and 3 (east), so a retired row uses the two ends of one
+channel. The backs of the middle macros face each other. The mesh SRAM stands
+in R0 at the core's north edge, centred over the spine, with its pins facing
+down.
+
+The arrangement needs a core of at least 1,820 um, as derived below, so it
+holds 56% utilization for a cell area of 0.63 mm2 or more, which covers the
+4-entry build.
+
+=========  ===================================================  ========
+Direction  Contents                                             Minimum
+=========  ===================================================  ========
+Width      two macro widths 1,569 + spine 250                   1,819 um
+Height     four macro heights 1,346 + two channels 240 + north  1,816 um
+           band 230
+=========  ===================================================  ========
+
+The spine, channels and band are set from the measured core side S. The
+spine is S - 1,569 um wide, the north band is 230 um high, and each channel is
+(S - 1,576) / 2 um high. The placement at the estimated core is listed below,
+with the core's south-west corner as origin.
+
+====================  ===========  ==================  ====================
+Object                Orientation  x (um)              y (um)
+====================  ===========  ==================  ====================
+Bank 0 and 1 macro 0  MX           0 and 1,099.52      0
+South channel                      full width          336.46 to 490.54
+Bank 0 and 1 macro 1  R0           0 and 1,099.52      490.54
+Bank 2 and 3 macro 0  MX           0 and 1,099.52      827.00
+North channel                      full width          1,163.46 to 1,317.54
+Bank 2 and 3 macro 1  R0           0 and 1,099.52      1,317.54
+North band                         full width          1,654.00 to 1,884.00
+Mesh SRAM             R0           733.68              1,692.66
+Spine                              784.48 to 1,099.52  full height
+====================  ===========  ==================  ====================
+
+9.4 Regions
+-----------
+
+The logic is placed by region, as listed below. Halos around the macros come
+out of the channels and the band.
+
+==========  ============================  ==========================================
+Region      Extent at the estimated core  Logic
+==========  ============================  ==========================================
+Channels    1,884 x 154 um, two           bank bit slices, DOUT and DIN registers,
+                                          collars, tag logic at mid-macro under the
+                                          address pins
+Spine       315 um wide, full height      splat and normalizer between the channels,
+                                          registers, SPI, BIST and the clock root
+                                          towards the south
+North band  230 um, full width            video capture and input FIFO (north-west),
+                                          mesh SRAM with the interpolator beside and
+                                          below it, output FIFO and vout_timing
+                                          (north-east)
+Ring gap    outside the core              video-in wiring up the west side and
+                                          video-out wiring down the east side, on
+                                          Metal2 to Metal4 under the core ring
+==========  ============================  ==========================================
+
+The floorplan, pin placement, power grid and clock scripts find macros and
+cells by query.
+
+10 Power grid
+=============
+
+Signals route on Metal1 to Metal5, and the two top metals carry power. The
+grid is listed below. Widths and pitches are starting values, changed only to
+meet the static drop.
+
+=========  ==========================================  =========================
+Layer      Use                                         Start value
+=========  ==========================================  =========================
+TopMetal1  core ring, vertical, joined to the four     15 um per net, 5 um
+           VDD and four VSS pads                       spacing, in the 50 um gap
+TopMetal2  core ring, horizontal                       as TopMetal1
+TopMetal1  vertical straps over the core               10 um, 100 um pitch
+TopMetal2  horizontal straps over the core             10 um, 100 um pitch
+Metal5     straps over each SRAM, crossing its Metal4  over every pin
+           VDD, VDDARRAY and VSS pins
+Metal1     follow-pin rails, tied to the straps        cell rails
+=========  ==========================================  =========================
+
+The static drop limit is 3% of the supply on each rail, with the supply fed at
+the pads only. The drop is checked with two activities: the video workload,
+and the BIST, which accesses every macro in every cycle. In video each bank
+macro sees about one access in three cycles, from the contribution reads, the
+eviction writes, and the retire reads and clears of its own row parity. The
+BIST therefore draws about three times the SRAM current of video.
+
+11 Clock structure
+==================
+
+CORE_CLK enters at the south centre and runs up the spine to a root at the
+core centre. From there a branch runs along each channel to the bank
+registers and the SRAM clock pins at mid-macro, and further branches feed the
+north band and the south of the spine. The SRAM clock pins may be scheduled up
+to 0.5 ns ahead of the bank registers, because the read path binds while the
+SRAM inputs have about 5 ns to spare.
+
+The PCLK_IN tree runs along the north band, from PCLK_IN next to the
+north-west corner to vout_timing in the north-east. SCK has a small local tree
+at the south. Under TEST_MODE both take CORE_CLK through their clock muxes.
+PCLK_OUT is the inverted PCLK_IN, taken from the PCLK_IN tree at vout_timing.
+
+12 Timing budgets
+=================
+
+The main budgets at the slow corner (1.08 V, 125 C, 5% OCV) are listed below.
+
+=========================  ========================================================
+Path                       Budget
+=========================  ========================================================
+SRAM DOUT to its register  10 - 0.3 - 7.72 (7.35 with late derate) leaves
+                           1.98 ns for skew, wire and setup, and up to 0.5 ns more
+                           from the early SRAM clock
+Buffer compare and add     one cycle from the DOUT register: nine tag compares,
+                           one-hot select, weight cap compare and 16-bit add
+Region to region           registered at both ends, one cycle for up to 1 mm of
+                           wire
+Video in                   11 ns max and 2 ns min after PCLK_IN at the pins,
+                           captured in the north-west
+Video out                  valid 8 ns before and 4 ns after PCLK_OUT rising, 10 pF.
+                           Data leave on PCLK_IN rising and PCLK_OUT rises half a
+                           period later, which leaves -11.15 to +7.15 ns for
+                           data-to-clock skew at 30.3 ns
+SPI                        input and output delay 45% of the SCK period. MISO is
+                           launched on SCK rising and has 55 ns. The path takes
+                           about 5.6 ns: SCK input pad 0.7, tree and inversion
+                           0.4, clock to output 0.5, output pad at 10 pF 4.1 to
+                           4.2. A falling-edge launch would leave 5 ns
+Crossings, RST_N, FAULT_N  set_max_delay of at most 10 ns with set_false_path
+                           -hold
+Shift                      input and output delay 20% of the 50 ns period, 10 pF
+=========================  ========================================================
+
+The video out window follows from the edges. The panel samples at PCLK_OUT
+rising, half a period (15.15 ns) after the PCLK_IN edge that launches the
+data, and needs the data 8 ns before it. The data path to the pins may
+therefore be up to 15.15 - 8 = 7.15 ns slower than the PCLK_OUT path. The
+data must also hold until 4 ns after that edge, which is 30.3 - 15.15 - 4 =
+11.15 ns before the next launch, so the data path may be up to 11.15 ns
+faster.
+
+The video in window leaves 30.3 - 0.3 - 11 = 19 ns for the input pad, wire
+and setup. Hold binds instead: the PCLK_IN insertion delay at the capture
+registers must stay below the 2 ns minimum plus the data pad delay, so the
+capture registers are placed in the north-west beside the PCLK_IN pad.
+
+The set_max_delay on the crossings keeps the skew between the Gray pointer
+bits, and between a request and its data, below one core cycle. It is the
+only exception on these paths, and no SRAM path carries one.
+
+The output pads' Liberty limits (2.1 pF at the slow corner and 6.5 pF at the
+fast one) lie below the 10 pF board load. Their PAD pins are therefore held to
+their characterized tables, which reach 15 pF, instead of the default limit.
+
+13 Verification figures
+=======================
+
+The self-checking testbench is written from this specification and the
+interface document, and the reference model follows section 3. The bench
+prints two figures, which are held to the limits listed below.
+
+=================  ======================================  ==============
+Figure             Source                                  Limit
+=================  ======================================  ==============
+cycles_per_kpixel  LINE_LOAD at the end of each video run  3,000 at most
+bist_cycles        BIST_CYCLES after a run                 24,999 at most
+=================  ======================================  ==============
