@@ -12,6 +12,7 @@ module reg_file (
   input  logic [31:0] req_data,
   output logic [31:0] read_data,
   output logic        video_run,
+  output logic        ready,
   output logic        warp_en,
   output logic        sweep_start,
   input  logic        sweep_busy,
@@ -99,7 +100,6 @@ module reg_file (
   logic        ready_q;
   logic        warp_en_q;
   logic        mesh_valid_q;
-  logic        mesh_pending_q;
   logic        write_ctrl;
   logic        write_status;
   logic        write_fault_mask;
@@ -128,11 +128,11 @@ module reg_file (
 
   // Every field of one CTRL write is judged against the state before the write. A
   // BIST start also needs the same write to leave WARP_EN at 0 and carry no soft reset.
-  assign warp_accept = warp_request && ready_q && mesh_valid_q;
+  assign warp_accept = warp_request && (warp_en_q || (ready_q && mesh_valid_q));
   assign soft_accept = soft_request && ready_q;
   assign bist_accept = bist_request && ready_q && !warp_en_q && !cmd_data_q[0]
-                       && !cmd_data_q[1] && video_idle;
-  assign mesh_accept = write_mesh_data && ready_q && !mesh_pending_q;
+                       && !cmd_data_q[1] && video_idle && !sweep_busy;
+  assign mesh_accept = write_mesh_data && ready_q;
 
   assign refuse = (warp_request && !warp_accept)
                   || (soft_request && !soft_accept)
@@ -208,6 +208,7 @@ module reg_file (
   end
 
   assign video_run   = video_run_q;
+  assign ready       = ready_q;
   assign sweep_start = sweep_start_q;
 
   // ----------------------------------------------------------------------------
@@ -217,13 +218,16 @@ module reg_file (
   logic [8:0]  mesh_addr_q;
   logic [8:0]  mesh_wr_addr_q;
   logic [31:0] mesh_wr_data_q;
+  logic        mesh_pending_q;
   logic        mesh_in_order_q;
   logic        mesh_write_done;
 
   assign mesh_write_done = mesh_pending_q && mesh_wr_ready;
 
   // A load counts as complete only when it started at word 0 and ran through word
-  // 415 with no other MESH_ADDR write and no refused word in between.
+  // 415 with no other MESH_ADDR write and no refused word in between. The
+  // interpolator takes a write within a few cycles, far inside one SPI frame, so a
+  // write is never pending when the next one lands.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mesh_addr_q     <= 9'd0;
@@ -250,7 +254,7 @@ module reg_file (
         mesh_pending_q <= 1'b0;
       end
 
-      if (bist_accept) begin
+      if (bist_done) begin
         mesh_valid_q <= 1'b0;
       end else if (mesh_write_done && mesh_in_order_q && (mesh_wr_addr_q == MESH_LAST_WORD)) begin
         mesh_valid_q <= 1'b1;
@@ -330,16 +334,21 @@ module reg_file (
   // Read holding register
   // ----------------------------------------------------------------------------
 
+  logic        sweep_status;
   logic [31:0] status_word;
   logic [31:0] read_word;
   logic [31:0] read_data_q;
+
+  // SWEEP_BUSY also covers the cycles between a reset or a BIST run and the banks
+  // taking up the sweep, so that it reads 1 from reset on.
+  assign sweep_status = sweep_busy || (!ready_q && !bist_busy);
 
   assign status_word = {15'd0,
                         refused_q,
                         3'd0,
                         fault_q,
                         3'd0,
-                        sweep_busy,
+                        sweep_status,
                         bist_done_q,
                         bist_busy,
                         mesh_valid_q,
