@@ -1,0 +1,103 @@
+.. ==============================================================================
+.. design_review.rst
+.. Findings of the specification review and their fixes
+.. ==============================================================================
+
+==========================
+Dolerite-WRP design review
+==========================
+
+1 Scope
+=======
+
+The design specification and the interface document were reviewed against
+the requirements before design work, by working concrete cases through them:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, clock and power plans, and the design's own hazards. Each
+finding was shown on a failing case, and the specification was fixed. A
+finding is serious when the chip would fail in use or at sign-off, and minor
+when a corner case or a written reason was wrong.
+
+2 Findings
+==========
+
+The findings are listed below with the test or run that covers each. Bench
+runs are named by their plusarg, and sign-off checks by their names.
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R1   LINE_LOAD counted cycles with a pixel         serious   LINE_LOAD counts the three-cycle    +test=workload,
+     waiting or in progress. A backlogged line of            frames in which a pixel was taken   +test=fifo (a backlogged
+     800 pixels read 3,004 or more per kpixel                or left waiting. A stall-free line  line reads 2,400)
+     against the limit of 3,000, while a core                reads 2,400
+     that stalls on an empty FIFO read far below
+     it
+R2   The last clear of a row waited for the next   serious   a pending clear is written in the   bank model,
+     retire read of its bank, a line later. With             next phase 2 with or without a      +test=band_edges
+     floor(dy) = -2 and dx = +48, a pixel of line            retire read
+     R+11 added to row R's old sum at X = 798,
+     and the late clear then wiped it
+R3   0/0 in the divider gave white on the last     serious   weight sum 0 gives black (0, 0, 0)  +test=workload,
+     rows of every frame, which the band leaves              in the specification and the        +test=band_edges
+     without weight                                          reference model
+R4   The eviction register left the compare when   minor     the eviction register stays         bank model,
+     its write landed. The next pixel had read               visible until it is replaced        +test=compress
+     the old word one cycle earlier, so a
+     combined sum was lost on a folding mesh
+R5   A two-stage SCK reset synchronizer released   serious   no SCK synchronizer. The frame      +test=resets, +test=spi
+     only at the second SCK edge of the first                logic is reset by RST_N low or
+     frame after RST_N, so that frame was two                SPI_CS_N high
+     bits short and its write was lost or
+     misplaced
+R6   A BIST start 480 cycles after reset was       serious   one owner of the macros. BIST       +test=guards
+     accepted during the clear sweep and changed             starts only with READY = 1,
+     BIST_EN while the sweep wrote. WARP_EN, mesh            WARP_EN = 0 and the pipeline idle,
+     writes and SOFT_RESET during BIST were                  and the other writes are refused
+     accepted                                                and flagged
+R7   BIST left the mesh at its last background,    serious   BIST clears MESH_VALID, WARP_EN is  +test=bist
+     so every pixel fell outside the band and the            refused without it, and MESH_RANGE
+     display went blank with FAULT_N high                    drives FAULT_N
+R8   A push-pull SPI_MISO fought other slaves on   minor     tri-state pad, enabled only while   +test=spi
+     a shared bus while SPI_CS_N was high                    SPI_CS_N is low
+R9   The mesh macro decodes nine address bits, so  minor     A_BIST_MEN of the mesh macro held   +test=bist on RTL and the
+     broadcast addresses 1023 to 512 wrote words             low for addresses of 512 and above  final netlist
+     511 to 0 early and failed a good macro
+R10  19 video pads and 4 supplies made 23 pads on  serious   22 pads on the west, north and      ``make check-floorplan``
+     the west and east sides of a package with 22            east, 15 on the south, one I/O
+     leads a side                                            supply moved from each of west and
+                                                             east
+R11  The 10 pF board load exceeds the output       serious   PAD pins held to their tables,      electrical in every mode
+     pads' Liberty limits (2.1 pF slow, 6.5 pF               which reach 15 pF, with the load
+     fast, 1.2 ns slew) on all 29 outputs                    kept at 10 pF
+R12  Edge strips, two macro columns and a 300 um   serious   columns flush with the core edges,  ``make check-floorplan``,
+     spine needed 1,889 um of a 1,884 um core,               video wiring in the ring gap,       placement runs
+     and a 200 um north band left 9 um beside the            north band of at least 230 um. The
+     mesh SRAM                                               arrangement needs 1,820 um
+R13  The reason given for the MISO launch edge     minor     the reason counts the whole path,   slack (SPI_MISO port
+     counted only the output pad (4.1 to 4.2 ns),            about 5.6 ns. The rising launch     budget in func and bist)
+     which fits the 5 ns of a falling-edge launch            stands
+R14  A frame cut short by an early VSYNC left its  serious   output FIFO words carry a           +test=abort
+     rows in the banks and its pixels in the                 start-of-frame flag, the output
+     output FIFO, so the next frame was corrupted            side discards words until it, and
+     and sent at the wrong rows                              the banks are cleared during lines
+                                                             0 and 1 of the new frame
+R15  SPI reads were to be ignored during the       serious   frames are ignored only while       +test=bist_fault,
+     clear sweep. A host polling after a failed              RST_N is low. Reads are always      +test=guards
+     BIST then read zeros and took the run for a             answered, and only the listed
+     pass                                                    writes are refused and flagged
+R16  The static drop was to be checked with video  serious   the BIST activity is recorded as    ir with both activities
+     activity only, while the BIST accesses the              well, and the drop is checked
+     SRAMs about three times as often                        against 3% per rail with both.
+                                                             Open until the layout exists
+R17  Color sums saturated before the weight sum,   serious   a contribution is dropped when the  +test=compress
+     so compressed areas, where many input pixels            weight sum is above 192, and no
+     meet in one output pixel, turned dark                   lane can overflow
+===  ============================================  ========  ==================================  =========================
+
+3 Open items
+============
+
+R16 stays open until a routed layout and its power runs exist. All other
+findings are fixed in the specification and are closed when their tests
+pass.
