@@ -107,6 +107,7 @@ module wrp_core #(
   // Registers
   // ----------------------------------------------------------------------------
 
+  logic        ready;
   logic        warp_en;
   logic        sweep_start;
   logic        sweep_busy;
@@ -138,6 +139,7 @@ module wrp_core #(
     .req_data            (req_data),
     .read_data           (read_data),
     .video_run           (video_run),
+    .ready               (ready),
     .warp_en             (warp_en),
     .sweep_start         (sweep_start),
     .sweep_busy          (sweep_busy),
@@ -197,28 +199,213 @@ module wrp_core #(
   );
 
   // ----------------------------------------------------------------------------
-  // Video path
+  // Video input
   // ----------------------------------------------------------------------------
 
+  logic        raster_hsync;
+  logic        raster_vsync;
+  logic        raster_de;
+  logic        in_push;
+  logic [25:0] in_push_word;
+  logic        in_full;
+  logic        in_ready;
+  logic        frame_error_toggle;
+  logic        overflow_toggle;
+  logic        in_pop;
+  logic [25:0] in_word;
+  logic        in_empty;
+
+  vin_capture u_vin (
+    .clk                (pclk),
+    .rst_n              (rst_pclk_n),
+    .vin_hsync          (vin_hsync),
+    .vin_vsync          (vin_vsync),
+    .vin_de             (vin_de),
+    .vin_rgb            (vin_rgb),
+    .raster_hsync       (raster_hsync),
+    .raster_vsync       (raster_vsync),
+    .raster_de          (raster_de),
+    .fifo_ready         (in_ready),
+    .fifo_full          (in_full),
+    .fifo_push          (in_push),
+    .fifo_word          (in_push_word),
+    .frame_error_toggle (frame_error_toggle),
+    .overflow_toggle    (overflow_toggle)
+  );
+
+  async_fifo #(
+    .WIDTH (26),
+    .DEPTH (16)
+  ) u_in_fifo (
+    .test_mode (test_mode),
+    .wr_clk    (pclk),
+    .wr_rst_n  (rst_pclk_n),
+    .wr_push   (in_push),
+    .wr_data   (in_push_word),
+    .wr_full   (in_full),
+    .wr_ready  (in_ready),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (rst_video_n),
+    .rd_pop    (in_pop),
+    .rd_data   (in_word),
+    .rd_empty  (in_empty)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Mesh interpolator
+  // ----------------------------------------------------------------------------
+
+  logic               pix_valid;
+  logic signed [12:0] pix_x;
+  logic signed [12:0] pix_y;
+  logic [3:0]         pix_u;
+  logic [3:0]         pix_v;
+  logic [23:0]        pix_rgb;
+  logic               line_end;
+  logic [9:0]         line_end_index;
+  logic               frame_start;
+  logic               frame_abort;
+  logic               warp_active;
+  logic               interp_idle;
+  logic               clearing;
+
+  // Pixels that reach the core while READY is 0 are dropped and counted.
+  assign clearing = !ready;
+
+  mesh_interp u_interp (
+    .clk              (core_clk),
+    .rst_n            (rst_video_n),
+    .bist_rst_n       (rst_core_n),
+    .in_empty         (in_empty),
+    .in_word          (in_word),
+    .in_pop           (in_pop),
+    .warp_en          (warp_en),
+    .clearing         (clearing),
+    .mesh_wr_valid    (mesh_wr_valid),
+    .mesh_wr_addr     (mesh_wr_addr),
+    .mesh_wr_data     (mesh_wr_data),
+    .mesh_wr_ready    (mesh_wr_ready),
+    .pix_valid        (pix_valid),
+    .pix_x            (pix_x),
+    .pix_y            (pix_y),
+    .pix_u            (pix_u),
+    .pix_v            (pix_v),
+    .pix_rgb          (pix_rgb),
+    .line_end         (line_end),
+    .line_end_index   (line_end_index),
+    .frame_start      (frame_start),
+    .frame_abort      (frame_abort),
+    .warp_active      (warp_active),
+    .line_load        (line_load),
+    .line_load_update (line_load_update),
+    .mesh_range_event (mesh_range_event),
+    .pixel_dropped    (pixel_drop),
+    .idle             (interp_idle),
+    .bist_en          (bist_en),
+    .bist_men         (bist_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_invert      (bist_invert),
+    .bist_checker     (bist_checker),
+    .bist_compare     (bist_compare),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail[8])
+  );
+
+  // ----------------------------------------------------------------------------
+  // Accumulator banks and normalizer
+  // ----------------------------------------------------------------------------
+
+  logic        out_push;
+  logic [24:0] out_push_word;
+  logic        out_full;
+
+  assign sweep_busy     = 1'b0;
+  assign bist_fail[7:0] = 8'd0;
+  assign out_push       = 1'b0;
+  assign out_push_word  = 25'd0;
+
+  assign video_idle = interp_idle && !warp_active;
+
+  // ----------------------------------------------------------------------------
+  // Video output
+  // ----------------------------------------------------------------------------
+
+  logic        out_pop;
+  logic [24:0] out_word;
+  logic        out_empty;
+  logic        out_ready;
+  logic        underflow_toggle;
   logic [23:0] vout_rgb_video;
 
-  assign sweep_busy          = 1'b0;
-  assign video_idle          = 1'b1;
-  assign in_overflow_event   = 1'b0;
-  assign out_underflow_event = 1'b0;
-  assign frame_error_event   = 1'b0;
-  assign mesh_range_event    = 1'b0;
-  assign pixel_drop          = 1'b0;
-  assign line_load           = 16'd0;
-  assign line_load_update    = 1'b0;
-  assign mesh_wr_ready       = 1'b1;
-  assign bist_fail           = 9'd0;
+  async_fifo #(
+    .WIDTH (25),
+    .DEPTH (32)
+  ) u_out_fifo (
+    .test_mode (test_mode),
+    .wr_clk    (core_clk),
+    .wr_rst_n  (rst_video_n),
+    .wr_push   (out_push),
+    .wr_data   (out_push_word),
+    .wr_full   (out_full),
+    .wr_ready  (out_ready),
+    .rd_clk    (pclk),
+    .rd_rst_n  (rst_pclk_n),
+    .rd_pop    (out_pop),
+    .rd_data   (out_word),
+    .rd_empty  (out_empty)
+  );
 
-  assign pclk_out       = ~pclk;
-  assign vout_hsync     = 1'b0;
-  assign vout_vsync     = 1'b0;
-  assign vout_de        = 1'b0;
-  assign vout_rgb_video = 24'd0;
+  vout_timing u_vout (
+    .clk              (pclk),
+    .rst_n            (rst_pclk_n),
+    .in_hsync         (raster_hsync),
+    .in_vsync         (raster_vsync),
+    .in_de            (raster_de),
+    .warp_active      (warp_active),
+    .fifo_empty       (out_empty),
+    .fifo_word        (out_word),
+    .fifo_pop         (out_pop),
+    .vout_hsync       (vout_hsync),
+    .vout_vsync       (vout_vsync),
+    .vout_de          (vout_de),
+    .vout_rgb         (vout_rgb_video),
+    .pclk_out         (pclk_out),
+    .underflow_toggle (underflow_toggle)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Status crossing
+  // ----------------------------------------------------------------------------
+
+  logic [2:0] event_toggle_sync;
+  logic [2:0] event_toggle_q;
+  logic [2:0] event_pulse;
+
+  // Both ends of these toggles are cleared by the video reset, so that a soft reset
+  // raises no event.
+  sync_2ff #(
+    .WIDTH (3)
+  ) u_event_sync (
+    .clk   (core_clk),
+    .rst_n (rst_video_n),
+    .d     ({underflow_toggle, frame_error_toggle, overflow_toggle}),
+    .q     (event_toggle_sync)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_video_n) begin
+    if (!rst_video_n) begin
+      event_toggle_q <= 3'd0;
+    end else begin
+      event_toggle_q <= event_toggle_sync;
+    end
+  end
+
+  assign event_pulse         = event_toggle_sync ^ event_toggle_q;
+  assign in_overflow_event   = event_pulse[0];
+  assign frame_error_event   = event_pulse[1];
+  assign out_underflow_event = event_pulse[2];
 
   // ----------------------------------------------------------------------------
   // Scan ports
