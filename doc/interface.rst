@@ -180,8 +180,8 @@ Ignored   READY = 0 (video path in reset, sweep or BIST)  all 0
 ========  ==============================================  =============
 
 The output raster runs for every frame whose VSYNC was sampled after the
-PCLK_IN side left reset. Warped pixels are bit-exact with the reference model
-of the design specification. An output pixel that received no weight is
+PCLK_IN side left reset. Warped pixels follow the pixel arithmetic of the
+design specification, section 3, bit for bit. An output pixel that received no weight is
 (0, 0, 0), which is normal on the last rows of every frame.
 
 4.3 Output underflow
@@ -316,17 +316,18 @@ and cleared in the same cycle it stays set.
 =====  =============  ======  =====  ==========================================
 Bits   Field          Access  Reset  Function
 =====  =============  ======  =====  ==========================================
-0      READY          RO      0      no reset, sweep or BIST in progress
+0      READY          RO      0      video path out of reset, and no BIST or
+                                     reset sweep running
 1      MESH_VALID     RO      0      a complete mesh has been loaded
 2      BIST_BUSY      RO      0      March test running
-3      BIST_DONE      RO      0      a March run has finished since its start
+3      BIST_DONE      RO      0      the last March run has finished
 4      SWEEP_BUSY     RO      1      bank clear sweep running
 7:5    (none)         RO      0
 8      IN_OVERFLOW    W1C     0      a pixel was lost because the input FIFO
                                      was full
 9      OUT_UNDERFLOW  W1C     0      output of a warped frame needed a pixel
                                      that was not ready
-10     FRAME_ERROR    W1C     0      input raster broke a rule of section 3.2
+10     FRAME_ERROR    W1C     0      an input raster error of section 3.2
 11     MESH_RANGE     W1C     0      a pixel of a warped frame fell outside
                                      the displacement band
 12     BIST_ERROR     W1C     0      a March run ended with a fail bit set
@@ -382,8 +383,8 @@ Bits   Field       Access  Reset  Function
 MESH_DATA reads 0. STATUS.MESH_VALID is set when a write lands at word 415 and
 the writes since MESH_ADDR was last written with 0 covered words 0 to 415 in
 order. It is cleared by RST_N and by every BIST run, and not by a new load.
-Every point must keep the mesh rule of the design specification, or the
-pixels outside the band are dropped and MESH_RANGE is set.
+Every point must keep the mesh rule of the design specification, section 4,
+or the pixels outside the band are dropped and MESH_RANGE is set.
 
 6.7 LINE_LOAD (0x06)
 --------------------
@@ -435,7 +436,8 @@ Bits   Field       Access  Reset  Function
 ----------------------
 
 DROP_COUNT counts the active pixels that the core discarded while READY was 0,
-and the pixels of ignored frames. Pixels of bypassed frames are not counted.
+and the pixels of ignored frames. Pixels discarded only because WARP_EN is 0
+are not counted.
 Any write clears it, and a clear wins over a count in the same cycle.
 
 =====  ==========  ======  =====  ============================================
@@ -467,9 +469,9 @@ Request                          Refused when
 ===============================  =============================================
 CTRL with WARP_EN = 1            WARP_EN is 0, and READY or MESH_VALID is 0
 CTRL with SOFT_RESET = 1         READY = 0
-CTRL with BIST_START = 1         READY = 0, WARP_EN = 1 before the write, the
-                                 written WARP_EN or SOFT_RESET is 1, or a
-                                 warped frame is in progress, or SWEEP_BUSY = 1
+CTRL with BIST_START = 1         READY = 0, SWEEP_BUSY = 1, WARP_EN = 1 before
+                                 the write, WARP_EN or SOFT_RESET written as
+                                 1, or a warped frame in progress
 MESH_DATA write                  READY = 0
 ===============================  =============================================
 

@@ -549,33 +549,33 @@ South  9 SPI and control        VDD, VSS, 2 IOVDD, 2 IOVSS  15
 
 Core VDD and VSS are on every side for the static drop, and the I/O supplies
 go where the count allows. The pad order on each side is listed below, west
-and east from north to south, north and south from west to east.
+and east from south to north, north and south from west to east.
 
 ========  ===========  ============  ============  =========
 Position  West         North         East          South
 ========  ===========  ============  ============  =========
-1         VIN_RGB[18]  PCLK_IN       VOUT_RGB[18]  IOVDD
-2         VIN_RGB[17]  VIN_HSYNC     VOUT_RGB[17]  IOVSS
-3         VIN_RGB[16]  VIN_VSYNC     VOUT_RGB[16]  RST_N
-4         VIN_RGB[15]  VIN_DE        VOUT_RGB[15]  TEST_MODE
-5         VIN_RGB[14]  VIN_RGB[23]   VOUT_RGB[14]  SCAN_EN
-6         VIN_RGB[13]  VIN_RGB[22]   VOUT_RGB[13]  VDD
-7         IOVDD        VIN_RGB[21]   IOVSS         CORE_CLK
-8         VIN_RGB[12]  VIN_RGB[20]   VOUT_RGB[12]  VSS
-9         VIN_RGB[11]  VIN_RGB[19]   VOUT_RGB[11]  SCK
-10        VIN_RGB[10]  VDD           VOUT_RGB[10]  SPI_CS_N
-11        VIN_RGB[9]   VSS           VOUT_RGB[9]   SPI_MOSI
-12        VIN_RGB[8]   IOVDD         VOUT_RGB[8]   SPI_MISO
-13        VIN_RGB[7]   IOVSS         VOUT_RGB[7]   FAULT_N
-14        VDD          VOUT_RGB[19]  VDD           IOVSS
-15        VSS          VOUT_RGB[20]  VSS           IOVDD
-16        VIN_RGB[6]   VOUT_RGB[21]  VOUT_RGB[6]
-17        VIN_RGB[5]   VOUT_RGB[22]  VOUT_RGB[5]
-18        VIN_RGB[4]   VOUT_RGB[23]  VOUT_RGB[4]
-19        VIN_RGB[3]   VOUT_DE       VOUT_RGB[3]
-20        VIN_RGB[2]   VOUT_VSYNC    VOUT_RGB[2]
-21        VIN_RGB[1]   VOUT_HSYNC    VOUT_RGB[1]
-22        VIN_RGB[0]   PCLK_OUT      VOUT_RGB[0]
+1         VIN_RGB[0]   PCLK_IN       VOUT_RGB[0]   IOVDD
+2         VIN_RGB[1]   VIN_HSYNC     VOUT_RGB[1]   IOVSS
+3         VIN_RGB[2]   VIN_VSYNC     VOUT_RGB[2]   SCK
+4         VIN_RGB[3]   VIN_DE        VOUT_RGB[3]   SPI_CS_N
+5         VIN_RGB[4]   VIN_RGB[19]   VOUT_RGB[4]   SPI_MOSI
+6         VIN_RGB[5]   VIN_RGB[20]   VOUT_RGB[5]   SPI_MISO
+7         VDD          VIN_RGB[21]   VDD           VDD
+8         VIN_RGB[6]   VIN_RGB[22]   VOUT_RGB[6]   CORE_CLK
+9         VIN_RGB[7]   VIN_RGB[23]   VOUT_RGB[7]   VSS
+10        VIN_RGB[8]   VDD           VOUT_RGB[8]   RST_N
+11        VIN_RGB[9]   IOVDD         VOUT_RGB[9]   TEST_MODE
+12        VIN_RGB[10]  IOVSS         VOUT_RGB[10]  SCAN_EN
+13        VSS          VSS           VSS           FAULT_N
+14        VIN_RGB[11]  VOUT_RGB[23]  VOUT_RGB[11]  IOVDD
+15        VIN_RGB[12]  VOUT_RGB[22]  VOUT_RGB[12]  IOVSS
+16        VIN_RGB[13]  VOUT_RGB[21]  VOUT_RGB[13]
+17        VIN_RGB[14]  VOUT_RGB[20]  VOUT_RGB[14]
+18        IOVDD        VOUT_RGB[19]  IOVSS
+19        VIN_RGB[15]  VOUT_DE       VOUT_RGB[15]
+20        VIN_RGB[16]  VOUT_VSYNC    VOUT_RGB[16]
+21        VIN_RGB[17]  VOUT_HSYNC    VOUT_RGB[17]
+22        VIN_RGB[18]  PCLK_OUT      VOUT_RGB[18]
 ========  ===========  ============  ============  =========
 
 PCLK_IN sits next to the north-west corner and PCLK_OUT next to the
@@ -593,37 +593,40 @@ macros of a bank have their bit i pins at the same x, and the bank's data path
 is laid out bit-sliced along the channel, with the address and tag logic at
 mid-macro. The south channel holds banks 0 (west) and 1 (east), and the north
 channel banks 2 (west) and 3 (east), so a retired row uses the two ends of one
-channel. The backs of the middle macros face each other. The mesh SRAM stands
-in R0 at the core's north edge, centred over the spine, with its pins facing
-down.
+channel. The backs of the middle macros face each other, 7.56 um (two cell
+rows) apart, with no pins between them. The mesh SRAM stands in R0 at the
+core's north edge, centred over the spine, with its pins facing down. Every
+macro has a placement halo of 7.56 um.
 
-The arrangement needs a core of at least 1,820 um, as derived below, so it
-holds 56% utilization for a cell area of 0.63 mm2 or more, which covers the
-4-entry build.
+The arrangement needs a core of about 1,820 um, as derived below, so it holds
+56% utilization for a cell area of 0.63 mm2 or more, which covers the 4-entry
+build.
 
 =========  ===================================================  ========
 Direction  Contents                                             Minimum
 =========  ===================================================  ========
 Width      two macro widths 1,569 + spine 250                   1,819 um
-Height     four macro heights 1,346 + two channels 240 + north  1,816 um
-           band 230
+Height     four macro heights 1,346 + two channels 240 + north  1,823 um
+           band 230 + back gap 8
 =========  ===================================================  ========
 
 The spine, channels and band are set from the measured core side S. The
-spine is S - 1,569 um wide, the north band is 230 um high, and each channel is
-(S - 1,576) / 2 um high. The placement at the estimated core is listed below,
-with the core's south-west corner as origin.
+spine is S - 1,568.96 um wide. The north band is at least 230 um high, rounded
+up to whole cell rows (234.36 um), and the two channels share the rest of the
+height equally, (S - 1,345.84 - 234.36 - 7.56) / 2 um each. The placement at
+the estimated core is listed below, with the core's south-west corner as
+origin, before snapping to the 3.78 um row grid.
 
 ====================  ===========  ==================  ====================
 Object                Orientation  x (um)              y (um)
 ====================  ===========  ==================  ====================
 Bank 0 and 1 macro 0  MX           0 and 1,099.52      0
-South channel                      full width          336.46 to 490.54
-Bank 0 and 1 macro 1  R0           0 and 1,099.52      490.54
-Bank 2 and 3 macro 0  MX           0 and 1,099.52      827.00
-North channel                      full width          1,163.46 to 1,317.54
-Bank 2 and 3 macro 1  R0           0 and 1,099.52      1,317.54
-North band                         full width          1,654.00 to 1,884.00
+South channel                      full width          336.46 to 484.58
+Bank 0 and 1 macro 1  R0           0 and 1,099.52      484.58
+Bank 2 and 3 macro 0  MX           0 and 1,099.52      828.60
+North channel                      full width          1,165.06 to 1,313.18
+Bank 2 and 3 macro 1  R0           0 and 1,099.52      1,313.18
+North band                         full width          1,649.64 to 1,884.00
 Mesh SRAM             R0           733.68              1,692.66
 Spine                              784.48 to 1,099.52  full height
 ====================  ===========  ==================  ====================
@@ -637,13 +640,13 @@ out of the channels and the band.
 ==========  ============================  ==========================================
 Region      Extent at the estimated core  Logic
 ==========  ============================  ==========================================
-Channels    1,884 x 154 um, two           bank bit slices, DOUT and DIN registers,
+Channels    1,884 x 148 um, two           bank bit slices, DOUT and DIN registers,
                                           collars, tag logic at mid-macro under the
                                           address pins
 Spine       315 um wide, full height      splat and normalizer between the channels,
                                           registers, SPI, BIST and the clock root
                                           towards the south
-North band  230 um, full width            video capture and input FIFO (north-west),
+North band  234 um, full width            video capture and input FIFO (north-west),
                                           mesh SRAM with the interpolator beside and
                                           below it, output FIFO and vout_timing
                                           (north-east)
@@ -659,21 +662,22 @@ cells by query.
 =============
 
 Signals route on Metal1 to Metal5, and the two top metals carry power. The
-grid is listed below. Widths and pitches are starting values, changed only to
-meet the static drop.
+grid is listed below. The ring is joined to the four VDD and four VSS pads,
+one of each on every side. Widths and pitches are starting values, changed
+only to meet the static drop.
 
-=========  ==========================================  =========================
-Layer      Use                                         Start value
-=========  ==========================================  =========================
-TopMetal1  core ring, vertical, joined to the four     15 um per net, 5 um
-           VDD and four VSS pads                       spacing, in the 50 um gap
-TopMetal2  core ring, horizontal                       as TopMetal1
-TopMetal1  vertical straps over the core               10 um, 100 um pitch
-TopMetal2  horizontal straps over the core             10 um, 100 um pitch
-Metal5     straps over each SRAM, crossing its Metal4  over every pin
-           VDD, VDDARRAY and VSS pins
-Metal1     follow-pin rails, tied to the straps        cell rails
-=========  ==========================================  =========================
+=========  ====================================  ============================
+Layer      Use                                   Start value
+=========  ====================================  ============================
+TopMetal1  core ring, vertical sides             10 um per net, 5 um spacing,
+                                                 6 um from the core
+TopMetal2  core ring, horizontal sides           as TopMetal1
+TopMetal1  vertical straps over the core         6 um, 100 um pitch
+TopMetal2  horizontal straps over the core       6 um, 100 um pitch
+Metal5     straps over each SRAM, crossing its   3 um, 40 um pitch, from
+           Metal4 VDD, VDDARRAY and VSS pins     10 um in
+Metal1     follow-pin rails, tied to the straps  cell rails
+=========  ====================================  ============================
 
 The static drop limit is 3% of the supply on each rail, with the supply fed at
 the pads only. The drop is checked with two activities: the video workload,
