@@ -184,14 +184,20 @@ PCLK_IN side left reset. Warped pixels follow the pixel arithmetic of the
 design specification, section 3, bit for bit. An output pixel that received no weight is
 (0, 0, 0), which is normal on the last rows of every frame.
 
-4.3 Output underflow
---------------------
+4.3 Overflow and underflow
+--------------------------
+
+When the input FIFO is full, an arriving pixel is lost and STATUS.IN_OVERFLOW
+is set. The rest of that frame is not specified, and the next frame is
+correct. With PCLK_IN within its limit the core takes pixels faster than they
+arrive, so the FIFO does not overflow.
 
 If the core has not delivered a pixel of a warped frame when VOUT_DE needs
 it, STATUS.OUT_UNDERFLOW is set and that pixel is sent as 0. The rest of that
 frame is not specified. The next frame is correct, because the output side
 realigns on the first pixel of every warped frame. Underflow is not flagged in
-bypassed and ignored frames.
+bypassed and ignored frames, and does not occur while the input keeps the
+rules of section 3.1.
 
 4.4 Aborted frame
 -----------------

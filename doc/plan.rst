@@ -244,8 +244,8 @@ W, rounding half up::
 The division is an integer division. Since C is at most 255 W, c is at most
 255. The numerator needs 17 bits and the denominator 10 bits. A pixel with
 W = 0 is sent as (0, 0, 0), with no status. This is normal, because the band
-keeps every contribution above its input row: row 479 receives no weight in
-any frame, and rows near it receive none with a mid-band mesh. Magnified
+keeps each contribution above its input row. Row 479 receives no weight in
+any frame, and the rows just above it receive none with a mid-band mesh. Magnified
 areas can also leave pixels with no weight.
 
 4 Displacement band
@@ -319,8 +319,10 @@ Bits   Lane
 -----------------
 
 A free-running counter divides core time into three-cycle frames, and each
-bank has the fixed schedule below, the same in all four banks. Phase 0 and
-phase 2 of a bank are different cycles, so they never use one macro at once.
+bank has the fixed schedule below, the same in all four banks. In phase 2 the
+retire read and the clear write use different macros of the bank, because
+successive retired entries of a bank alternate between its macros, also from
+the end of one row to the start of the next.
 
 =====  =========================================================================
 Phase  SRAM operation
@@ -365,8 +367,8 @@ The buffer holds ``WC_ENTRIES`` entries, is fully associative and replaces the
 oldest entry. An entry leaves it only by eviction or by retirement. Its rules
 are these:
 
-* The eviction register stays visible to the compare until it is replaced,
-  so that it covers every read that the SRAM sampled before the eviction
+* The eviction register stays visible to the compare until it is replaced
+  or invalidated by a retire, so that it covers every read that the SRAM sampled before the eviction
   write landed. The next pixel's read is latched at t + 4, before the write
   lands at t + 5, and is compared from t + 5 to t + 6.
 * A hit in the buffer takes priority over a hit in the eviction register.
@@ -587,8 +589,8 @@ signal pads are spread evenly over the side between the corners.
 
 The accumulator macros stand in a west column and an east column, flush with
 the core's west and east edges, two banks each, with a spine between them.
-Each bank is a facing pair across a horizontal channel: macro 0 below it in
-MX and macro 1 above it in R0. The macro pins lie along one long edge, so both
+Each bank is a facing pair across a horizontal channel, with macro 0 below it
+in MX and macro 1 above it in R0. The macro pins lie along one long edge, so both
 macros of a bank have their bit i pins at the same x, and the bank's data path
 is laid out bit-sliced along the channel, with the address and tag logic at
 mid-macro. The south channel holds banks 0 (west) and 1 (east), and the north
