@@ -269,7 +269,7 @@ The two limits of the band follow:
 
 The band is therefore k in [-8, -2], and every pixel lands one to eight rows
 above its input row. At any input line y the live rows are y - 10 to y - 1,
-exactly the ten slots.
+which fills the ten slots.
 
 The mesh rule follows from the band. Every mesh point must have dy16 in
 [-128, -17], that is dy from -8.0 to -1.0625 pixels. The interpolated d16 is a
