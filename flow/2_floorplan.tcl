@@ -1,0 +1,174 @@
+# ==============================================================================
+# 2_floorplan.tcl
+# Die, pad ring, macros and keep-outs
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+# ------------------------------------------------------------------------------
+# Die, rows and tracks
+# ------------------------------------------------------------------------------
+
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) \
+  -site $::env(PLACE_SITE)
+
+# Signal tracks follow the cell grid (0.48 um across, 0.42 um up) on every
+# routing layer, because the kit's own pitches miss the pins and slow the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+# The rules come ahead of the pad ring, so that the ring joined by abutment takes
+# the core and I/O supply nets.
+add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD   -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS   -pin_pattern {^VSS!$}      -ground
+add_global_connection -net VDD   -pin_pattern {^vdd$}       -power
+add_global_connection -net VSS   -pin_pattern {^vss$}       -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
+
+# ------------------------------------------------------------------------------
+# Pad ring
+# ------------------------------------------------------------------------------
+
+# The pad LEF has no corner site, so one of the corner cell's size is made here.
+make_fake_io_site -name pad_corner_site -width 180 -height 180
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
+  -corner_site pad_corner_site -offset $::env(IO_OFFSET)
+
+place_pads -row IO_WEST  $::env(IO_WEST_PINS)
+place_pads -row IO_NORTH $::env(IO_NORTH_PINS)
+place_pads -row IO_EAST  $::env(IO_EAST_PINS)
+place_pads -row IO_SOUTH $::env(IO_SOUTH_PINS)
+
+place_corners sg13g2_Corner
+
+foreach row {IO_WEST IO_NORTH IO_EAST IO_SOUTH} {
+  place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
+}
+connect_by_abutment
+global_connect
+
+place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset $::env(IO_BONDPAD_OFFSET) u_pad_*
+place_io_terminals u_pad_*/pad
+remove_io_rows
+
+# Every pad instance of the netlist must stand in exactly one side's list.
+set listed [concat $::env(IO_WEST_PINS) $::env(IO_NORTH_PINS) $::env(IO_EAST_PINS) $::env(IO_SOUTH_PINS)]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]] && [lsearch -exact $listed [$inst getName]] < 0} {
+    error "pad [$inst getName] is in no side's list"
+  }
+}
+foreach name $listed {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![$inst isPlaced]} {
+    error "pad $name is missing or not placed"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Positions are worked out in database units, so that they stay exact on the
+# manufacturing grid.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {round(0.48 * $dbu)}]
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+set bank_macros [get_cells $::env(BANK_MACROS)]
+if {[llength $bank_macros] != 8} {
+  error "expected 8 accumulator macros, found [llength $bank_macros]"
+}
+set bank_master [[$block findInst [get_full_name [lindex $bank_macros 0]]] getMaster]
+set bank_width  [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+
+# The two channels share what the core height leaves after four macro heights,
+# the gap between the middle macros and the north band.
+set back_gap [expr {round($::env(MACRO_BACK_GAP) * $dbu)}]
+set north_band [expr {round($::env(NORTH_BAND_HEIGHT) * $dbu)}]
+set core_height [$core dy]
+set channel [expr {($core_height - 4 * $bank_height - $back_gap - $north_band) / 2}]
+if {$channel < 100 * $dbu} {
+  error "channel height of [microns $channel] um leaves no room for the bank slices"
+}
+set south_ram0 [$core yMin]
+set south_ram1 [expr {$south_ram0 + $bank_height + $channel}]
+set north_ram0 [expr {$south_ram1 + $bank_height + $back_gap}]
+set north_ram1 [expr {$north_ram0 + $bank_height + $channel}]
+set west_x [$core xMin]
+set east_x [expr {[$core xMax] - $bank_width}]
+
+foreach cell $bank_macros {
+  set name [get_full_name $cell]
+  if {![regexp {u_bank([0-3])/u_ram([01])/} $name -> bank ram]} {
+    error "accumulator macro $name does not name its bank and half"
+  }
+  set x [expr {$bank % 2 == 0 ? $west_x : $east_x}]
+  if {$bank < 2} {
+    set y [expr {$ram == 0 ? $south_ram0 : $south_ram1}]
+  } else {
+    set y [expr {$ram == 0 ? $north_ram0 : $north_ram1}]
+  }
+  set orient [expr {$ram == 0 ? "MX" : "R0"}]
+  place_macro -macro_name $name -location [list [microns $x] [microns $y]] \
+    -orientation $orient -exact
+}
+
+set mesh_macro [get_cells $::env(MESH_MACRO)]
+if {[llength $mesh_macro] != 1} {
+  error "expected one mesh macro, found [llength $mesh_macro]"
+}
+set mesh_master [[$block findInst [get_full_name $mesh_macro]] getMaster]
+set mesh_x [expr {[$core xMin] + ([$core dx] - [$mesh_master getWidth]) / 2 / $site_width * $site_width}]
+set mesh_y [expr {[$core yMax] - [$mesh_master getHeight]}]
+place_macro -macro_name [get_full_name $mesh_macro] -location [list [microns $mesh_x] [microns $mesh_y]] \
+  -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The backs of the middle macros face each other with no pins between them.
+foreach x [list $west_x $east_x] {
+  create_blockage -region [list [microns $x] [microns [expr {$south_ram1 + $bank_height}]] \
+    [microns [expr {$x + $bank_width}]] [microns $north_ram0]]
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_macros
+
+puts "core [microns [$core dx]] x [microns $core_height] um, channel [microns $channel] um,\
+ north band [microns [expr {[$core yMax] - $north_ram1 - $bank_height}]] um,\
+ spine [microns [expr {$east_x - $west_x - $bank_width}]] um"
+report_design_area
+
+write_db $::env(OUTPUT_DB)

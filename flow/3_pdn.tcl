@@ -1,0 +1,190 @@
+# ==============================================================================
+# 3_pdn.tcl
+# Core ring, straps, rails and SRAM grids
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core_grid -voltage_domains CORE
+
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} \
+  -widths $::env(PDN_RING_WIDTH) -spacings $::env(PDN_RING_SPACING) \
+  -core_offsets $::env(PDN_RING_OFFSET) -connect_to_pads
+
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+set strap_offset [expr {$::env(PDN_STRAP_PITCH) / 2.0}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) \
+  -pitch $::env(PDN_STRAP_PITCH) -offset $strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(PDN_STRAP_WIDTH) \
+  -pitch $::env(PDN_STRAP_PITCH) -offset $strap_offset -extend_to_core_ring
+
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------------------
+# SRAM grids
+# ------------------------------------------------------------------------------
+
+# The SRAM supply pins run upright on Metal4, with VDD! only in the 39 um next to
+# the pin edge and VDDARRAY! above it. Metal5 straps at a 40 um pitch, starting
+# 10 um in, cross both regions in either orientation.
+define_pdn_grid -name sram_grid -macro -voltage_domains CORE -grid_over_boundary \
+  -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(PDN_MACRO_STRAP_WIDTH) \
+  -pitch $::env(PDN_MACRO_STRAP_PITCH) -offset 10.0 -starts_with POWER
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# North and south pad links
+# ------------------------------------------------------------------------------
+
+# The grid joins the ring to the west and east pads only. On the north and south
+# sides both ring rails are on TopMetal2, so each pad's vdd pin (TopMetal2) is
+# run straight to the outer rail, and its vss pin (TopMetal1) passes under the
+# outer rail on TopMetal1 and drops vias onto the inner rail.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set top_via [$tech findVia TopVia2EWNS]
+set link_width [expr {round(10.0 * $dbu)}]
+set link_space [expr {round(5.0 * $dbu)}]
+
+proc pin_boxes {inst pin layer} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne $pin} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set rect [odb::Rect rect_[incr ::rect_count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        [$inst getTransform] apply $rect
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc ring_rail {net layer side} {
+  set best {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      if {[$box getDX] < [$box getDY]} {
+        continue
+      }
+      set y [$box yMin]
+      if {$best eq "" || ($side eq "south" && $y < [lindex $best 1]) \
+          || ($side eq "north" && $y > [lindex $best 1])} {
+        set best [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $best
+}
+
+proc blocked {layer net x0 y0 x1 y1 space} {
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {[$box xMin] < $x1 + $space && [$box xMax] > $x0 - $space \
+            && [$box yMin] < $y1 + $space && [$box yMax] > $y0 - $space} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set links 0
+foreach side {south north} pads [list $::env(IO_SOUTH_PINS) $::env(IO_NORTH_PINS)] {
+  set vdd_rail [ring_rail $vdd $top2 $side]
+  set vss_rail [ring_rail $vss $top2 $side]
+  foreach name $pads {
+    set inst [$block findInst $name]
+    foreach box [pin_boxes $inst vdd $top2] {
+      lassign $box x0 y0 x1 y1
+      if {$x1 - $x0 < $link_width} {
+        continue
+      }
+      if {$side eq "south" && $y1 < [lindex $vdd_rail 1]} {
+        set swire [odb::dbSWire_create $vdd ROUTED]
+        odb::dbSBox_create $swire $top2 $x0 $y0 $x1 [lindex $vdd_rail 3] STRIPE
+        incr links
+      } elseif {$side eq "north" && $y0 > [lindex $vdd_rail 3]} {
+        set swire [odb::dbSWire_create $vdd ROUTED]
+        odb::dbSBox_create $swire $top2 $x0 [lindex $vdd_rail 1] $x1 $y1 STRIPE
+        incr links
+      }
+    }
+    foreach box [pin_boxes $inst vss $top1] {
+      lassign $box x0 y0 x1 y1
+      if {$side eq "south"} {
+        set link_y0 $y0
+        set link_y1 [lindex $vss_rail 3]
+      } else {
+        set link_y0 [lindex $vss_rail 1]
+        set link_y1 $y1
+      }
+      for {set x [expr {$x0 + $link_space}]} {$x + $link_width <= $x1 - $link_space} \
+          {incr x [expr {round(1.0 * $dbu)}]} {
+        if {![blocked $top1 $vss $x $link_y0 [expr {$x + $link_width}] $link_y1 $link_space]} {
+          break
+        }
+      }
+      if {$x + $link_width > $x1 - $link_space} {
+        continue
+      }
+      set swire [odb::dbSWire_create $vss ROUTED]
+      odb::dbSBox_create $swire $top1 $x $link_y0 [expr {$x + $link_width}] $link_y1 STRIPE
+      set pitch [expr {round(2.0 * $dbu)}]
+      for {set vx [expr {$x + $pitch / 2}]} {$vx < $x + $link_width} {incr vx $pitch} {
+        for {set vy [expr {[lindex $vss_rail 1] + $pitch / 2}]} {$vy < [lindex $vss_rail 3]} {incr vy $pitch} {
+          odb::dbSBox_create $swire $top_via $vx $vy STRIPE
+        }
+      }
+      incr links
+    }
+  }
+}
+puts "north and south pad links: $links"
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_supplies -floorplanning
+
+write_db $::env(OUTPUT_DB)

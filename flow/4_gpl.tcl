@@ -1,0 +1,45 @@
+# ==============================================================================
+# 4_gpl.tcl
+# Global placement
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+check_macros
+check_endpoints
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each constant, which reaches every SRAM's
+# mask and delay pins across the die, so each load gets its own.
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set placement_options [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend placement_options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
+
+global_connect
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $::env(OUTPUT_DB)
+if {[info exists ::env(OUTPUT_NETLIST)]} {
+  write_verilog $::env(OUTPUT_NETLIST)
+}

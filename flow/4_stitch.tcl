@@ -1,0 +1,246 @@
+# ==============================================================================
+# 4_stitch.tcl
+# Scan chains by location and scan enable tree
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+
+proc odb_name {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
+proc pad_net {pad pin} {
+  set inst [[ord::get_db_block] findInst $pad]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+    error "$pad/$pin has no net"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    set name [odb_name "[string map {\\ {}} [$inst getName]]_scan_q"]
+    $q connect [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return [$q getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# Flops are cut into equal bands by height, one chain a band, lowest first. Each
+# band is walked in three strips, east, west and east again, so that a chain
+# starts near its input pad on the west side and ends near its output pad on the
+# east side.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    lassign [center $inst] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "only $flop_count scan flops for $chain_count chains"
+}
+set flops [lsort -integer -index 2 $flops]
+
+set strips 3
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set band [lrange $flops $first $last]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set strip_first [expr {$strip * [llength $band] / $strips}]
+    set strip_last [expr {($strip + 1) * [llength $band] / $strips - 1}]
+    set members [lsort -integer -index 1 [lrange $band $strip_first $strip_last]]
+    if {$strip % 2 == 1} {
+      set members [lreverse $members]
+    }
+    foreach member $members {
+      lappend order [lindex $member 0]
+    }
+  }
+
+  # A chain never ends on the first stage of a synchronizer.
+  set end [expr {[llength $order] - 1}]
+  for {set index $end} {$index >= 0} {incr index -1} {
+    if {![string match "*stage1_q*" [[lindex $order $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $end} {
+    set swap [lindex $order $index]
+    lset order $index [lindex $order $end]
+    lset order $end $swap
+  }
+  lappend chains $order
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+set test_mode [pad_net u_pad_TEST_MODE p2c]
+set mux_master [$db findMaster sg13g2_mux2_1]
+set report [open $::env(SCAN_CHAIN_REPORT) w]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  set previous [pad_net u_pad_VIN_RGB_$chain p2c]
+  foreach inst $order {
+    set scan_in [$inst findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The last flop drives the scan_out input of the VOUT_RGB mux. Synthesis drops
+  # that mux while scan_out is tied low, so it is put back in front of the pad.
+  if {[$block findNet [odb_name "u_core/scan_out\[$chain\]"]] ne "NULL"} {
+    error "the netlist keeps u_core/scan_out\[$chain\], so the output mux needs no insertion"
+  }
+  set out_pad [$block findInst u_pad_VOUT_RGB_$chain]
+  set pad_input [$out_pad findITerm c2p]
+  set functional [$pad_input getNet]
+  set mux_out [odb::dbNet_create $block [odb_name "u_core/scan_out_mux_$chain"]]
+  set mux [odb::dbInst_create $block $mux_master [odb_name "u_core/u_scan_out_mux_$chain"]]
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $previous
+  [$mux findITerm S] connect $test_mode
+  [$mux findITerm X] connect $mux_out
+  $pad_input disconnect
+  $pad_input connect $mux_out
+  lassign [center $out_pad] pad_x pad_y
+  set core [$block getCoreArea]
+  $mux setLocation [expr {[$core xMax] - round(20 * [$block getDbUnitsPerMicron])}] $pad_y
+  $mux setPlacementStatus PLACED
+
+  puts $report "chain $chain length [llength $order] in u_pad_VIN_RGB_$chain out u_pad_VOUT_RGB_$chain"
+  foreach inst $order {
+    puts $report "  [string map {\\ {}} [$inst getName]]"
+  }
+  puts "chain $chain: [llength $order] flops"
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Scan enable reaches every flop, so it is split by location into groups of at
+# most eight loads, each behind a buffer at the group's centre, up to the pad.
+set buffer_master [$db findMaster sg13g2_buf_4]
+set tree_fanout 8
+set buffer_count 0
+
+proc split_loads {loads parts} {
+  if {$parts <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $half / $parts}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+    [split_loads [lrange $sorted $cut end] [expr {$parts - $half}]]]
+}
+
+proc build_tree {loads level} {
+  upvar #0 block block buffer_master buffer_master tree_fanout tree_fanout buffer_count buffer_count
+  if {[llength $loads] > $tree_fanout} {
+    set parts [expr {min($tree_fanout, int(ceil(double([llength $loads]) / $tree_fanout)))}]
+    set inputs {}
+    foreach group [split_loads $loads $parts] {
+      lappend inputs [build_tree $group [expr {$level + 1}]]
+    }
+    set loads $inputs
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+  incr buffer_count
+  set name [odb_name "u_core/scan_en_buf_${level}_$buffer_count"]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block [odb_name "u_core/scan_en_${level}_$buffer_count"]]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Placement may have buffered the enable already. Those buffers and inverter
+# pairs are taken out, and every scan enable pin is hung on the pad net again
+# before the tree is built.
+set scan_en [pad_net u_pad_SCAN_EN p2c]
+$scan_en setDoNotTouch 0
+set loads {}
+set old_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SCE]
+  set net [$iterm getNet]
+  set inversions 0
+  while {$net ne "NULL" && $net ne $scan_en} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan enable of [$inst getName] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match "sg13g2_inv_*" $master]} {
+      incr inversions
+    } elseif {![string match "sg13g2_buf_*" $master]} {
+      error "scan enable of [$inst getName] passes through $master"
+    }
+    dict set old_buffers [[$driver getInst] getName] 1
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inversions % 2 != 0} {
+    error "scan enable of [$inst getName] arrives inverted"
+  }
+  lassign [center $inst] x y
+  lappend loads [list $iterm $x $y]
+}
+foreach name [dict keys $old_buffers] {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach load $loads {
+  [lindex $load 0] disconnect
+}
+foreach iterm [$scan_en getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    error "scan enable also reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set root [build_tree $loads 0]
+[lindex $root 0] connect $scan_en
+puts "scan enable: [llength $loads] loads, $buffer_count buffers, [dict size $old_buffers] buffers removed"
+
+global_connect
+write_db $::env(OUTPUT_DB)
