@@ -1,0 +1,170 @@
+# ==============================================================================
+# tools.mk
+# Tool commands of each flow stage
+# ==============================================================================
+
+include flow/config.mk
+
+BUILD_DIR ?= build/$(DESIGN_NAME)
+SDC_FILE  ?= constraints/$(DESIGN_NAME).sdc
+
+export RESULTS_DIR = $(BUILD_DIR)
+export REPORTS_DIR = $(BUILD_DIR)/reports
+export LOG_DIR     = $(BUILD_DIR)/logs
+export FLOW_DIR    = $(CURDIR)/flow
+export SDC_FILE
+
+# Thread counts are pinned, so that runs repeat exactly.
+export SYNTH_THREADS = 6
+export NUM_CORES     = 6
+
+SYNTH_TOOL   = gatesyn
+LAYOUT_TOOL  = laypnr -exit -no_splash
+PICTURE_TOOL = openroad -exit -no_splash -no_init
+STAMP_DIR    = $(BUILD_DIR)/stamps
+
+.PHONY: synth floorplan pdn scan gpl stitch dpl place_timing place_def pictures flow_clean
+.PHONY: check_floorplan FORCE
+
+synth:        $(BUILD_DIR)/1_synth.v
+floorplan:    $(BUILD_DIR)/2_floorplan.odb
+pdn:          $(BUILD_DIR)/3_pdn.odb
+scan:         $(BUILD_DIR)/3_scan.odb
+gpl:          $(BUILD_DIR)/4_gpl.odb
+stitch:       $(BUILD_DIR)/4_stitch.odb
+dpl:          $(BUILD_DIR)/4_dpl.odb
+place_def:    $(BUILD_DIR)/4_dpl.def
+place_timing: $(REPORTS_DIR)/4_dpl_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the hash of its input files and settings changes, not when
+# a file date moves. Each stamp is rewritten only if its hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(@F)"; fi
+endef
+
+SYNTH_VARS     = DESIGN_NAME SYNTH_DONT_USE STDCELL_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW TECH_LEF \
+                 SC_LEF SYNTH_THREADS
+VIEW_VARS      = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES NUM_CORES
+FLOORPLAN_VARS = $(VIEW_VARS) DIE_AREA CORE_AREA PLACE_SITE IO_OFFSET IO_BONDPAD_NAME \
+                 IO_BONDPAD_OFFSET IO_FILLER_CELLS IO_WEST_PINS IO_NORTH_PINS IO_EAST_PINS \
+                 IO_SOUTH_PINS BANK_MACROS MESH_MACRO MACRO_BACK_GAP NORTH_BAND_HEIGHT \
+                 MACRO_PLACE_HALO
+PDN_VARS       = $(VIEW_VARS) IO_NORTH_PINS IO_SOUTH_PINS PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_STRAP_WIDTH \
+                 PDN_STRAP_PITCH PDN_MACRO_STRAP_WIDTH PDN_MACRO_STRAP_PITCH
+SCAN_VARS      = $(VIEW_VARS)
+PLACE_VARS     = $(VIEW_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
+                 GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+STITCH_VARS    = $(VIEW_VARS) SCAN_CHAINS
+TIMING_VARS    = $(VIEW_VARS) OCV_DERATE
+
+FLOW_COMMON = $(FLOW_DIR)/load.tcl $(SDC_FILE)
+
+$(STAMP_DIR)/synth: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VARS))
+
+$(STAMP_DIR)/floorplan: $(BUILD_DIR)/1_synth.v $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOORPLAN_VARS))
+
+$(STAMP_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PDN_VARS))
+
+$(STAMP_DIR)/scan: $(BUILD_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/3_scan.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SCAN_VARS))
+
+$(STAMP_DIR)/gpl: $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/4_gpl.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PLACE_VARS))
+
+$(STAMP_DIR)/stitch: $(BUILD_DIR)/4_gpl.odb $(FLOW_COMMON) $(FLOW_DIR)/4_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(STITCH_VARS))
+
+$(STAMP_DIR)/dpl: $(BUILD_DIR)/4_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/4_dpl.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PLACE_VARS))
+
+$(STAMP_DIR)/place_timing: $(BUILD_DIR)/4_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/report_timing.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(TIMING_VARS))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
+	SYNTH_NETLIST=$(abspath $@).tmp SYNTH_STAGES=$(abspath $(BUILD_DIR))/synth_stages \
+	SYNTH_REPORT=$(abspath $(REPORTS_DIR))/1_synth.rpt \
+	SYNTH_CELLS=$(abspath $(REPORTS_DIR))/1_synth_cells.rpt \
+	SYNTH_TIMING=$(abspath $(REPORTS_DIR))/1_synth_timing.rpt \
+	$(SYNTH_TOOL) tools/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(LOG_DIR)/1_synth.log
+	@mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# run_layout(script, input, output)
+define run_layout
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(2) OUTPUT_DB=$(abspath $(3)).tmp SDC_FILE=$(abspath $(SDC_FILE)) \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { grep -E "ERROR|Error" $(LOG_DIR)/$(1).log | tail -20; tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+	@mv $(3).tmp $(3)
+endef
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	$(call run_layout,2_floorplan,INPUT_NETLIST=$(abspath $(BUILD_DIR))/1_synth.v,$@)
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn
+	$(call run_layout,3_pdn,INPUT_DB=$(abspath $(BUILD_DIR))/2_floorplan.odb,$@)
+
+$(BUILD_DIR)/3_scan.odb: $(STAMP_DIR)/scan
+	$(call run_layout,3_scan,INPUT_DB=$(abspath $(BUILD_DIR))/3_pdn.odb,$@)
+
+$(BUILD_DIR)/4_gpl.odb: $(STAMP_DIR)/gpl
+	$(call run_layout,4_gpl,INPUT_DB=$(abspath $(BUILD_DIR))/3_scan.odb \
+	  OUTPUT_NETLIST=$(abspath $(BUILD_DIR))/4_gpl.v,$@)
+
+$(BUILD_DIR)/4_gpl.v: $(BUILD_DIR)/4_gpl.odb
+
+$(BUILD_DIR)/4_stitch.odb: $(STAMP_DIR)/stitch
+	$(call run_layout,4_stitch,INPUT_DB=$(abspath $(BUILD_DIR))/4_gpl.odb \
+	  SCAN_CHAIN_REPORT=$(abspath $(BUILD_DIR))/4_scan_chains.txt,$@)
+
+# The placed design is also written as DEF for the early sign-off run and pictures.
+$(BUILD_DIR)/4_dpl.odb: $(STAMP_DIR)/dpl
+	$(call run_layout,4_dpl,INPUT_DB=$(abspath $(BUILD_DIR))/4_stitch.odb \
+	  OUTPUT_DEF=$(abspath $(BUILD_DIR))/4_dpl.def OUTPUT_NETLIST=$(abspath $(BUILD_DIR))/4_dpl.v,$@)
+
+$(BUILD_DIR)/4_dpl.def $(BUILD_DIR)/4_dpl.v: $(BUILD_DIR)/4_dpl.odb
+
+$(REPORTS_DIR)/4_dpl_timing.rpt: $(STAMP_DIR)/place_timing
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb TIMING_REPORT=$(abspath $@).tmp \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_timing.tcl > $(LOG_DIR)/report_timing.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_timing.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -E "^(wns|tns)" $@
+
+# ------------------------------------------------------------------------------
+# Pictures and checks
+# ------------------------------------------------------------------------------
+
+pictures: $(BUILD_DIR)/4_dpl.def
+	@mkdir -p $(REPORTS_DIR)
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $<) PICTURE=$(abspath $(REPORTS_DIR))/4_dpl.png \
+	$(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+check_floorplan: $(BUILD_DIR)/4_dpl.def
+	INPUT_DEF=$(abspath $<) $(PICTURE_TOOL) scripts/check_floorplan.tcl
+
+flow_clean:
+	rm -rf $(BUILD_DIR)/[1-9]_* $(STAMP_DIR) $(REPORTS_DIR) $(LOG_DIR)
