@@ -81,31 +81,31 @@ against CORE_CLK, which the port delay times."""
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core/u_in_fifo/wr_gray_q*", "u_core/u_in_fifo/rd_gray_q*",
-          "u_core/u_out_fifo/wr_gray_q*", "u_core/u_out_fifo/rd_gray_q*"]
+from   = ["u_core.u_in_fifo.wr_gray_q*", "u_core.u_in_fifo.rd_gray_q*",
+          "u_core.u_out_fifo.wr_gray_q*", "u_core.u_out_fifo.rd_gray_q*"]
 reason = "Gray-coded FIFO pointers, one bit changing per push or pop, into sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core/u_spi/req_toggle*"]
+from   = ["u_core.u_spi.req_toggle*"]
 reason = "The SPI request toggle changes once per request and enters sync_2ff in the register file"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core/u_in_fifo/mem_q*", "u_core/u_out_fifo/mem_q*"]
+from   = ["u_core.u_in_fifo.mem_q*", "u_core.u_out_fifo.mem_q*"]
 reason = """A FIFO word is read only after the synchronized write pointer shows it, at \
 least two read clocks after it was written."""
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core/u_spi/req_write*", "u_core/u_spi/req_addr*", "u_core/u_spi/req_data*"]
+from   = ["u_core.u_spi.req_write*", "u_core.u_spi.req_addr*", "u_core.u_spi.req_data*"]
 reason = """The SPI request is held by SCK until the next frame and is captured when the \
 synchronized request toggle changes."""
 
 [[crossing]]
 scheme = "other"
-from   = ["u_core/u_regs/read_data_q*"]
-to     = ["u_core/u_spi/tx_shift*"]
+from   = ["u_core.u_regs.read_data_q*"]
+to     = ["u_core.u_spi.tx_shift*"]
 reason = """The read holding register is loaded after SCK edge 8 and is stable 800 ns \
 before edge 16, where the SCK logic loads it into the transmit shift register."""
 
@@ -113,10 +113,18 @@ before edge 16, where the SCK logic loads it into the transmit shift register.""
 scheme = "other"
 modes  = ["func", "bist"]
 from   = ["RST_N"]
-to     = ["u_core/u_spi/*"]
+to     = ["u_core.u_spi.*"]
 reason = """The SCK framing and request registers take RST_N with no synchronizer, because \
 SCK runs only inside a frame and a frame starts at least 55 ns after RST_N rises. The \
 port's maximum delay bounds the release to one core period."""
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["u_core.u_regs.video_run_q", "u_core.u_rst_pclk.stage2_q"]
+reason = """The video-path reset leaves the register file on CORE_CLK and the PCLK_IN \
+end reset leaves u_rst_pclk, and each is released through reset_sync in the other \
+domain."""
 
 [[crossing]]
 scheme = "reset"
