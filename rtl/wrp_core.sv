@@ -314,19 +314,218 @@ module wrp_core #(
   );
 
   // ----------------------------------------------------------------------------
-  // Accumulator banks and normalizer
+  // Splat
+  // ----------------------------------------------------------------------------
+
+  logic [3:0]        contrib_valid;
+  logic [3:0]        contrib_macro;
+  logic [3:0][9:0]   contrib_word;
+  logic [3:0][63:0]  contrib_data;
+  logic              splat_idle;
+
+  splat u_splat (
+    .clk           (core_clk),
+    .rst_n         (rst_video_n),
+    .test_mode     (test_mode),
+    .pix_valid     (pix_valid),
+    .pix_x         (pix_x),
+    .pix_y         (pix_y),
+    .pix_u         (pix_u),
+    .pix_v         (pix_v),
+    .pix_rgb       (pix_rgb),
+    .contrib_valid (contrib_valid),
+    .contrib_macro (contrib_macro),
+    .contrib_word  (contrib_word),
+    .contrib_data  (contrib_data),
+    .idle          (splat_idle)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Accumulator banks
+  // ----------------------------------------------------------------------------
+
+  logic              retire_valid;
+  logic              retire_parity;
+  logic              retire_macro;
+  logic [9:0]        retire_word;
+  logic [3:0]        retire_data_valid;
+  logic [3:0][63:0]  retire_data;
+  logic              sweep_request;
+  logic              bank_sweep_start;
+  logic [3:0]        bank_sweep_busy;
+  logic [3:0]        bank_idle;
+
+  // The register file starts the sweeps after a reset or a BIST run, the normalizer
+  // the one after an aborted frame.
+  assign bank_sweep_start = sweep_start || sweep_request;
+
+  acc_bank #(
+    .BANK       (0),
+    .WC_ENTRIES (WC_ENTRIES)
+  ) u_bank0 (
+    .clk               (core_clk),
+    .rst_n             (rst_video_n),
+    .bist_rst_n        (rst_core_n),
+    .test_mode         (test_mode),
+    .contrib_valid     (contrib_valid[0]),
+    .contrib_macro     (contrib_macro[0]),
+    .contrib_word      (contrib_word[0]),
+    .contrib_data      (contrib_data[0]),
+    .retire_valid      (retire_valid),
+    .retire_parity     (retire_parity),
+    .retire_macro      (retire_macro),
+    .retire_word       (retire_word),
+    .retire_data_valid (retire_data_valid[0]),
+    .retire_data       (retire_data[0]),
+    .sweep_start       (bank_sweep_start),
+    .sweep_busy        (bank_sweep_busy[0]),
+    .idle              (bank_idle[0]),
+    .bist_en           (bist_en),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_invert       (bist_invert),
+    .bist_checker      (bist_checker),
+    .bist_compare      (bist_compare),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[1:0])
+  );
+
+  acc_bank #(
+    .BANK       (1),
+    .WC_ENTRIES (WC_ENTRIES)
+  ) u_bank1 (
+    .clk               (core_clk),
+    .rst_n             (rst_video_n),
+    .bist_rst_n        (rst_core_n),
+    .test_mode         (test_mode),
+    .contrib_valid     (contrib_valid[1]),
+    .contrib_macro     (contrib_macro[1]),
+    .contrib_word      (contrib_word[1]),
+    .contrib_data      (contrib_data[1]),
+    .retire_valid      (retire_valid),
+    .retire_parity     (retire_parity),
+    .retire_macro      (retire_macro),
+    .retire_word       (retire_word),
+    .retire_data_valid (retire_data_valid[1]),
+    .retire_data       (retire_data[1]),
+    .sweep_start       (bank_sweep_start),
+    .sweep_busy        (bank_sweep_busy[1]),
+    .idle              (bank_idle[1]),
+    .bist_en           (bist_en),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_invert       (bist_invert),
+    .bist_checker      (bist_checker),
+    .bist_compare      (bist_compare),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[3:2])
+  );
+
+  acc_bank #(
+    .BANK       (2),
+    .WC_ENTRIES (WC_ENTRIES)
+  ) u_bank2 (
+    .clk               (core_clk),
+    .rst_n             (rst_video_n),
+    .bist_rst_n        (rst_core_n),
+    .test_mode         (test_mode),
+    .contrib_valid     (contrib_valid[2]),
+    .contrib_macro     (contrib_macro[2]),
+    .contrib_word      (contrib_word[2]),
+    .contrib_data      (contrib_data[2]),
+    .retire_valid      (retire_valid),
+    .retire_parity     (retire_parity),
+    .retire_macro      (retire_macro),
+    .retire_word       (retire_word),
+    .retire_data_valid (retire_data_valid[2]),
+    .retire_data       (retire_data[2]),
+    .sweep_start       (bank_sweep_start),
+    .sweep_busy        (bank_sweep_busy[2]),
+    .idle              (bank_idle[2]),
+    .bist_en           (bist_en),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_invert       (bist_invert),
+    .bist_checker      (bist_checker),
+    .bist_compare      (bist_compare),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[5:4])
+  );
+
+  acc_bank #(
+    .BANK       (3),
+    .WC_ENTRIES (WC_ENTRIES)
+  ) u_bank3 (
+    .clk               (core_clk),
+    .rst_n             (rst_video_n),
+    .bist_rst_n        (rst_core_n),
+    .test_mode         (test_mode),
+    .contrib_valid     (contrib_valid[3]),
+    .contrib_macro     (contrib_macro[3]),
+    .contrib_word      (contrib_word[3]),
+    .contrib_data      (contrib_data[3]),
+    .retire_valid      (retire_valid),
+    .retire_parity     (retire_parity),
+    .retire_macro      (retire_macro),
+    .retire_word       (retire_word),
+    .retire_data_valid (retire_data_valid[3]),
+    .retire_data       (retire_data[3]),
+    .sweep_start       (bank_sweep_start),
+    .sweep_busy        (bank_sweep_busy[3]),
+    .idle              (bank_idle[3]),
+    .bist_en           (bist_en),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_invert       (bist_invert),
+    .bist_checker      (bist_checker),
+    .bist_compare      (bist_compare),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[7:6])
+  );
+
+  assign sweep_busy = (bank_sweep_busy != 4'd0);
+
+  // ----------------------------------------------------------------------------
+  // Normalizer
   // ----------------------------------------------------------------------------
 
   logic        out_push;
   logic [24:0] out_push_word;
   logic        out_full;
+  logic        norm_idle;
 
-  assign sweep_busy     = 1'b0;
-  assign bist_fail[7:0] = 8'd0;
-  assign out_push       = 1'b0;
-  assign out_push_word  = 25'd0;
+  normalizer u_norm (
+    .clk               (core_clk),
+    .rst_n             (rst_video_n),
+    .test_mode         (test_mode),
+    .frame_start       (frame_start),
+    .warp_active       (warp_active),
+    .frame_abort       (frame_abort),
+    .line_end          (line_end),
+    .line_end_index    (line_end_index),
+    .retire_valid      (retire_valid),
+    .retire_parity     (retire_parity),
+    .retire_macro      (retire_macro),
+    .retire_word       (retire_word),
+    .retire_data_valid (retire_data_valid),
+    .retire_data       (retire_data),
+    .out_push          (out_push),
+    .out_word          (out_push_word),
+    .out_full          (out_full),
+    .sweep_request     (sweep_request),
+    .idle              (norm_idle)
+  );
 
-  assign video_idle = interp_idle && !warp_active;
+  // A BIST start also needs every unit that can touch a bank to be idle.
+  assign video_idle = interp_idle && splat_idle && (bank_idle == 4'hf) && norm_idle && !warp_active;
 
   // ----------------------------------------------------------------------------
   // Video output
