@@ -20,11 +20,11 @@ export NUM_CORES     = 6
 
 SYNTH_TOOL   = gatesyn
 LAYOUT_TOOL  = laypnr -exit -no_splash
-PICTURE_TOOL = openroad -exit -no_splash -no_init
+OPEN_TOOL    = openroad -exit -no_splash -no_init
 STAMP_DIR    = $(BUILD_DIR)/stamps
 
 .PHONY: synth floorplan pdn scan gpl stitch dpl place_timing place_def pictures flow_clean
-.PHONY: check_floorplan FORCE
+.PHONY: check_floorplan check_floorplan_case FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -160,11 +160,18 @@ $(REPORTS_DIR)/4_dpl_timing.rpt: $(STAMP_DIR)/place_timing
 pictures: $(BUILD_DIR)/4_dpl.def
 	@mkdir -p $(REPORTS_DIR)
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $<) PICTURE=$(abspath $(REPORTS_DIR))/4_dpl.png \
-	$(PICTURE_TOOL) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	$(OPEN_TOOL) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 check_floorplan: $(BUILD_DIR)/4_dpl.def
-	INPUT_DEF=$(abspath $<) $(PICTURE_TOOL) scripts/check_floorplan.tcl
+	INPUT_DEF=$(abspath $<) $(OPEN_TOOL) scripts/check_floorplan.tcl
+
+# The check must fail on the bad floorplan kept among the test cases.
+check_floorplan_case:
+	@mkdir -p $(LOG_DIR)
+	! INPUT_DEF=$(CURDIR)/tests/cases/check_floorplan/bad_floorplan.def \
+	  $(OPEN_TOOL) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_case.log 2>&1
+	@grep -c "^FAIL" $(LOG_DIR)/check_floorplan_case.log
 
 flow_clean:
 	rm -rf $(BUILD_DIR)/[1-9]_* $(STAMP_DIR) $(REPORTS_DIR) $(LOG_DIR)
