@@ -59,8 +59,42 @@ connect_by_abutment
 global_connect
 
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset $::env(IO_BONDPAD_OFFSET) u_pad_*
-place_io_terminals u_pad_*/pad
 remove_io_rows
+
+# Each signal port is pinned on Metal5 where its pad meets the bond pad, in place
+# of the TopMetal2 pin that the bond pad gives it, because only supplies may use
+# the top metals.
+set block [ord::get_db_block]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set pad_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match "sg13g2_IOPad*" [[[$iterm getInst] getMaster] getName]]} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq ""} {
+    error "port [$bterm getName] reaches no pad"
+  }
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $metal5} {
+        continue
+      }
+      set rect [odb::Rect pin_rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [[$pad_pin getInst] getTransform] apply $rect
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $metal5 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
 
 # Every pad instance of the netlist must stand in exactly one side's list.
 set listed [concat $::env(IO_WEST_PINS) $::env(IO_NORTH_PINS) $::env(IO_EAST_PINS) $::env(IO_SOUTH_PINS)]
@@ -82,7 +116,6 @@ foreach name $listed {
 
 # Positions are worked out in database units, so that they stay exact on the
 # manufacturing grid.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.48 * $dbu)}]
