@@ -202,6 +202,21 @@ check_macros
 puts "core [microns [$core dx]] x [microns $core_height] um, channel [microns $channel] um,\
  north band [microns [expr {[$core yMax] - $north_ram1 - $bank_height}]] um,\
  spine [microns [expr {$east_x - $west_x - $bank_width}]] um"
+# Core side that the netlist's own cell area would need at 56%, before scan,
+# clock tree and repair add to it
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match "CORE*" [$master getType]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "netlist cell area %.0f um2, macro area %.0f um2, core side at 56%% %.1f um" \
+  $cell_area $macro_area [expr {sqrt($cell_area / 0.56 + $macro_area)}]]
 report_design_area
 
 write_db $::env(OUTPUT_DB)

@@ -10,8 +10,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(INPUT_DEF)
 
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Instances/Physical/*" visible true
-save_image -resolution 2.0 $::env(PICTURE)
+# Supply wires are left out so that the cells and macros show.
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE)
