@@ -1,0 +1,79 @@
+// ==============================================================================
+// RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+// Mesh SRAM model with injectable stuck bit
+// ==============================================================================
+
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic [31:0] memory [512];
+  logic [31:0] read_data;
+  int          index;
+
+  initial begin
+    index = sram_fault_pkg::macro_index($sformatf("%m"));
+  end
+
+  // ----------------------------------------------------------------------------
+  // BIST port selection
+  // ----------------------------------------------------------------------------
+
+  wire        clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  wire        enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  wire        write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  wire        read    = A_BIST_EN ? A_BIST_REN  : A_REN;
+  wire [8:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0] data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  wire [31:0] mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
+
+  function automatic logic [31:0] faulted(logic [31:0] value, logic [8:0] word);
+    logic [31:0] result;
+    result = value;
+    if (sram_fault_pkg::faulty_macro == index && index >= 0) begin
+      if (sram_fault_pkg::fault_address < 0 || int'(word) == sram_fault_pkg::fault_address) begin
+        result[sram_fault_pkg::fault_bit % 32] = sram_fault_pkg::fault_value;
+      end
+    end
+    return result;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Array
+  // ----------------------------------------------------------------------------
+
+  // A write with REN high also drives the written word onto DOUT. DOUT holds
+  // in every cycle without a read.
+  always @(posedge clock) begin
+    if (enable === 1'b1 && write === 1'b1) begin
+      memory[address] <= (memory[address] & ~mask) | (data & mask);
+      if (read === 1'b1) begin
+        read_data <= faulted((memory[address] & ~mask) | (data & mask), address);
+      end
+    end else if (enable === 1'b1 && read === 1'b1) begin
+      read_data <= faulted(memory[address], address);
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule
