@@ -91,6 +91,11 @@ from   = ["u_core.u_spi.req_toggle*"]
 reason = "The SPI request toggle changes once per request and enters sync_2ff in the register file"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_vin.overflow_toggle_q", "u_core.u_vin.frame_error_toggle_q"]
+reason = "Status events of the PCLK_IN domain toggle once per event and enter u_event_sync"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_in_fifo.mem_q*", "u_core.u_out_fifo.mem_q*"]
 reason = """A FIFO word is read only after the synchronized write pointer shows it, at \
