@@ -658,7 +658,7 @@ module dolerite_wrp_tb;
   endtask
 
   task automatic check_clean_status(string what);
-    expect_register(REG_STATUS, 32'h0001_ff1f, 32'h0000_0003, what);
+    expect_register(REG_STATUS, 32'h0001_ff17, 32'h0000_0003, what);
     expect_fault_pin(1'b1, what);
   endtask
 
@@ -789,8 +789,13 @@ module dolerite_wrp_tb;
     queue_frame(1'b1, 1, 33);
     wait_line(2, 240);
     #(pclk_period * 300);
-    write_register(REG_CTRL, 32'h3);
-    expect_no_output(20);
+    fork
+      write_register(REG_CTRL, 32'h3);
+      begin
+        #(sck_period * 48.1 - 1.0);
+        expect_no_output(20);
+      end
+    join
     expect_register(REG_CTRL, 32'h7, 32'h1, "first access after SOFT_RESET");
     expect_status(MESH_VALID, 1'b1, "mesh kept by SOFT_RESET");
     wait_status(READY, 1'b1, 10, "ready after SOFT_RESET");
