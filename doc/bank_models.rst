@@ -199,4 +199,6 @@ is a real input line between a retire and the next use of the word, which the
 models shorten to the tightest case. Contributions have a weight of 1 and the
 cap acts above 2, so sums never saturate. ``WC_ENTRIES`` is 2 in the models
 against 8 in the design. Every hazard above needs only one eviction in flight,
-which two entries already give, but wider buffers were not run.
+which two entries already give. The pipeline model with ``ENTRIES`` set to 3
+also passes (457,210 states in 4 s) and its faulty variants fail, but that size
+is not part of the make target, and wider buffers were not run.
