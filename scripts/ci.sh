@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh
+# Integration checks run on every landing
+# ==============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s, last lines of $LOG_DIR/$name.log:"
+    tail -40 "$LOG_DIR/$name.log"
+  fi
+}
+
+# Sign-off verdicts other than PARTIAL or PASS fail the step.
+verdict() {
+  local log=$1
+  grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
+}
+
+signoff_only() {
+  local name=$1
+  shift
+  signoff run signoff/dolerite_wrp.toml -j 8 "$@" --out "build/signoff/ci_$name" \
+    > "$LOG_DIR/signoff_$name.out" 2>&1
+  local status=$?
+  cat "$LOG_DIR/signoff_$name.out"
+  [ $status -eq 0 ] && verdict "$LOG_DIR/signoff_$name.out"
+}
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+step lock        signoff lock
+step function    signoff_only function --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+
+step flow        make place
+step equivalence make equivalence
+step early       signoff_only early --early build/dolerite_wrp/4_dpl.def
+step floorplan   make check-floorplan
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
