@@ -365,7 +365,8 @@ selected weight sum in parallel with the add.
 
 The buffer holds ``WC_ENTRIES`` entries, is fully associative and replaces the
 oldest entry. An entry leaves it only by eviction or by retirement. Its rules
-are these:
+are listed below, and their ordering is model-checked as described in section
+14.
 
 * The eviction register stays visible to the compare until it is replaced
   or invalidated by a retire, so that it covers every read that the SRAM sampled before the eviction
@@ -768,3 +769,5 @@ Figure             Source                                  Limit
 cycles_per_kpixel  LINE_LOAD at the end of each video run  3,000 at most
 bist_cycles        BIST_CYCLES after a run                 24,999 at most
 =================  ======================================  ==============
+
+.. include:: bank_models.rst
