@@ -533,7 +533,10 @@ Pads         22 pads of 80 um, two 180 um corners, seal ring   2,260 um a side
 ===========  ================================================  ===============
 
 The pads leave about 360 um of filler on each side, so the die is set by the
-core. The outline is fixed at RTL freeze from the measured cell area.
+core. The floorplan snaps the core to the cell grid, 3,922 sites by 498 rows
+(1,882.56 x 1,882.44 um), in a die of 2,623 um, a whole number of microns so
+that the pad rows fill without a gap. The outline is fixed at RTL freeze from
+the measured cell area.
 
 9.2 Pads
 --------
