@@ -587,7 +587,7 @@ that reach the core while READY is 0 are dropped and counted in DROP_COUNT.
 9.2 First access after reset
 ----------------------------
 
-An SPI frame that starts as soon as RST_N has risen is served in full. Reads
+An SPI frame whose SPI_CS_N falls 55 ns after RST_N rises is served in full. Reads
 return the reset values of section 6, with READY = 0 and SWEEP_BUSY = 1 until
 the sweep ends. Writes of WARP_EN = 1, MESH_DATA and SOFT_RESET are refused
 until READY = 1, and a write that lands in the first cycle with READY = 1 is
