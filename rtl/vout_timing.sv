@@ -26,12 +26,303 @@ module vout_timing (
   output logic        underflow_toggle
 );
 
-  assign fifo_pop         = 1'b0;
-  assign vout_hsync       = 1'b0;
-  assign vout_vsync       = 1'b0;
-  assign vout_de          = 1'b0;
-  assign vout_rgb         = '0;
-  assign pclk_out         = ~clk;
-  assign underflow_toggle = 1'b0;
+  localparam int         POSITION_BITS = 13;
+  localparam int         LINE_DELAY    = 10;
+  localparam logic [3:0] EDGE_LINES    = 4'd10;
+  localparam logic [8:0] FRAME_ROWS    = 9'd480;
+  localparam logic [9:0] LINE_PIXELS   = 10'd800;
+
+  typedef logic [POSITION_BITS-1:0] position_t;
+
+  // ----------------------------------------------------------------------------
+  // Forwarded clock
+  // ----------------------------------------------------------------------------
+
+  assign pclk_out = ~clk;
+
+  // ----------------------------------------------------------------------------
+  // Raster delay
+  // ----------------------------------------------------------------------------
+
+  // Three stages here and the capture register make K = 4, and the first stage
+  // sits beside the output side instead of the input pins.
+  logic [2:0] hsync_pipe_q;
+  logic [2:0] vsync_pipe_q;
+  logic [2:0] de_pipe_q;
+  logic       hsync_prev_q;
+  logic       vsync_prev_q;
+  logic       de_prev_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hsync_pipe_q <= 3'd0;
+      vsync_pipe_q <= 3'd0;
+      de_pipe_q    <= 3'd0;
+      hsync_prev_q <= 1'b0;
+      vsync_prev_q <= 1'b0;
+      de_prev_q    <= 1'b0;
+    end else begin
+      hsync_pipe_q <= {hsync_pipe_q[1:0], in_hsync};
+      vsync_pipe_q <= {vsync_pipe_q[1:0], in_vsync};
+      de_pipe_q    <= {de_pipe_q[1:0], in_de};
+      hsync_prev_q <= hsync_pipe_q[2];
+      vsync_prev_q <= vsync_pipe_q[2];
+      de_prev_q    <= de_pipe_q[2];
+    end
+  end
+
+  logic hsync_rise;
+  logic vsync_rise;
+  logic vsync_fall;
+  logic de_rise;
+
+  assign hsync_rise = hsync_pipe_q[2] && !hsync_prev_q;
+  assign vsync_rise = vsync_pipe_q[2] && !vsync_prev_q;
+  assign vsync_fall = !vsync_pipe_q[2] && vsync_prev_q;
+  assign de_rise    = de_pipe_q[2] && !de_prev_q;
+
+  // ----------------------------------------------------------------------------
+  // Position in the line
+  // ----------------------------------------------------------------------------
+
+  logic      line_known_q;
+  position_t position_q;
+  position_t position;
+
+  assign position = hsync_rise ? '0 : position_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_known_q <= 1'b0;
+      position_q   <= '0;
+    end else begin
+      if (hsync_rise) begin
+        line_known_q <= 1'b1;
+      end
+      if (position != '1) begin
+        position_q <= position + 1'b1;
+      end else begin
+        position_q <= position;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Row record queue
+  // ----------------------------------------------------------------------------
+
+  // One record per input line: whether it carried an active row, whether that was
+  // row 0, and where its DE started. Entry LINE_DELAY-1 is the line ten back.
+  logic                    frame_seen_q;
+  logic [8:0]              rows_q;
+  logic                    record_valid_q;
+  logic                    record_first_q;
+  position_t               record_position_q;
+  logic [LINE_DELAY-1:0]   queue_valid_q;
+  logic [LINE_DELAY-1:0]   queue_first_q;
+  position_t               queue_position_q [LINE_DELAY];
+  logic                    row_taken;
+
+  assign row_taken = de_rise && frame_seen_q && line_known_q && (rows_q != FRAME_ROWS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_seen_q      <= 1'b0;
+      rows_q            <= FRAME_ROWS;
+      record_valid_q    <= 1'b0;
+      record_first_q    <= 1'b0;
+      record_position_q <= '0;
+      queue_valid_q     <= '0;
+      queue_first_q     <= '0;
+      for (int i = 0; i < LINE_DELAY; i++) begin
+        queue_position_q[i] <= '0;
+      end
+    end else begin
+      if (hsync_rise) begin
+        queue_valid_q       <= {queue_valid_q[LINE_DELAY-2:0], record_valid_q};
+        queue_first_q       <= {queue_first_q[LINE_DELAY-2:0], record_first_q};
+        queue_position_q[0] <= record_position_q;
+        for (int i = 1; i < LINE_DELAY; i++) begin
+          queue_position_q[i] <= queue_position_q[i-1];
+        end
+        record_valid_q <= 1'b0;
+      end
+
+      if (row_taken) begin
+        record_valid_q    <= 1'b1;
+        record_first_q    <= (rows_q == 9'd0);
+        record_position_q <= position;
+        rows_q            <= rows_q + 9'd1;
+      end
+
+      // A new frame drops every row of the old one that has not started yet.
+      if (vsync_rise) begin
+        frame_seen_q   <= 1'b1;
+        rows_q         <= 9'd0;
+        record_valid_q <= 1'b0;
+        queue_valid_q  <= '0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Output rows
+  // ----------------------------------------------------------------------------
+
+  // On the line-start cycle the queue has not shifted yet, so the line ten back
+  // is one entry earlier.
+  logic      replay_valid;
+  logic      replay_first;
+  position_t replay_position;
+  logic      row_start;
+
+  assign replay_valid    = hsync_rise ? queue_valid_q[LINE_DELAY-2] : queue_valid_q[LINE_DELAY-1];
+  assign replay_first    = hsync_rise ? queue_first_q[LINE_DELAY-2] : queue_first_q[LINE_DELAY-1];
+  assign replay_position = hsync_rise ? queue_position_q[LINE_DELAY-2] : queue_position_q[LINE_DELAY-1];
+  assign row_start       = replay_valid && (position == replay_position) && !vsync_rise;
+
+  logic [9:0] pixels_left_q;
+  logic       frame_warped_q;
+  logic       warped;
+  logic       de_next;
+  logic       warp_sync;
+
+  sync_2ff u_warp_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (warp_active),
+    .q     (warp_sync)
+  );
+
+  // The frame kind is taken when output row 0 starts. The core decided it when
+  // input row 0 arrived, ten lines earlier.
+  assign warped  = (row_start && replay_first) ? warp_sync : frame_warped_q;
+  assign de_next = row_start || (pixels_left_q != 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixels_left_q  <= 10'd0;
+      frame_warped_q <= 1'b0;
+    end else begin
+      if (row_start) begin
+        pixels_left_q <= LINE_PIXELS - 10'd1;
+      end else if (pixels_left_q != 10'd0) begin
+        pixels_left_q <= pixels_left_q - 10'd1;
+      end
+      if (row_start && replay_first) begin
+        frame_warped_q <= warp_sync;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // FIFO side
+  // ----------------------------------------------------------------------------
+
+  // After each VSYNC, words are dropped until the first pixel of a warped frame
+  // is at the head, which realigns the output after an aborted or broken frame.
+  logic seek_q;
+  logic seek_pop;
+  logic pixel_pop;
+  logic missing;
+
+  assign seek_pop  = seek_q && !fifo_empty && !fifo_word[24];
+  assign pixel_pop = de_next && warped && !seek_q && !fifo_empty;
+  assign missing   = de_next && warped && (seek_q || fifo_empty);
+  assign fifo_pop  = seek_pop || pixel_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seek_q <= 1'b1;
+    end else if (vsync_rise) begin
+      seek_q <= 1'b1;
+    end else if (seek_q && !fifo_empty && fifo_word[24]) begin
+      seek_q <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Output registers
+  // ----------------------------------------------------------------------------
+
+  // A VSYNC edge is replayed at the same position ten line starts later.
+  logic      rise_pending_q;
+  logic [3:0] rise_lines_q;
+  position_t rise_position_q;
+  logic      fall_pending_q;
+  logic [3:0] fall_lines_q;
+  position_t fall_position_q;
+  logic      rise_fire;
+  logic      fall_fire;
+  logic [3:0] rise_lines;
+  logic [3:0] fall_lines;
+
+  assign rise_lines = hsync_rise ? rise_lines_q - 4'd1 : rise_lines_q;
+  assign fall_lines = hsync_rise ? fall_lines_q - 4'd1 : fall_lines_q;
+  assign rise_fire  = rise_pending_q && (rise_lines == 4'd0) && (position == rise_position_q);
+  assign fall_fire  = fall_pending_q && (fall_lines == 4'd0) && (position == fall_position_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_pending_q  <= 1'b0;
+      rise_lines_q    <= 4'd0;
+      rise_position_q <= '0;
+      fall_pending_q  <= 1'b0;
+      fall_lines_q    <= 4'd0;
+      fall_position_q <= '0;
+    end else begin
+      if (vsync_rise && line_known_q) begin
+        rise_pending_q  <= 1'b1;
+        rise_lines_q    <= EDGE_LINES;
+        rise_position_q <= position;
+      end else if (rise_fire) begin
+        rise_pending_q <= 1'b0;
+      end else if (rise_pending_q && hsync_rise) begin
+        rise_lines_q <= rise_lines;
+      end
+
+      if (vsync_fall && line_known_q) begin
+        fall_pending_q  <= 1'b1;
+        fall_lines_q    <= EDGE_LINES;
+        fall_position_q <= position;
+      end else if (fall_fire) begin
+        fall_pending_q <= 1'b0;
+      end else if (fall_pending_q && hsync_rise) begin
+        fall_lines_q <= fall_lines;
+      end
+    end
+  end
+
+  logic        vout_hsync_q;
+  logic        vout_vsync_q;
+  logic        vout_de_q;
+  logic [23:0] vout_rgb_q;
+  logic        underflow_toggle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vout_hsync_q       <= 1'b0;
+      vout_vsync_q       <= 1'b0;
+      vout_de_q          <= 1'b0;
+      vout_rgb_q         <= 24'd0;
+      underflow_toggle_q <= 1'b0;
+    end else begin
+      vout_hsync_q <= hsync_pipe_q[2];
+      if (rise_fire) begin
+        vout_vsync_q <= 1'b1;
+      end else if (fall_fire) begin
+        vout_vsync_q <= 1'b0;
+      end
+      vout_de_q          <= de_next;
+      vout_rgb_q         <= pixel_pop ? fifo_word[23:0] : 24'd0;
+      underflow_toggle_q <= underflow_toggle_q ^ missing;
+    end
+  end
+
+  assign vout_hsync       = vout_hsync_q;
+  assign vout_vsync       = vout_vsync_q;
+  assign vout_de          = vout_de_q;
+  assign vout_rgb         = vout_rgb_q;
+  assign underflow_toggle = underflow_toggle_q;
 
 endmodule
