@@ -153,6 +153,9 @@ module mesh_interp (
   // Column fetch
   // ----------------------------------------------------------------------------
 
+  // The row base 26j is registered from the fetch row, one cycle behind it. The
+  // first read after a restart comes a frame later and sees the new base.
+  //
   // A column value is one mesh column blended vertically for the current row,
   // C = 32 * P(i,j) + fy * (P(i,j+1) - P(i,j)), for dx and dy. The first read
   // is sent in phase 0, the second in phase 1, and phase 2 is left for
@@ -260,10 +263,10 @@ module mesh_interp (
       fetch_flight_q <= 2'd0;
     end else begin
       fetch_flight_q <= fetch_flight_q + 2'(fetch_issue) - 2'(fetch_land);
+      fetch_base_q   <= ROW_STRIDE * 9'(fetch_row_q[8:5]);
       if (fetch_restart) begin
         fetch_valid_q  <= 1'b1;
         fetch_row_q    <= fetch_restart_row;
-        fetch_base_q   <= ROW_STRIDE * 9'(fetch_restart_row[8:5]);
         fetch_fy_q     <= fetch_restart_row[4:0];
         fetch_column_q <= 5'd0;
       end else if (fetch_issue) begin
@@ -378,9 +381,11 @@ module mesh_interp (
 
   logic [1:0]  mode_q;
   logic [9:0]  line_q;
+  logic [9:0]  next_row_q;
   logic        line_open_q;
   logic [9:0]  x_q;
   logic        sof_fetched_q;
+  logic        sof_warped_q;
   logic [1:0]  head_kind;
   logic [1:0]  new_mode;
   logic [9:0]  next_row;
@@ -406,11 +411,15 @@ module mesh_interp (
   assign head_kind  = in_word[25:24];
   assign warped     = (mode_q == MODE_WARPED);
   assign frame_open = (mode_q != MODE_NONE);
-  assign next_row   = line_q + 10'd1;
+  assign next_row   = next_row_q;
   assign row_ready  = fetch_valid_q && cell_ready && (fetch_row_q == next_row[8:0]);
 
+  // The frame kind is fixed when the first pixel reaches the head of the FIFO,
+  // even though a warped frame then waits for its first columns.
   always_comb begin
-    if (clearing) begin
+    if (sof_warped_q) begin
+      new_mode = MODE_WARPED;
+    end else if (clearing) begin
       new_mode = MODE_IGNORED;
     end else if (warp_en) begin
       new_mode = MODE_WARPED;
@@ -541,26 +550,34 @@ module mesh_interp (
     if (!rst_n) begin
       mode_q        <= MODE_NONE;
       line_q        <= 10'd0;
+      next_row_q    <= 10'd1;
       line_open_q   <= 1'b0;
       x_q           <= 10'd0;
       sof_fetched_q <= 1'b0;
+      sof_warped_q  <= 1'b0;
     end else begin
       if (fetch_restart && (fetch_restart_row == 9'd0) && !pop) begin
         sof_fetched_q <= 1'b1;
+      end
+      if (phase0 && !in_empty && (head_kind == KIND_FRAME) && !pop && (new_mode == MODE_WARPED)) begin
+        sof_warped_q <= 1'b1;
       end
 
       if (pop && (head_kind == KIND_FRAME)) begin
         mode_q        <= new_mode;
         line_q        <= 10'd0;
+        next_row_q    <= 10'd1;
         line_open_q   <= 1'b1;
         x_q           <= 10'd1;
         sof_fetched_q <= 1'b0;
+        sof_warped_q  <= 1'b0;
       end else if (close_line) begin
         line_open_q <= 1'b0;
       end else if (pop && !discard) begin
         case (head_kind)
           KIND_ROW: begin
             line_q      <= next_row;
+            next_row_q  <= next_row + 10'd1;
             line_open_q <= 1'b1;
             x_q         <= 10'd1;
           end
@@ -571,7 +588,8 @@ module mesh_interp (
             end
           end
           default: begin
-            line_q <= next_row;
+            line_q     <= next_row;
+            next_row_q <= next_row + 10'd1;
             if (next_row == LAST_LINE) begin
               mode_q <= MODE_NONE;
             end
@@ -858,7 +876,7 @@ module mesh_interp (
       idle_q          <= 1'b0;
     end else begin
       pixel_dropped_q <= pop && count_drop && (head_kind != KIND_MARKER);
-      idle_q          <= !warped && !token_valid && !s1_valid_q && !s3_valid_q && fetch_idle
+      idle_q          <= !warped && !sof_warped_q && !token_valid && !s1_valid_q && !s3_valid_q && fetch_idle
                          && !(pop && (new_mode == MODE_WARPED) && (head_kind == KIND_FRAME));
     end
   end
