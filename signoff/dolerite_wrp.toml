@@ -92,8 +92,14 @@ reason = "The SPI request toggle changes once per request and enters sync_2ff in
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_vin.overflow_toggle_q", "u_core.u_vin.frame_error_toggle_q"]
+from   = ["u_core.u_vin.overflow_toggle_q", "u_core.u_vin.frame_error_toggle_q",
+          "u_core.u_vout.underflow_toggle_q"]
 reason = "Status events of the PCLK_IN domain toggle once per event and enter u_event_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_interp.warp_active_q"]
+reason = "WARP_EN as sampled at a frame start is a level that changes once per frame and enters u_warp_sync"
 
 [[crossing]]
 scheme = "qualified"
