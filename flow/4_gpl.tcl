@@ -8,6 +8,10 @@ source $::env(FLOW_DIR)/load.tcl
 check_macros
 check_endpoints
 
+# The scan enable has no tree until the stitch step, so placement times the
+# design with it held low. Otherwise its 8,000 unbuffered loads set every slack.
+set_case_analysis 0 [get_ports SCAN_EN]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

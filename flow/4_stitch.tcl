@@ -144,8 +144,9 @@ close $report
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
-# Scan enable reaches every flop, so it is split by location into groups of at
-# most eight loads, each behind a buffer at the group's centre, up to the pad.
+# Scan enable reaches every flop. The loads are cut by location into groups of at
+# most eight, each behind a buffer at the group's centre, and the buffers are
+# grouped the same way, level by level, up to the pad.
 set buffer_master [$db findMaster sg13g2_buf_4]
 set tree_fanout 8
 set buffer_count 0
@@ -164,30 +165,25 @@ proc split_loads {loads parts} {
     [split_loads [lrange $sorted $cut end] [expr {$parts - $half}]]]
 }
 
-proc build_tree {loads level} {
+proc buffer_level {loads level} {
   upvar #0 block block buffer_master buffer_master tree_fanout tree_fanout buffer_count buffer_count
-  if {[llength $loads] > $tree_fanout} {
-    set parts [expr {min($tree_fanout, int(ceil(double([llength $loads]) / $tree_fanout)))}]
-    set inputs {}
-    foreach group [split_loads $loads $parts] {
-      lappend inputs [build_tree $group [expr {$level + 1}]]
+  set parts [expr {([llength $loads] + $tree_fanout - 1) / $tree_fanout}]
+  set inputs {}
+  foreach group [split_loads $loads $parts] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    incr buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master [odb_name "u_core/scan_en_buf_${level}_$buffer_count"]]
+    set net [odb::dbNet_create $block [odb_name "u_core/scan_en_${level}_$buffer_count"]]
+    [$buffer findITerm X] connect $net
+    foreach load $group {
+      [lindex $load 0] connect $net
     }
-    set loads $inputs
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] $x $y]
   }
-  set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
-  incr buffer_count
-  set name [odb_name "u_core/scan_en_buf_${level}_$buffer_count"]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block [odb_name "u_core/scan_en_${level}_$buffer_count"]]
-  [$buffer findITerm X] connect $net
-  foreach load $loads {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return [list [$buffer findITerm A] $x $y]
+  return $inputs
 }
 
 # Placement may have buffered the enable already. Those buffers and inverter
@@ -238,9 +234,15 @@ foreach iterm [$scan_en getITerms] {
     error "scan enable also reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
-set root [build_tree $loads 0]
-[lindex $root 0] connect $scan_en
-puts "scan enable: [llength $loads] loads, $buffer_count buffers, [dict size $old_buffers] buffers removed"
+set level 0
+while {[llength $loads] > $tree_fanout} {
+  set loads [buffer_level $loads $level]
+  incr level
+}
+foreach load $loads {
+  [lindex $load 0] connect $scan_en
+}
+puts "scan enable: $level levels, $buffer_count buffers, [dict size $old_buffers] old buffers removed"
 
 global_connect
 write_db $::env(OUTPUT_DB)
