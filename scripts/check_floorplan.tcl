@@ -284,6 +284,7 @@ if {$clock_index < 0 || [lindex $south_order [expr {$clock_index - 1}]] ne "u_pa
 # ------------------------------------------------------------------------------
 
 array unset bank_box
+set failures_before $failures
 foreach inst $macros {
   set name [plain_name $inst]
   set box [box_of $inst]
@@ -339,7 +340,7 @@ if {[array size bank_box] != 8 || ![info exists mesh_box]} {
   if {[lindex $mesh_box 1] < [lindex $bank_box(2,1) 3]} {
     fail "the mesh macro is not in the north band"
   }
-  if {$failures == 0} {
+  if {$failures == $failures_before} {
     pass "macro columns, orientations and mesh position"
   }
 }
