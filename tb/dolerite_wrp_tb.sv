@@ -552,13 +552,25 @@ module dolerite_wrp_tb;
     frame_queue.push_back(next);
   endtask
 
+  // While a soft reset crosses into the PCLK_IN domain the outputs may still
+  // run for a few cycles, so nothing is checked until it has landed.
+  task automatic stop_checks();
+    for (int k = 0; k < HISTORY; k++) begin
+      history[k].check_video = 1'b0;
+      history[k].check_sync  = 1'b0;
+    end
+    frame_unchecked = 1'b1;
+    sync_check_from = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
   // After a reset no row of the frame in progress may leave, and HSYNC is
   // checked again once it has had time to recover.
   task automatic expect_no_output(int recovery_cycles);
     for (int k = 0; k < HISTORY; k++) begin
-      history[k].de         = 1'b0;
-      history[k].vsync      = 1'b0;
-      history[k].check_sync = 1'b0;
+      history[k].check_video = 1'b1;
+      history[k].de          = 1'b0;
+      history[k].vsync       = 1'b0;
+      history[k].check_sync  = 1'b0;
     end
     frame_dropped   = 1'b1;
     sync_check_from = pclk_cycles + recovery_cycles;
@@ -792,6 +804,8 @@ module dolerite_wrp_tb;
       write_register(REG_CTRL, 32'h3);
       begin
         #(sck_period * 48.1 - 1.0);
+        stop_checks();
+        #(300.0);
         expect_no_output(20);
       end
     join
