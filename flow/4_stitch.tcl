@@ -35,6 +35,29 @@ proc output_net {inst} {
   return [$q getNet]
 }
 
+# Functional clock of a flop, found by walking its clock net back through buffers,
+# clock gates and the functional input of the test clock muxes to a clock pad
+proc clock_pad {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    switch -glob $master {
+      sg13g2_IOPad* { return [$cell getName] }
+      sg13g2_buf_* - sg13g2_inv_* { set input A }
+      sg13g2_mux2_* { set input A0 }
+      sg13g2_slgcp_* - sg13g2_lgcp_* { set input CLK }
+      default { return "" }
+    }
+    set net [[$cell findITerm $input] getNet]
+  }
+  return ""
+}
+
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
@@ -42,12 +65,19 @@ proc output_net {inst} {
 # Flops are cut into equal bands by height, one chain a band, lowest first. Each
 # band is walked in three strips, east, west and east again, so that a chain
 # starts near its input pad on the west side and ends near its output pad on the
-# east side.
+# east side. Within a band the PCLK_IN flops come first, then CORE_CLK, then SCK,
+# so that a chain changes clock at most twice and never between the two outer
+# clocks, which share no timing.
+set domain_rank {u_pad_PCLK_IN 0 u_pad_CORE_CLK 1 u_pad_SCK 2}
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
     lassign [center $inst] x y
-    lappend flops [list $inst $x $y]
+    set pad [clock_pad $inst]
+    if {![dict exists $domain_rank $pad]} {
+      error "flop [$inst getName] has no clock from a clock pad"
+    }
+    lappend flops [list $inst $x $y [dict get $domain_rank $pad]]
   }
 }
 set flop_count [llength $flops]
@@ -71,9 +101,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set members [lreverse $members]
     }
     foreach member $members {
-      lappend order [lindex $member 0]
+      lappend order [list [lindex $member 0] [lindex $member 3] [llength $order]]
     }
   }
+  set order [lmap member [lsort -integer -index 1 [lsort -integer -index 2 $order]] {lindex $member 0}]
 
   # A chain never ends on the first stage of a synchronizer.
   set end [expr {[llength $order] - 1}]
