@@ -250,8 +250,8 @@ module mesh_interp (
     end
   end
 
-  assign column_x = {{1{top_x_q[15]}}, top_x_q, 5'd0} + vproduct_x_q;
-  assign column_y = {{1{top_y_q[15]}}, top_y_q, 5'd0} + vproduct_y_q;
+  assign column_x = {top_x_q[15], top_x_q, 5'd0} + vproduct_x_q;
+  assign column_y = {top_y_q[15], top_y_q, 5'd0} + vproduct_y_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
