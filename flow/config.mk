@@ -108,6 +108,9 @@ export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY     = 0.65
+
+# Share of each layer kept free of global routes, more on the crowded low layers
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
