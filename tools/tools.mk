@@ -23,7 +23,7 @@ LAYOUT_TOOL  = laypnr -exit -no_splash
 OPEN_TOOL    = openroad -exit -no_splash -no_init
 STAMP_DIR    = $(BUILD_DIR)/stamps
 
-.PHONY: synth floorplan pdn scan gpl stitch dpl place_timing place_def pictures flow_clean
+.PHONY: synth floorplan pdn scan gpl stitch dpl place_timing place_congestion place_def pictures flow_clean
 .PHONY: check_floorplan check_floorplan_case FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
@@ -35,6 +35,7 @@ stitch:       $(BUILD_DIR)/4_stitch.odb
 dpl:          $(BUILD_DIR)/4_dpl.odb
 place_def:    $(BUILD_DIR)/4_dpl.def
 place_timing: $(REPORTS_DIR)/4_dpl_timing.rpt
+place_congestion: $(REPORTS_DIR)/4_dpl_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -62,6 +63,7 @@ PLACE_VARS     = $(VIEW_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY 
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 STITCH_VARS    = $(VIEW_VARS) SCAN_CHAINS
 TIMING_VARS    = $(VIEW_VARS) OCV_DERATE
+ROUTE_VARS     = $(VIEW_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
 FLOW_COMMON = $(FLOW_DIR)/load.tcl $(SDC_FILE)
 
@@ -88,6 +90,9 @@ $(STAMP_DIR)/dpl: $(BUILD_DIR)/4_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/4_dpl.tcl
 
 $(STAMP_DIR)/place_timing: $(BUILD_DIR)/4_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/report_timing.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(TIMING_VARS))
+
+$(STAMP_DIR)/place_congestion: $(BUILD_DIR)/4_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/report_congestion.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ROUTE_VARS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -152,6 +157,14 @@ $(REPORTS_DIR)/4_dpl_timing.rpt: $(STAMP_DIR)/place_timing
 	  || { tail -20 $(LOG_DIR)/report_timing.log; exit 1; }
 	@mv $@.tmp $@
 	@grep -E "^(wns|tns)" $@
+
+$(REPORTS_DIR)/4_dpl_congestion.rpt: $(STAMP_DIR)/place_congestion
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb CONGESTION_REPORT=$(abspath $@) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_congestion.tcl > $(LOG_DIR)/report_congestion.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_congestion.log; exit 1; }
+	@grep -E "^Total|Tightest" $(LOG_DIR)/report_congestion.log
 
 # ------------------------------------------------------------------------------
 # Pictures and checks

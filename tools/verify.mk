@@ -9,7 +9,7 @@
 VERIFY_DIR     = build/verify
 VERIFY_THREADS = 2
 
-.PHONY: tools-present equivalence reset-x reset-x-rtl reset-x-netlist reset-x-case
+.PHONY: tools-present equivalence equivalence-proof equivalence-case reset-x reset-x-rtl reset-x-netlist reset-x-case
 .PHONY: scan-sim scan-sim-run scan-sim-case bist-netlist bist-netlist-rtl bist-netlist-run
 .PHONY: bist-netlist-case
 
@@ -28,6 +28,71 @@ tools-present:
 	echo "tools present: $(REQUIRED_TOOLS)"
 
 # ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+SYNTH_NETLIST  = $(BUILD_DIR)/1_synth.v
+PLACED_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/4_dpl.v) $(BUILD_DIR)/4_gpl.v)
+SYNTH_STAGES   = $(BUILD_DIR)/synth_stages
+
+# The netlists are read as the flow left them. These targets never start a flow
+# stage, because the flow shares its build folder with other runs.
+# need_file(path, target that makes it)
+define need_file
+	@test -s $(1) || { echo "missing $(1): run make $(2) first"; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The last netlist of the CI flow against the RTL, and a netlist with one gate
+# changed, which must be found unequal.
+EQUIVALENCE_CASE = tests/cases/equivalence/nand_to_nor.sed
+
+equivalence: equivalence-proof equivalence-case
+
+equivalence-proof:
+	$(call need_file,$(PLACED_NETLIST),place)
+	$(call run_equivalence,equivalence,cp $(PLACED_NETLIST),0)
+
+equivalence-case:
+	$(call need_file,$(PLACED_NETLIST),place)
+	$(call run_equivalence,equivalence_case,sed -f $(EQUIVALENCE_CASE) $(PLACED_NETLIST) >,1)
+
+# run_equivalence(name, command that writes the netlist copy to the file given
+# last, expected exit). The checker refuses paths through a symbolic link, such
+# as build/, and inputs in its own folder, so it runs in the resolved folder
+# with its inputs in in/.
+define run_equivalence
+	@test -d $(SYNTH_STAGES) || { echo "missing $(SYNTH_STAGES): run make synth first"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)
+	@set -e; \
+	work=$$(readlink -f $(VERIFY_DIR))/$(1); \
+	rm -rf $$work; \
+	mkdir -p $$work/in; \
+	echo "equivalence $(1): $(PLACED_NETLIST) against the RTL in $$work"; \
+	libs=""; \
+	for lib in $(LIB_FILES); do libs="$$libs, '$$(readlink -f $$lib)'"; done; \
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --all-boxes \
+	  --threads $(VERIFY_THREADS) -o $$work/in/ref.v --findings $$work/in/ref.findings \
+	  $(abspath $(VERILOG_FILES)) > $$work/ref.log 2>&1 \
+	  || { tail -20 $$work/ref.log; echo "$(1): reference not written"; exit 1; }; \
+	$(2) $$work/in/net.v; \
+	cp -r $(SYNTH_STAGES) $$work/in/stages; \
+	sed "s|LIBERTY_FILES|$${libs#, }|" tools/equivalence.yaml > $$work/job.yaml; \
+	status=0; \
+	(cd $$work && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	grep -E "Verdict:" $$work/run.log | sed 's/.*\] Verdict/Verdict/' || true; \
+	if [ $$status -ne $(3) ]; then \
+	  tail -20 $$work/run.log; \
+	  echo "$(1): exit $$status, expected $(3), log in $$work/run.log"; \
+	  exit 1; \
+	fi; \
+	echo "$(1): exit $$status as expected"
+endef
+
+# ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
 
@@ -42,16 +107,6 @@ KIT_MODELS  = $(CELL_MODELS) $(SRAM_MODELS)
 
 SIM = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) \
       --timescale 1ns/1ps -nospecify -DFUNCTIONAL +incdir+tests/common --seed 1
-
-SYNTH_NETLIST  = $(BUILD_DIR)/1_synth.v
-PLACED_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/4_dpl.v) $(BUILD_DIR)/4_gpl.v)
-
-# The netlists are read as the flow left them. These targets never start a flow
-# stage, because the flow shares its build folder with other runs.
-# need_file(path, target that makes it)
-define need_file
-	@test -s $(1) || { echo "missing $(1): run make $(2) first"; exit 1; }
-endef
 
 # run_sim(name, top, files): the run passes on exit 0 with its PASS line
 define run_sim
