@@ -524,8 +524,9 @@ module wrp_core #(
     .idle              (norm_idle)
   );
 
-  // A BIST start also needs every unit that can touch a bank to be idle.
-  assign video_idle = interp_idle && splat_idle && (bank_idle == 4'hf) && norm_idle && !warp_active;
+  // A BIST start also needs every unit that can touch a bank to be idle. The
+  // interpolator and the normalizer stay busy for the whole of a warped frame.
+  assign video_idle = interp_idle && splat_idle && (bank_idle == 4'hf) && norm_idle;
 
   // ----------------------------------------------------------------------------
   // Video output
