@@ -143,8 +143,8 @@ module acc_bank #(
 
   assign retire_take = retire_valid && (retire_parity == ROW_PARITY) && (phase == 2'd1) && video_owner;
 
-  // The retire tag stays for a frame: its compare runs in the next phase 1,
-  // and its clear is written in the phase 2 after that.
+  // The retire tag stays for a frame. Its compare runs in the next phase 1, and
+  // its clear is written in the phase 2 after that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_read <= 1'b0;
@@ -448,9 +448,8 @@ module acc_bank #(
   logic            pin_evict;
   logic [63:0]     write_data;
 
-  // Pins for the coming cycle: the contribution read in phase 0, the eviction
-  // write in phase 1, and the retire read with the previous retire's clear in
-  // phase 2. A sweep writes both macros in every cycle.
+  // A retire read and the clear of the previous retire share phase 2. They land
+  // on different macros, because retires in consecutive frames alternate macros.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_men     <= '0;

@@ -17,8 +17,8 @@ module pixel_divider (
 
   localparam int STAGES = 4;
 
-  // Long division state of one color: partial remainder above, numerator bits
-  // still to bring down below, with quotient bits shifting in from the right.
+  // Long division state of one color. The partial remainder sits above the
+  // numerator bits still to be brought down, and quotient bits shift in below.
   typedef struct packed {
     logic [8:0] remainder;
     logic [7:0] bits;

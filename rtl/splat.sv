@@ -189,7 +189,7 @@ module splat (
   // Contributions
   // ----------------------------------------------------------------------------
 
-  // One multiplier per bank serves the three color lanes in turn: red at the end
+  // One multiplier per bank serves the three color lanes in turn, red at the end
   // of phase 2, green at the end of phase 0 and blue at the end of phase 1. The
   // weights and color hold until then, and the bank samples every lane at the
   // end of the following phase 2.
