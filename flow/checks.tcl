@@ -56,13 +56,30 @@ proc check_supplies {args} {
   }
 }
 
-# Every timing endpoint must be constrained.
+# Every timing endpoint must be constrained. A port that is itself the source of
+# a forwarded clock (PCLK_OUT) carries the clock and needs no output delay.
 proc check_endpoints {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   with_output_to_variable report {
     check_setup -unconstrained_endpoints -verbose
   }
-  if {[string trim $report] ne ""} {
+  set open_ends {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} {
+      continue
+    }
+    if {[lsearch -exact $clock_ports $name] < 0} {
+      lappend open_ends $name
+    }
+  }
+  if {[llength $open_ends] > 0} {
     puts $report
-    error "unconstrained endpoints found"
+    error "[llength $open_ends] unconstrained endpoints, such as [lindex $open_ends 0]"
   }
 }
