@@ -190,59 +190,46 @@ module normalizer (
   end
 
   // ----------------------------------------------------------------------------
-  // Retired pair
+  // Retired pair and division
   // ----------------------------------------------------------------------------
 
-  logic        pair_load;
-  logic        pair_clk;
-  logic        pair_valid;
+  // The banks hold their retire data for a frame, so the even pixel enters the
+  // divider in the cycle its data arrive and the odd pixel in the next cycle,
+  // both straight from the bank registers. Results of requests issued before a
+  // restart are dropped as they arrive.
+  logic        even_valid;
   logic        odd_pending;
-  logic [63:0] entry_even;
-  logic [63:0] entry_odd;
+  logic        odd_upper;
+  logic [63:0] pixel_entry;
+  logic        quotient_valid;
+  logic [23:0] quotient_rgb;
 
-  // Results of requests issued before a restart are dropped as they arrive.
-  assign pair_load = (retire_data_valid != '0) && (flush_count == '0) && !restart;
-
-  clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (pair_load),
-    .test_enable (test_mode),
-    .gated_clk   (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_even <= '0;
-      entry_odd  <= '0;
-    end else begin
-      entry_even <= retire_data_valid[2] ? retire_data[2] : retire_data[0];
-      entry_odd  <= retire_data_valid[3] ? retire_data[3] : retire_data[1];
-    end
-  end
+  assign even_valid = (retire_data_valid != '0) && (flush_count == '0) && !restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid  <= 1'b0;
       odd_pending <= 1'b0;
+      odd_upper   <= 1'b0;
     end else begin
-      pair_valid  <= pair_load;
-      odd_pending <= pair_valid && !restart;
+      odd_pending <= even_valid;
+      odd_upper   <= retire_data_valid[3];
     end
   end
 
-  // ----------------------------------------------------------------------------
-  // Division
-  // ----------------------------------------------------------------------------
-
-  logic        quotient_valid;
-  logic [23:0] quotient_rgb;
+  always_comb begin
+    if (odd_pending) begin
+      pixel_entry = odd_upper ? retire_data[3] : retire_data[1];
+    end else begin
+      pixel_entry = retire_data_valid[2] ? retire_data[2] : retire_data[0];
+    end
+  end
 
   pixel_divider u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (restart),
-    .in_valid  (pair_valid || odd_pending),
-    .in_entry  (odd_pending ? entry_odd : entry_even),
+    .in_valid  (even_valid || odd_pending),
+    .in_entry  (pixel_entry),
     .out_valid (quotient_valid),
     .out_rgb   (quotient_rgb)
   );
