@@ -15,11 +15,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 estimate_parasitics -placement
 
 with_output_to_variable report {
-  puts "wns [format %.3f [worst_negative_slack -max]]"
+  puts "worst setup slack [format %.3f [worst_slack -max]]"
   puts "tns [format %.3f [total_negative_slack -max]]"
   puts "worst hold slack [format %.3f [worst_slack -min]]"
   puts ""
   report_clock_properties
+  report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -group_path_count 2 -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
