@@ -156,7 +156,7 @@ $(REPORTS_DIR)/4_dpl_timing.rpt: $(STAMP_DIR)/place_timing
 	$(LAYOUT_TOOL) $(FLOW_DIR)/report_timing.tcl > $(LOG_DIR)/report_timing.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/report_timing.log; exit 1; }
 	@mv $@.tmp $@
-	@grep -E "^(wns|tns)" $@
+	@grep -E "^(worst|tns)" $@
 
 $(REPORTS_DIR)/4_dpl_congestion.rpt: $(STAMP_DIR)/place_congestion
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
