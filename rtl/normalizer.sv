@@ -190,7 +190,7 @@ module normalizer (
   end
 
   // ----------------------------------------------------------------------------
-  // Retired pair and division
+  // Retired pair
   // ----------------------------------------------------------------------------
 
   // The banks hold their retire data for a frame, so the even pixel enters the
@@ -201,8 +201,6 @@ module normalizer (
   logic        odd_pending;
   logic        odd_upper;
   logic [63:0] pixel_entry;
-  logic        quotient_valid;
-  logic [23:0] quotient_rgb;
 
   assign even_valid = (retire_data_valid != '0) && (flush_count == '0) && !restart;
 
@@ -224,15 +222,106 @@ module normalizer (
     end
   end
 
-  pixel_divider u_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (restart),
-    .in_valid  (even_valid || odd_pending),
-    .in_entry  (pixel_entry),
-    .out_valid (quotient_valid),
-    .out_rgb   (quotient_rgb)
-  );
+  // ----------------------------------------------------------------------------
+  // Division
+  // ----------------------------------------------------------------------------
+
+  logic        quotient_valid;
+  logic [23:0] quotient_rgb;
+
+  // Long division state of one color. The partial remainder sits above the
+  // numerator bits still to be brought down, and quotient bits shift in below.
+  typedef struct packed {
+    logic [8:0] remainder;
+    logic [7:0] bits;
+  } division_t;
+
+  function automatic division_t divide_step(input division_t state, input logic [9:0] divisor);
+    logic [9:0] trial;
+    division_t  next;
+    trial = {state.remainder, state.bits[7]};
+    if (trial >= divisor) begin
+      next.remainder = 9'(trial - divisor);
+      next.bits      = {state.bits[6:0], 1'b1};
+    end else begin
+      next.remainder = trial[8:0];
+      next.bits      = {state.bits[6:0], 1'b0};
+    end
+    return next;
+  endfunction
+
+  // c = (2C + W) / (2W). The quotient is below 256 because C <= 255 W, so the
+  // top nine numerator bits already lie below the divisor.
+  localparam int STAGES = 4;
+
+  logic [15:0]               weight_sum;
+  logic [2:0][15:0]          color_sum;
+  logic [2:0][16:0]          numerator;
+  logic [STAGES:0]           stage_valid;
+  logic [STAGES:0]           stage_black;
+  logic [STAGES-1:0][9:0]    stage_divisor;
+  division_t [STAGES:0][2:0] stage_state;
+
+  assign weight_sum = pixel_entry[63:48];
+  assign color_sum  = pixel_entry[47:0];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      numerator[c] = {color_sum[c], 1'b0} + {8'd0, weight_sum[8:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid[0]   <= 1'b0;
+      stage_black[0]   <= 1'b0;
+      stage_divisor[0] <= '0;
+      stage_state[0]   <= '0;
+    end else begin
+      stage_valid[0]   <= (even_valid || odd_pending) && !restart;
+      stage_black[0]   <= (weight_sum == 16'd0);
+      stage_divisor[0] <= {weight_sum[8:0], 1'b0};
+      stage_state[0]   <= numerator;
+    end
+  end
+
+  // Two quotient bits a stage
+  for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid[s] <= 1'b0;
+        stage_black[s] <= 1'b0;
+        stage_state[s] <= '0;
+      end else begin
+        stage_valid[s] <= stage_valid[s-1] && !restart;
+        stage_black[s] <= stage_black[s-1];
+        for (int c = 0; c < 3; c++) begin
+          stage_state[s][c] <= divide_step(divide_step(stage_state[s-1][c], stage_divisor[s-1]),
+                                           stage_divisor[s-1]);
+        end
+      end
+    end
+  end
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_divisor
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_divisor[s] <= '0;
+      end else begin
+        stage_divisor[s] <= stage_divisor[s-1];
+      end
+    end
+  end
+
+  assign quotient_valid = stage_valid[STAGES];
+
+  always_comb begin
+    if (stage_black[STAGES]) begin
+      quotient_rgb = 24'd0;
+    end else begin
+      quotient_rgb = {stage_state[STAGES][0].bits, stage_state[STAGES][1].bits, stage_state[STAGES][2].bits};
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Output queue
