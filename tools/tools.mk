@@ -18,13 +18,14 @@ export SDC_FILE
 export SYNTH_THREADS = 6
 export NUM_CORES     = 6
 
+comma := ,
 SYNTH_TOOL   = gatesyn
 LAYOUT_TOOL  = laypnr -exit -no_splash
 OPEN_TOOL    = openroad -exit -no_splash -no_init
 STAMP_DIR    = $(BUILD_DIR)/stamps
 
 .PHONY: synth floorplan pdn scan gpl stitch dpl place_timing place_congestion place_def pictures flow_clean
-.PHONY: check_floorplan check_floorplan_case FORCE
+.PHONY: check_floorplan check_floorplan_case equiv FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -165,6 +166,54 @@ $(REPORTS_DIR)/4_dpl_congestion.rpt: $(STAMP_DIR)/place_congestion
 	$(LAYOUT_TOOL) $(FLOW_DIR)/report_congestion.tcl > $(LOG_DIR)/report_congestion.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/report_congestion.log; exit 1; }
 	@grep -E "^Total|Tightest" $(LOG_DIR)/report_congestion.log
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The netlist after global placement is proved against the RTL. The checker
+# refuses paths through the build link, so it runs in the real folder with its
+# inputs one folder below. The pads are boxes to it, so scan enable is tied low
+# at the flops in a copy of the netlist rather than at its port. TEST_MODE stays
+# free, so the test clock muxes and reset bypasses are proved too.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
+EQUIV_LIBS = $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)
+
+equiv: $(REPORTS_DIR)/equiv.json
+
+$(STAMP_DIR)/equiv: $(BUILD_DIR)/4_gpl.v $(BUILD_DIR)/1_synth.v $(VERILOG_FILES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),EQUIV_LIBS)
+
+$(REPORTS_DIR)/equiv.json: $(STAMP_DIR)/equiv
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(REPORTS_DIR) $(LOG_DIR)
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) --all-boxes --threads $(SYNTH_THREADS) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/in/ref.v $(VERILOG_FILES) \
+	  > $(LOG_DIR)/equiv_ref.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
+	@scan_en=$$(grep -A1 "sg13g2_IOPadIn u_pad_SCAN_EN " $(BUILD_DIR)/4_gpl.v | sed -n 's/.*p2c(\([^)]*\)).*/\1/p'); \
+	  test -n "$$scan_en" || { echo "no scan enable net in 4_gpl.v"; exit 1; }; \
+	  sed "s/\.SCE($$scan_en)/.SCE(1'b0)/" $(BUILD_DIR)/4_gpl.v > $(EQUIV_DIR)/in/net.v
+	@cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [CORE_CLK, PCLK_IN, SCK]"; \
+	  echo "control_rule: off"; \
+	  echo "ignored_cells: [$(IO_BONDPAD_NAME)]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: equiv.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.out 2>&1 \
+	  || { grep -E "Verdict|Found difference" $(EQUIV_DIR)/equiv.out; exit 1; }
+	@grep -o "Verdict: [A-Z-]*" $(EQUIV_DIR)/equiv.out
+	@cp $(EQUIV_DIR)/equiv.json $@
 
 # ------------------------------------------------------------------------------
 # Pictures and checks
