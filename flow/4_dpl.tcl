@@ -35,4 +35,4 @@ report_tns
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
-write_verilog $::env(OUTPUT_NETLIST)
+write_verilog -remove_cells $::env(IO_BONDPAD_NAME) $::env(OUTPUT_NETLIST)

@@ -45,5 +45,5 @@ report_tns
 
 write_db $::env(OUTPUT_DB)
 if {[info exists ::env(OUTPUT_NETLIST)]} {
-  write_verilog $::env(OUTPUT_NETLIST)
+  write_verilog -remove_cells $::env(IO_BONDPAD_NAME) $::env(OUTPUT_NETLIST)
 }
