@@ -50,11 +50,6 @@ set video_outputs [get_ports {VOUT_HSYNC VOUT_VSYNC VOUT_DE VOUT_RGB[*]}]
 set_output_delay -clock PCLK_OUT -max  8.0 $video_outputs
 set_output_delay -clock PCLK_OUT -min -4.0 $video_outputs
 
-# PCLK_OUT itself carries no data. A zero delay against its master marks the port
-# as constrained for the layout's endpoint check and times nothing.
-set_output_delay -clock PCLK_IN -max 0.0 [get_ports PCLK_OUT]
-set_output_delay -clock PCLK_IN -min 0.0 [get_ports PCLK_OUT]
-
 # ------------------------------------------------------------------------------
 # SCK: SPI port
 # ------------------------------------------------------------------------------
