@@ -101,7 +101,8 @@ $(STAMP_DIR)/place_congestion: $(BUILD_DIR)/4_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
-	VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
+	@echo "synthesis: $(SYNTH_TOOL) tools/synth.tcl, log in $(LOG_DIR)/1_synth.log"
+	@VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
 	SYNTH_NETLIST=$(abspath $@).tmp SYNTH_STAGES=$(abspath $(BUILD_DIR))/synth_stages \
 	SYNTH_REPORT=$(abspath $(REPORTS_DIR))/1_synth.rpt \
 	SYNTH_CELLS=$(abspath $(REPORTS_DIR))/1_synth_cells.rpt \
@@ -118,7 +119,8 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 # run_layout(script, input, output)
 define run_layout
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
-	$(2) OUTPUT_DB=$(abspath $(3)).tmp SDC_FILE=$(abspath $(SDC_FILE)) \
+	@echo "$(1): $(LAYOUT_TOOL) flow/$(1).tcl, log in $(LOG_DIR)/$(1).log"
+	@$(2) OUTPUT_DB=$(abspath $(3)).tmp SDC_FILE=$(abspath $(SDC_FILE)) \
 	$(LAYOUT_TOOL) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(LOG_DIR)/$(1).log | tail -20; tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 	@mv $(3).tmp $(3)
@@ -152,7 +154,8 @@ $(BUILD_DIR)/4_dpl.def $(BUILD_DIR)/4_dpl.v: $(BUILD_DIR)/4_dpl.odb
 
 $(REPORTS_DIR)/4_dpl_timing.rpt: $(STAMP_DIR)/place_timing
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
-	INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb TIMING_REPORT=$(abspath $@).tmp \
+	@echo "report_timing: $(LAYOUT_TOOL) flow/report_timing.tcl, log in $(LOG_DIR)/report_timing.log"
+	@INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb TIMING_REPORT=$(abspath $@).tmp \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
 	$(LAYOUT_TOOL) $(FLOW_DIR)/report_timing.tcl > $(LOG_DIR)/report_timing.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/report_timing.log; exit 1; }
@@ -161,7 +164,8 @@ $(REPORTS_DIR)/4_dpl_timing.rpt: $(STAMP_DIR)/place_timing
 
 $(REPORTS_DIR)/4_dpl_congestion.rpt: $(STAMP_DIR)/place_congestion
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
-	INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb CONGESTION_REPORT=$(abspath $@) \
+	@echo "report_congestion: $(LAYOUT_TOOL) flow/report_congestion.tcl, log in $(LOG_DIR)/report_congestion.log"
+	@INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb CONGESTION_REPORT=$(abspath $@) \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
 	$(LAYOUT_TOOL) $(FLOW_DIR)/report_congestion.tcl > $(LOG_DIR)/report_congestion.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/report_congestion.log; exit 1; }
