@@ -142,26 +142,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # The last flop drives the scan_out input of the VOUT_RGB mux. Synthesis drops
-  # that mux while scan_out is tied low, so it is put back in front of the pad.
-  if {[$block findNet [odb_name "u_core/scan_out\[$chain\]"]] ne "NULL"} {
-    error "the netlist keeps u_core/scan_out\[$chain\], so the output mux needs no insertion"
-  }
+  # The last flop drives the scan_out input of the VOUT_RGB mux. Where the netlist
+  # keeps that mux, its tied input is taken over. Synthesis drops it while
+  # scan_out is tied low, and then it is put back in front of the pad.
   set out_pad [$block findInst u_pad_VOUT_RGB_$chain]
   set pad_input [$out_pad findITerm c2p]
   set functional [$pad_input getNet]
-  set mux_out [odb::dbNet_create $block [odb_name "u_core/scan_out_mux_$chain"]]
-  set mux [odb::dbInst_create $block $mux_master [odb_name "u_core/u_scan_out_mux_$chain"]]
-  [$mux findITerm A0] connect $functional
-  [$mux findITerm A1] connect $previous
-  [$mux findITerm S] connect $test_mode
-  [$mux findITerm X] connect $mux_out
-  $pad_input disconnect
-  $pad_input connect $mux_out
-  lassign [center $out_pad] pad_x pad_y
-  set core [$block getCoreArea]
-  $mux setLocation [expr {[$core xMax] - round(20 * [$block getDbUnitsPerMicron])}] $pad_y
-  $mux setPlacementStatus PLACED
+  set kept_mux [$functional getFirstOutput]
+  set tie ""
+  if {$kept_mux ne "NULL" && [string match "sg13g2_mux2_*" [[[$kept_mux getInst] getMaster] getName]]} {
+    set tie [[[[$kept_mux getInst] findITerm A1] getNet] getFirstOutput]
+  }
+  if {$tie ne "" && $tie ne "NULL" && [string match "sg13g2_tie*" [[[$tie getInst] getMaster] getName]]} {
+    set scan_input [[$kept_mux getInst] findITerm A1]
+    set tie_net [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  } else {
+    set mux_out [odb::dbNet_create $block [odb_name "u_core/scan_out_mux_$chain"]]
+    set mux [odb::dbInst_create $block $mux_master [odb_name "u_core/u_scan_out_mux_$chain"]]
+    [$mux findITerm A0] connect $functional
+    [$mux findITerm A1] connect $previous
+    [$mux findITerm S] connect $test_mode
+    [$mux findITerm X] connect $mux_out
+    $pad_input disconnect
+    $pad_input connect $mux_out
+    lassign [center $out_pad] pad_x pad_y
+    set core [$block getCoreArea]
+    $mux setLocation [expr {[$core xMax] - round(20 * [$block getDbUnitsPerMicron])}] $pad_y
+    $mux setPlacementStatus PLACED
+  }
 
   puts $report "chain $chain length [llength $order] in u_pad_VIN_RGB_$chain out u_pad_VOUT_RGB_$chain"
   foreach inst $order {
