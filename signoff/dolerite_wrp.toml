@@ -11,6 +11,13 @@ synth = "build/dolerite_wrp/1_synth.v"
 def   = "build/dolerite_wrp/6_final.def"
 gds   = "build/dolerite_wrp/6_final.gds"
 
+# The layout comes as DEF, so the pad and bond pad views join the kit's cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
