@@ -46,9 +46,12 @@ endef
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# The last netlist of the CI flow against the RTL, and a netlist with one gate
-# changed, which must be found unequal.
-EQUIVALENCE_CASE = tests/cases/equivalence/nand_to_nor.sed
+# The last netlist of the CI flow against the RTL, and a netlist with its
+# VOUT_HSYNC pad tied low, which must be found unequal. Both run in functional
+# mode. The TEST_MODE and SCAN_EN pads are opened in both designs, so that the
+# job's constants reach the test muxes and every scan enable pin.
+EQUIVALENCE_CASE = tests/cases/equivalence/vout_hsync_stuck.sed
+EQUIVALENCE_PADS = u_pad_TEST_MODE u_pad_SCAN_EN
 
 equivalence: equivalence-proof equivalence-case
 
@@ -60,7 +63,7 @@ equivalence-case:
 	$(call need_file,$(PLACED_NETLIST),place)
 	$(call run_equivalence,equivalence_case,sed -f $(EQUIVALENCE_CASE) $(PLACED_NETLIST) >,1)
 
-# run_equivalence(name, command that writes the netlist copy to the file given
+# run_equivalence(name, command that writes the netlist copy to the file named
 # last, expected exit). The checker refuses paths through a symbolic link, such
 # as build/, and inputs in its own folder, so it runs in the resolved folder
 # with its inputs in in/.
@@ -70,16 +73,19 @@ define run_equivalence
 	@set -e; \
 	work=$$(readlink -f $(VERIFY_DIR))/$(1); \
 	rm -rf $$work; \
-	mkdir -p $$work/in; \
+	mkdir -p $$work/in $$work/raw; \
 	echo "equivalence $(1): $(PLACED_NETLIST) against the RTL in $$work"; \
-	libs=""; \
-	for lib in $(LIB_FILES); do libs="$$libs, '$$(readlink -f $$lib)'"; done; \
 	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --all-boxes \
-	  --threads $(VERIFY_THREADS) -o $$work/in/ref.v --findings $$work/in/ref.findings \
+	  --threads $(VERIFY_THREADS) -o $$work/raw/ref.v --findings $$work/raw/ref.findings \
 	  $(abspath $(VERILOG_FILES)) > $$work/ref.log 2>&1 \
 	  || { tail -20 $$work/ref.log; echo "$(1): reference not written"; exit 1; }; \
-	$(2) $$work/in/net.v; \
+	$(2) $$work/raw/net.v; \
+	tclsh tools/open_pads.tcl $$work/raw/ref.v $$work/in/ref.v $(EQUIVALENCE_PADS) > $$work/pads.log; \
+	tclsh tools/open_pads.tcl $$work/raw/net.v $$work/in/net.v $(EQUIVALENCE_PADS) >> $$work/pads.log; \
+	cp $$work/raw/ref.v.boxes $$work/in/; \
 	cp -r $(SYNTH_STAGES) $$work/in/stages; \
+	libs=""; \
+	for lib in $(LIB_FILES); do libs="$$libs, '$$(readlink -f $$lib)'"; done; \
 	sed "s|LIBERTY_FILES|$${libs#, }|" tools/equivalence.yaml > $$work/job.yaml; \
 	status=0; \
 	(cd $$work && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
