@@ -9,9 +9,10 @@
 VERIFY_DIR     = build/verify
 VERIFY_THREADS = 2
 
-.PHONY: tools-present equivalence equivalence-proof equivalence-case reset-x reset-x-rtl reset-x-netlist reset-x-case
-.PHONY: scan-sim scan-sim-run scan-sim-case bist-netlist bist-netlist-rtl bist-netlist-run
-.PHONY: bist-netlist-case
+.PHONY: tools-present equivalence equivalence-proof equivalence-case
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-case
+.PHONY: scan-sim scan-sim-run scan-sim-case bist-netlist bist-netlist-rtl bist-netlist-synth
+.PHONY: bist-netlist-final bist-netlist-case
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -188,3 +189,35 @@ scan-sim-case:
 	@awk -f $(SCAN_CASE) $(SCAN_CHAINS) > $(VERIFY_DIR)/scan_shift_case/chains.txt
 	$(call run_sim_case,scan_shift_case,scan_shift_tb,$(SCAN_BENCH) $(SCAN_NETLIST) $(KIT_MODELS) \
 	  +chains=$(VERIFY_DIR)/scan_shift_case/chains.txt,chain 3 does not show its pattern)
+
+# ------------------------------------------------------------------------------
+# BIST on the netlist
+# ------------------------------------------------------------------------------
+
+BIST_BENCH   = tests/bist_netlist/bist_netlist_tb.sv
+BIST_CASE    = tests/cases/bist_netlist/bank2_macro1_stuck.sv
+BIST_NETLIST ?= $(PLACED_NETLIST)
+
+bist-netlist: bist-netlist-rtl bist-netlist-synth bist-netlist-final bist-netlist-case
+
+bist-netlist-rtl:
+	$(call run_sim,bist_rtl,bist_netlist_tb,$(BIST_BENCH) $(VERILOG_FILES) $(KIT_MODELS))
+	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_rtl/sim.log
+
+bist-netlist-synth:
+	$(call need_file,$(SYNTH_NETLIST),synth)
+	$(call run_sim,bist_synth,bist_netlist_tb,$(BIST_BENCH) $(SYNTH_NETLIST) $(KIT_MODELS))
+	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_synth/sim.log
+
+# The last netlist of the layout, or the one given as BIST_NETLIST
+bist-netlist-final:
+	$(call need_file,$(BIST_NETLIST),place)
+	@echo "BIST on $(BIST_NETLIST)"
+	$(call run_sim,bist_final,bist_netlist_tb,$(BIST_BENCH) $(BIST_NETLIST) $(KIT_MODELS))
+	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_final/sim.log
+
+# The synthesized netlist with one macro's read data bit stuck low
+bist-netlist-case:
+	$(call need_file,$(SYNTH_NETLIST),synth)
+	$(call run_sim_case,bist_case,bist_netlist_tb,$(BIST_BENCH) $(BIST_CASE) \
+	  $(SYNTH_NETLIST) $(KIT_MODELS),bank 2 macro 1 failed)
