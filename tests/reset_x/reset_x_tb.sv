@@ -203,6 +203,15 @@ module reset_x_tb;
     sck_free = 1'b0;
     #(2 * SPI_HALF_NS);
 
+    // MISO is driven whenever the slave is selected, also in reset
+    spi_cs_n = 1'b0;
+    #100;
+    if (SPI_MISO !== 1'b0 && SPI_MISO !== 1'b1) begin
+      fail($sformatf("SPI_MISO is %b with SPI_CS_N low while RST_N is low", SPI_MISO));
+    end
+    spi_cs_n = 1'b1;
+    #100;
+
     // Release, away from every clock edge
     @(negedge pclk_in);
     #2;
