@@ -3,8 +3,8 @@
 // SPI mode 0 host tasks shared by the chip benches
 // ==============================================================================
 
-// The including module declares sck, spi_cs_n, spi_mosi and SPI_MISO, and
-// calls fail() on a mismatch.
+// The including module declares sck, spi_cs_n, spi_mosi, SPI_MISO and a task
+// fail(), which takes the message of a mismatch.
 
 localparam real SPI_HALF_NS = 50.0;
 
