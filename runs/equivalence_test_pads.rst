@@ -24,7 +24,7 @@ The runs are listed below. The checker's own lines are kept in
 ``tools/logs/equivalence_test_pads.txt``.
 
 =====================================  ===============  ===========  ========
-Run                                    Result           Points left  Time (s)
+Run                                    Result           Differ at    Time (s)
 =====================================  ===============  ===========  ========
 Pads as boxes                          not equal        8,029        68
 Test pads opened                       equal            0            11
