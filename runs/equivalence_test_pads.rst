@@ -23,13 +23,13 @@ stay compared in functional mode.
 The runs are listed below. The checker's own lines are kept in
 ``tools/logs/equivalence_test_pads.txt``.
 
-=====================================  ===============  ===========  ========
-Run                                    Result           Differ at    Time (s)
-=====================================  ===============  ===========  ========
-Pads as boxes                          not equal        8,029        68
-Test pads opened                       equal            0            11
-Test pads opened, VOUT_HSYNC tied low  not equal        1            32
-=====================================  ===============  ===========  ========
+=====================================  =========  ================  ========
+Run                                    Result     Differing points  Time (s)
+=====================================  =========  ================  ========
+Pads as boxes                          not equal  8,029             68
+Test pads opened                       equal      0                 11
+Test pads opened, VOUT_HSYNC tied low  not equal  1                 32
+=====================================  =========  ================  ========
 
 The last run is the bad case that the equivalence target must reject. This
 proof covers functional mode only. Scan shift is covered by the shift
