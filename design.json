@@ -53,7 +53,6 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=band_edges",
