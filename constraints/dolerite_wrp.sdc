@@ -81,10 +81,10 @@ set_input_delay -clock CORE_CLK -min 0.0                [get_ports SCAN_EN]
 
 set async_bound $core_period
 
-# RST_N comes from the board with no clock. Its assertion reaches the reset
-# synchronizers and the SCK framing logic within one core period. The removal check
-# is dropped because the synchronizers release the core and PCLK_IN domains, and
-# SCK is stopped while RST_N rises.
+# RST_N comes from the board with no clock. Its paths to the reset synchronizers
+# and the SCK registers are bounded to one core period. The removal check is
+# dropped because the synchronizers release the core and PCLK_IN domains, and no
+# SCK edge comes within 55 ns of the release.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports RST_N]
 set_false_path -hold -from [get_ports RST_N]
 

@@ -12,7 +12,7 @@ set test_period 50.0
 create_clock -name CORE_CLK -period $test_period [get_ports CORE_CLK]
 
 # PCLK_OUT carries the inverted test clock while TEST_MODE is high. It stays a
-# forwarded clock, so the tester strobe on the other outputs is not bent by it.
+# forwarded clock and needs no strobe of its own.
 create_generated_clock -name PCLK_OUT -source [get_ports CORE_CLK] -divide_by 1 -invert \
   [get_ports PCLK_OUT]
 
@@ -31,8 +31,8 @@ set_case_analysis 1 [get_ports TEST_MODE]
 # CORE_CLK: tester timing
 # ------------------------------------------------------------------------------
 
-# Every port but the clock pins moves at 20% of the shift period. PCLK_IN and SCK
-# are deselected at the clock muxes and get no delay.
+# Every port but the clock pins and TEST_MODE moves at 20% of the shift period.
+# PCLK_IN and SCK are deselected at the clock muxes and get no delay.
 set tester_delay [expr {0.2 * $test_period}]
 set tester_inputs  [get_ports {VIN_* SPI_CS_N SPI_MOSI RST_N SCAN_EN}]
 set tester_outputs [get_ports {VOUT_* SPI_MISO FAULT_N}]
