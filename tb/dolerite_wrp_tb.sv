@@ -637,9 +637,24 @@ module dolerite_wrp_tb;
     end
   end
 
+  // PCLK_OUT is checked when it changes, and a stuck PCLK_OUT falls behind the
+  // count of PCLK_IN edges. A check delayed after each edge would add a
+  // timestep per edge, about a fifth of the run time.
+  longint  pclk_in_edges     = 0;
+  longint  pclk_out_edges    = 0;
+  realtime pclk_in_edge_time = 0.0;
+
   always @(PCLK_IN) begin
-    #0.5;
-    if (TEST_MODE == 1'b0 && PCLK_OUT !== ~PCLK_IN) begin
+    pclk_in_edges++;
+    pclk_in_edge_time = $realtime;
+    if (TEST_MODE == 1'b0 && pclk_in_edges > pclk_out_edges + 1) begin
+      fail("PCLK_OUT is not the inverse of PCLK_IN");
+    end
+  end
+
+  always @(PCLK_OUT) begin
+    pclk_out_edges++;
+    if (TEST_MODE == 1'b0 && $time > 0 && (PCLK_OUT !== ~PCLK_IN || $realtime - pclk_in_edge_time > 0.5)) begin
       fail("PCLK_OUT is not the inverse of PCLK_IN");
     end
   end
