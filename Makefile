@@ -9,6 +9,9 @@ SHELL := /bin/bash
 # Tool commands of each stage, and the layout settings they include
 include tools/tools.mk
 
+# Project checks outside the sign-off command
+include tools/verify.mk
+
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 
