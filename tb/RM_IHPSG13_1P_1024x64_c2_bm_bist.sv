@@ -38,13 +38,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   // BIST port selection
   // ----------------------------------------------------------------------------
 
-  wire        clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
-  wire        enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
-  wire        write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
-  wire        read    = A_BIST_EN ? A_BIST_REN  : A_REN;
-  wire [9:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  wire [63:0] data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
-  wire [63:0] mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
+  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
 
   function automatic logic [63:0] faulted(logic [63:0] value, logic [9:0] word);
     logic [63:0] result;
@@ -62,12 +56,29 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   // ----------------------------------------------------------------------------
 
   // A write with REN high also drives the written word onto DOUT. DOUT holds
-  // in every cycle without a read.
-  always @(posedge clock) begin
+  // in every cycle without a read. The ports are selected at the clock edge,
+  // so that wide muxes are not evaluated at every change of the data bus.
+  always @(posedge clock) begin : access
+    logic        enable;
+    logic        write;
+    logic        read;
+    logic [9:0]  address;
+    logic [63:0] data;
+    logic [63:0] mask;
+    logic [63:0] merged;
+
+    enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+    write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+    read    = A_BIST_EN ? A_BIST_REN  : A_REN;
+    address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+    data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+    mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
+
     if (enable === 1'b1 && write === 1'b1) begin
-      memory[address] <= (memory[address] & ~mask) | (data & mask);
+      merged          = (memory[address] & ~mask) | (data & mask);
+      memory[address] <= merged;
       if (read === 1'b1) begin
-        read_data <= faulted((memory[address] & ~mask) | (data & mask), address);
+        read_data <= faulted(merged, address);
       end
     end else if (enable === 1'b1 && read === 1'b1) begin
       read_data <= faulted(memory[address], address);
