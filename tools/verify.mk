@@ -9,10 +9,13 @@
 VERIFY_DIR     = build/verify
 VERIFY_THREADS = 2
 
-.PHONY: tools-present equivalence equivalence-proof equivalence-case
+.PHONY: verify tools-present equivalence equivalence-proof equivalence-case
 .PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-case
 .PHONY: scan-sim scan-sim-run scan-sim-case bist-netlist bist-netlist-rtl bist-netlist-synth
 .PHONY: bist-netlist-final bist-netlist-case
+
+# The project's own checks of the placed design, each with its bad case
+verify: tools-present equivalence reset-x scan-sim bist-netlist
 
 # ------------------------------------------------------------------------------
 # Tools
