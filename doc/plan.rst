@@ -72,11 +72,12 @@ Wrappers           sram_1024x64,                                   SRAM macros, 
 --------
 
 The size is set by ``WC_ENTRIES``, the write-combining entries per bank, with
-8 planned and 4 to 16 accepted. At 8 entries the design is estimated at 31,000
-cells, of which the banks take about 14,000. One more entry in every bank adds
-about 800 cells. At any accepted value the bank schedule of section 5 carries
-one pixel every three core cycles, so the throughput of section 6 does not
-depend on it.
+4 to 16 accepted. The first synthesis of the full chip gave 32,104 standard
+cells at 8 entries, and one more entry in every bank adds about 1,000 cells
+(run r01). ``WC_ENTRIES`` is therefore set to 7, which gives 31,167 cells against
+the estimate of 31,000. At any accepted value the bank schedule of section 5
+carries one pixel every three core cycles, so the throughput of section 6 does
+not depend on it.
 
 2 Clocks, modes and resets
 ==========================

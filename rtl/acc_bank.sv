@@ -5,7 +5,7 @@
 
 module acc_bank #(
   parameter int BANK       = 0,
-  parameter int WC_ENTRIES = 8
+  parameter int WC_ENTRIES = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module dolerite_wrp #(
-  parameter int WC_ENTRIES = 8
+  parameter int WC_ENTRIES = 7
 ) (
   input  wire         PCLK_IN,
   input  wire         VIN_HSYNC,

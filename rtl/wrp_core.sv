@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module wrp_core #(
-  parameter int WC_ENTRIES = 8
+  parameter int WC_ENTRIES = 7
 ) (
   input  logic        core_clk,
   input  logic        pclk_in,
