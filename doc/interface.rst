@@ -126,7 +126,9 @@ STATUS.FRAME_ERROR is set in a frame of any kind by each of the following:
 * an active line whose DE burst is not exactly 800 cycles long
 * a 481st line with VIN_DE in one frame
 * VIN_VSYNC rising before row 479 of the current frame has been received
-* VIN_VSYNC rising with fewer than 11 lines without VIN_DE after row 479
+* VIN_VSYNC rising with fewer than 11 lines without VIN_DE after row 479.
+  A line counts when its line start comes before the VIN_VSYNC edge, so a
+  VSYNC that rises at a line start needs 11 complete blanking lines before it
 
 The output of a frame with a frame error is not specified after the error, and
 the next frame is correct. The third case aborts the frame (section 4.4). The
@@ -206,9 +208,11 @@ A frame of any kind is aborted when VIN_VSYNC rises before its row 479 has
 been received. FRAME_ERROR is set. No output row of the aborted frame starts
 later than K cycles after the aborting VSYNC is sampled, and a row in progress
 at that time may be cut or completed. VOUT_DE then stays low
-until output row 0 of the new frame. The core clears the accumulator banks
-during lines 0 and 1 of the new frame without dropping READY, so the new frame
-is warped or bypassed by the usual rule and its output is correct.
+until output row 0 of the new frame. When the aborted frame was warped, the
+core clears the accumulator banks during line 0 of the new frame without
+dropping READY, and SWEEP_BUSY is 1 meanwhile. A bypassed or ignored frame
+leaves the banks clear, so its abort starts no sweep. The new frame is warped
+or bypassed by the usual rule and its output is correct.
 
 When VIN_VSYNC rises after row 479 but with fewer than ten blanking lines, the
 last rows of the old frame may or may not be sent, and the new frame is

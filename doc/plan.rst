@@ -392,9 +392,12 @@ next phase 2 of its bank.
 The clear sweep writes zero to all 1,000 words of the eight bank macros in
 parallel, one word a cycle, and empties every buffer entry and eviction
 register. It takes 1,000 cycles and runs after RST_N, after SOFT_RESET, after
-every BIST run, and during input lines 0 and 1 of the frame that follows an
-aborted frame. No contribution can land before line 2 of a frame, because
-k <= -2 sends every target of lines 0 and 1 above row 0, where it is dropped.
+every BIST run, and during input line 0 of the frame that follows an aborted
+warped frame. The first contribution of a frame can come from line 1, because a
+pixel of line 1 with k = -2 reaches row 0 through its lower targets. The sweep
+starts about 0.2 us after row 0 reaches the core and ends 10 us later, well
+inside line 0, which lasts at least 26 us. An aborted frame that was bypassed
+or ignored left the banks clear, so no sweep follows it.
 
 6 Throughput
 ============
