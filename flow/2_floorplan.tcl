@@ -193,6 +193,14 @@ foreach x [list $west_x $east_x] {
     [microns [expr {$x + $bank_width}]] [microns $north_ram0]]
 }
 
+# The strip between the mesh macro's pin edge and the bank macros below carries
+# the wires between the two halves of the north band, the spine and the mesh
+# pins, so cells there are held to a partial density.
+set band_bottom [expr {$north_ram1 + $bank_height}]
+create_blockage -region [list [microns $mesh_x] [microns $band_bottom] \
+  [microns [expr {$mesh_x + [$mesh_master getWidth]}]] [microns $mesh_y]] \
+  -max_density $::env(MESH_STRIP_DENSITY)
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

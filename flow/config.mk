@@ -36,12 +36,12 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Square core of 4032 sites by 512 rows (1935.36 um), sized for 0.87 mm2 of cells
-# at 56% beside 2.19 mm2 of macros. The die adds about 370 um a side for seal
-# ring, bond pad, pad cell and core ring, and is a whole number of microns so
-# that the pad rows fill without a gap.
-export DIE_AREA  = 0 0 2676 2676
-export CORE_AREA = 370.56 370.44 2305.92 2305.80
+# Core of 3984 sites by 506 rows (1912.32 x 1912.68 um), sized for 0.82 mm2 of
+# cells at 56% beside 2.19 mm2 of macros. The die adds about 370 um a side for
+# seal ring, bond pad, pad cell and core ring, and is a whole number of microns
+# so that the pad rows fill without a gap.
+export DIE_AREA   = 0 0 2653 2653
+export CORE_AREA  = 370.56 370.44 2282.88 2283.12
 export PLACE_SITE = CoreSite
 
 # Pad ring: seal ring offset plus bond pad depth
@@ -77,21 +77,22 @@ export IO_SOUTH_PINS = \
 
 # Macro arrangement: accumulator columns flush with the west and east core edges,
 # middle macros back to back, mesh macro at the north edge over the spine
-export BANK_MACROS       = u_core/u_bank*/u_ram*/u_macro
-export MESH_MACRO        = u_core/u_interp/u_mesh_ram/u_macro
-export MACRO_BACK_GAP    = 7.56
-export NORTH_BAND_HEIGHT = 234.36
-export MACRO_PLACE_HALO  = 7.56 7.56
+export BANK_MACROS        = u_core/u_bank*/u_ram*/u_macro
+export MESH_MACRO         = u_core/u_interp/u_mesh_ram/u_macro
+export MACRO_BACK_GAP     = 7.56
+export NORTH_BAND_HEIGHT  = 234.36
+export MACRO_PLACE_HALO   = 7.56 7.56
+export MESH_STRIP_DENSITY = 50
 
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 
-export PDN_RING_WIDTH   = 10.0
-export PDN_RING_SPACING = 5.0
-export PDN_RING_OFFSET  = 6.0
-export PDN_STRAP_WIDTH  = 6.0
-export PDN_STRAP_PITCH  = 100.0
+export PDN_RING_WIDTH        = 10.0
+export PDN_RING_SPACING      = 5.0
+export PDN_RING_OFFSET       = 6.0
+export PDN_STRAP_WIDTH       = 6.0
+export PDN_STRAP_PITCH       = 100.0
 export PDN_MACRO_STRAP_WIDTH = 3.0
 export PDN_MACRO_STRAP_PITCH = 40.0
 
@@ -105,14 +106,14 @@ export SCAN_CHAINS = 8
 # Placement
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export PLACE_DENSITY     = 0.65
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export PLACE_DENSITY          = 0.65
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # Share of each layer kept free of global routes, more on the crowded low layers
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 
 # ------------------------------------------------------------------------------
 # Timing
