@@ -1,0 +1,166 @@
+# ==============================================================================
+# 5_cts.tcl
+# Clock trunk, clock trees and timing repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/report_stage.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# ------------------------------------------------------------------------------
+# CORE_CLK trunk
+# ------------------------------------------------------------------------------
+
+# CORE_CLK enters at the south centre. A chain of buffers carries it up the
+# spine to a root at the core centre, from which the tree reaches both channels,
+# the north band and the south of the spine.
+set clock_pad [$block findInst u_pad_CORE_CLK]
+if {$clock_pad eq "NULL"} {
+  error "pad u_pad_CORE_CLK is missing"
+}
+set pad_pin [$clock_pad findITerm p2c]
+set pad_net [$pad_pin getNet]
+lassign [$pad_pin getAvgXY] found start_x start_y
+if {!$found} {
+  error "u_pad_CORE_CLK/p2c has no shape"
+}
+
+set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set step [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
+set stages [expr {int(ceil(double($root_y - $start_y) / $step))}]
+
+set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+set loads {}
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+
+set trunk {}
+set previous $pad_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master "core_clk_trunk_$stage"]
+  set y [expr {$start_y + ($root_y - $start_y) * $stage / $stages}]
+  $buffer setLocation $root_x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "core_clk_trunk_$stage"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $net
+  lappend trunk $buffer $net
+  set previous $net
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $previous
+}
+set root_net $previous
+
+# The trunk is kept as built, and the tree starts from its last net.
+foreach object [lrange $trunk 0 end-1] {
+  $object setDoNotTouch 1
+}
+puts "clock trunk: $stages buffers from ([expr {$start_x / $dbu}], [expr {$start_y / $dbu}]) to\
+  ([expr {$root_x / $dbu}], [expr {$root_y / $dbu}]) um, [llength $loads] loads on [$root_net getName]"
+
+# ------------------------------------------------------------------------------
+# Test clock muxes
+# ------------------------------------------------------------------------------
+
+# Placement pulls u_pclk_mux and u_sck_mux towards the CORE_CLK root, because
+# their test inputs sit on it. Each is moved to the middle of its own registers,
+# so that the PCLK_IN tree stays in the north band and the SCK tree in the
+# south. Their test inputs are kept off CORE_CLK while the trees are built and
+# joined to the root after, so that CORE_CLK is not balanced against them.
+proc load_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set location [[$iterm getInst] getLocation]
+      incr sum_x [lindex $location 0]
+      incr sum_y [lindex $location 1]
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set test_inputs {}
+foreach mux [get_cells {u_core/u_pclk_mux/* u_core/u_sck_mux/*}] {
+  set inst [$block findInst [get_full_name $mux]]
+  $inst setLocation {*}[load_centre [[$inst findITerm X] getNet]]
+  set test_input [$inst findITerm A1]
+  if {[$test_input getNet] ne $root_net} {
+    error "[$inst getName]/A1 is not on the CORE_CLK root"
+  }
+  $test_input disconnect
+  lappend test_inputs $test_input
+}
+if {[llength $test_inputs] != 2} {
+  error "expected the two test clock muxes, found [llength $test_inputs]"
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+set cts_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_TRUNK_BUFFER)]
+if {[info exists ::env(CTS_EXTRA_ARGS)]} {
+  lappend cts_args {*}$::env(CTS_EXTRA_ARGS)
+}
+clock_tree_synthesis {*}$cts_args
+
+foreach test_input $test_inputs {
+  $test_input connect $root_net
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is left open after the tree"
+    }
+  }
+}
+
+# Port budgets and crossings are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+check_endpoints
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_cts -out_file $::env(REPORTS_DIR)/5_cts_tree.rpt
+
+write_db $::env(OUTPUT_DB)

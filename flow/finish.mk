@@ -1,0 +1,57 @@
+# ==============================================================================
+# finish.mk
+# Layout settings from clock tree to GDS
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Trees and repairs look at both corners, each with its own pad and SRAM views.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too. The spine trunk from the
+# CORE_CLK pad to the core centre gets one buffer every CTS_BUF_DISTANCE.
+export CTS_CLUSTER_SIZE    = 8
+export CTS_BUF_DISTANCE    = 200
+export CTS_TRUNK_BUFFER    = sg13g2_buf_8
+export CTS_BUF_LIST        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Hold into the SRAMs needs a real margin at the fast corner.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export DIODE_CELL = sg13g2_antennanp
+export DIODE_PIN  = A
+export ANTENNA_RATIO_MARGIN = 10
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Decap cells break M1.b in the kit's deck, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                   $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                   $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds

@@ -1,0 +1,62 @@
+# ==============================================================================
+# report_stage.tcl
+# Timing and clock summary after each late stage
+# ==============================================================================
+
+# The summary lines lead the report and are printed to the log as well, so that
+# a run can be judged from the log alone.
+proc report_stage {stage} {
+  set summary {}
+  foreach corner $::env(CORNERS) {
+    lappend summary [format "%-6s setup wns %8.3f tns %10.3f   hold wns %8.3f tns %10.3f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  lappend summary {*}[sram_clock_lead slow]
+  foreach line $summary {
+    puts "$stage: $line"
+  }
+
+  with_output_to_variable details {
+    report_design_area
+    foreach corner $::env(CORNERS) {
+      report_clock_latency -corner $corner
+      report_clock_skew -corner $corner
+      report_clock_skew -hold -corner $corner
+    }
+    report_checks -path_delay max -group_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 1 -format end
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set file [open $::env(REPORTS_DIR)/$stage.rpt w]
+  puts $file [join $summary "\n"]
+  puts $file ""
+  puts $file $details
+  close $file
+}
+
+# The SRAM clock pins may run ahead of the bank registers. The lead of each
+# macro is the mean clock skew of its read paths into their registers, at the
+# given corner (positive when the macro's clock comes first).
+proc sram_clock_lead {corner} {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+    set ends [find_timing_paths -from $clock_pin -path_delay max -corner $corner \
+      -group_path_count 64 -endpoint_path_count 1]
+    set total 0.0
+    foreach end $ends {
+      set total [expr {$total + [$end clk_skew]}]
+    }
+    set lead [expr {[llength $ends] ? 1e9 * $total / [llength $ends] : 0.0}]
+    set worst [expr {[llength $ends] ? 1e9 * [[lindex $ends 0] slack] : 0.0}]
+    lappend lines [format "%-6s sram lead %6.3f ns over %2d read paths, worst read slack %6.3f ns  %s" \
+      $corner $lead [llength $ends] $worst [get_full_name [get_cells [$inst getName]]]]
+  }
+  return $lines
+}
