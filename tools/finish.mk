@@ -1,0 +1,116 @@
+# ==============================================================================
+# finish.mk
+# Tool commands from clock tree to GDS
+# ==============================================================================
+
+include flow/finish.mk
+
+KLAYOUT = klayout
+
+# The router's tree builder spends skew on data paths unless bounded. The bound
+# of 0.5 ns also caps the lead of the SRAM clock pins over the bank registers.
+# Copies of the test clock muxes would miss their CORE_CLK input, which is off
+# the net while the trees are built, so gates are not copied.
+export CTS_EXTRA_ARGS = -max_skew 0.5 -no_gate_clones
+
+.PHONY: cts groute route finish gds eco final_picture backend
+
+cts:    $(BUILD_DIR)/5_cts.odb
+groute: $(BUILD_DIR)/6_groute.odb
+route:  $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/6_final.def
+gds:    $(BUILD_DIR)/6_final.gds
+eco:    $(BUILD_DIR)/8_eco.odb
+final_picture: $(REPORTS_DIR)/6_final.png
+backend: gds final_picture
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+
+CORNER_VARS = $(VIEW_VARS) CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_VARS    = $(CORNER_VARS) CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_TRUNK_BUFFER CTS_BUF_LIST \
+              CTS_EXTRA_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+GROUTE_VARS = $(CORNER_VARS) ROUTING_LAYER_ADJUSTMENTS DIODE_CELL DIODE_PIN ANTENNA_RATIO_MARGIN \
+              SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GROUTE_EXTRA_ARGS
+DROUTE_VARS = $(CORNER_VARS) DIODE_CELL DIODE_PIN DETAILED_ROUTE_ARGS POST_DETAILED_ROUTE_TCL
+FINAL_VARS  = $(CORNER_VARS) FILL_CELLS IO_BONDPAD_NAME
+GDS_VARS    = KLAYOUT_TECH_FILE GDS_FILES DIE_AREA
+ECO_VARS    = $(CORNER_VARS) SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS DETAILED_ROUTE_ARGS \
+              ECO_SPEF_DIR
+
+FINISH_COMMON = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report_stage.tcl $(SDC_FILE)
+
+$(STAMP_DIR)/cts: $(BUILD_DIR)/4_dpl.odb $(FINISH_COMMON) $(FLOW_DIR)/5_cts.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(CTS_VARS))
+
+$(STAMP_DIR)/groute: $(BUILD_DIR)/5_cts.odb $(FINISH_COMMON) $(FLOW_DIR)/6_groute.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GROUTE_VARS))
+
+$(STAMP_DIR)/route: $(BUILD_DIR)/6_groute.odb $(FINISH_COMMON) $(FLOW_DIR)/6_route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_VARS))
+
+$(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb $(FINISH_COMMON) $(FLOW_DIR)/7_finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FINAL_VARS))
+
+$(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py $(FLOW_DIR)/seal_ring.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GDS_VARS))
+
+$(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/8_eco.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_VARS))
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
+	$(call run_layout,5_cts,INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb,$@)
+
+$(BUILD_DIR)/6_groute.odb: $(STAMP_DIR)/groute
+	$(call run_layout,6_groute,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/5_cts.odb \
+	  GUIDE_FILE=$(abspath $(BUILD_DIR))/6_groute.guide,$@)
+
+$(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
+	$(call run_layout,6_route,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_groute.odb,$@)
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
+	$(call run_layout,7_finish,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_route.odb \
+	  OUTPUT_DEF=$(abspath $(BUILD_DIR))/6_final.def OUTPUT_NETLIST=$(abspath $(BUILD_DIR))/6_final.v \
+	  OUTPUT_SDC=$(abspath $(BUILD_DIR))/6_final.sdc,$@)
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
+
+# The seal ring is the kit's PCell, drawn by its own script in KLayout.
+$(BUILD_DIR)/6_sealring.gds: $(STAMP_DIR)/gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	$(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/seal_ring.py -rd die="$(DIE_AREA)" -rd output=$(abspath $@) \
+	  > $(LOG_DIR)/6_sealring.log 2>&1 || { tail -20 $(LOG_DIR)/6_sealring.log; exit 1; }
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_sealring.gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def=$(abspath $(BUILD_DIR))/6_final.def \
+	  -rd tech="$(KLAYOUT_TECH_FILE)" -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd gds="$(GDS_FILES)" -rd seal=$(abspath $<) -rd output=$(abspath $@).tmp \
+	  > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@mv $@.tmp $@
+
+$(REPORTS_DIR)/6_final.png: $(BUILD_DIR)/6_final.def
+	@mkdir -p $(REPORTS_DIR)
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $<) PICTURE=$(abspath $@) \
+	$(OPEN_TOOL) $(FLOW_DIR)/final_picture.tcl > $(LOG_DIR)/6_final_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# A round on the routed design, with sign-off's parasitics where a run left them.
+ECO_SPEF_DIR ?= build/signoff/backend/parasitics
+
+$(BUILD_DIR)/8_eco.odb: $(STAMP_DIR)/eco
+	$(call run_layout,8_eco,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_final.odb \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) OUTPUT_DEF=$(abspath $(BUILD_DIR))/8_eco.def \
+	  OUTPUT_NETLIST=$(abspath $(BUILD_DIR))/8_eco.v,$@)
