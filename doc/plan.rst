@@ -505,9 +505,9 @@ VOUT_RGB[i]. The scan output muxes exist in wrp_core with their data inputs
 tied low until stitching.
 
 Under TEST_MODE the PCLK_IN and SCK trees take CORE_CLK through u_pclk_mux
-and u_sck_mux, the reset synchronizers are bypassed, and the BIST controller's
-clock gate is enabled by its test input. Shift runs at 20 MHz with tester input
-and output delays of 20% of the period.
+and u_sck_mux, the reset synchronizers are bypassed, and clock gates are
+enabled by their test input. Shift runs at 20 MHz with tester input and output
+delays of 20% of the period.
 
 9 Floorplan
 ===========
@@ -710,11 +710,6 @@ The PCLK_IN tree runs along the north band, from PCLK_IN next to the
 north-west corner to vout_timing in the north-east. SCK has a small local tree
 at the south. Under TEST_MODE both take CORE_CLK through their clock muxes.
 PCLK_OUT is the inverted PCLK_IN, taken from the PCLK_IN tree at vout_timing.
-
-The data path registers of the splat, the banks and the normalizer are
-clocked by CORE_CLK with load enables. The only clock gate is the BIST
-controller's, because gated data path registers made every testbench run, and
-so every gate-level and mutant run, about 1.7 times as long in simulation.
 
 12 Timing budgets
 =================

@@ -10,6 +10,7 @@ module acc_bank #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_rst_n,
+  input  logic        test_mode,
 
   input  logic        contrib_valid,
   input  logic        contrib_macro,
@@ -98,17 +99,25 @@ module acc_bank #(
   // ----------------------------------------------------------------------------
 
   logic        contrib_take;
+  logic        contrib_clk;
   logic        pending_valid;
   tag_t        pending_tag;
   logic [63:0] pending_data;
 
   assign contrib_take = contrib_valid && (phase == 2'd2) && video_owner;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_contrib_gate (
+    .clk         (clk),
+    .enable      (contrib_take),
+    .test_enable (test_mode),
+    .gated_clk   (contrib_clk)
+  );
+
+  always_ff @(posedge contrib_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_tag  <= '0;
       pending_data <= '0;
-    end else if (contrib_take) begin
+    end else begin
       pending_tag  <= {contrib_macro, contrib_word};
       pending_data <= contrib_data;
     end
@@ -182,6 +191,7 @@ module acc_bank #(
   tag_t [WC_ENTRIES-1:0]        entry_tag;
   logic [WC_ENTRIES-1:0][63:0]  entry_data;
   logic [WC_ENTRIES-1:0]        entry_write;
+  logic [WC_ENTRIES-1:0]        entry_clk;
 
   logic                         evict_valid;
   logic                         evict_pending;
@@ -303,16 +313,23 @@ module acc_bank #(
   // ----------------------------------------------------------------------------
 
   for (genvar i = 0; i < WC_ENTRIES; i++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[i]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[i])
+    );
+
     tag_t        stored_tag;
     logic [63:0] stored_data;
 
-    // A hit rewrites the tag with the same address, so tag and data share one
-    // load enable.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A hit rewrites the tag with the same address, so tag and data share the
+    // gated clock.
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
         stored_tag  <= '0;
         stored_data <= '0;
-      end else if (entry_write[i]) begin
+      end else begin
         stored_tag  <= compare_tag;
         stored_data <= sum;
       end
@@ -338,6 +355,7 @@ module acc_bank #(
   // Eviction register
   // ----------------------------------------------------------------------------
 
+  logic        evict_clk;
   tag_t        victim_tag;
   logic [63:0] victim_data;
 
@@ -350,11 +368,18 @@ module acc_bank #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_now),
+    .test_enable (test_mode),
+    .gated_clk   (evict_clk)
+  );
+
+  always_ff @(posedge evict_clk or negedge rst_n) begin
     if (!rst_n) begin
       evict_tag  <= '0;
       evict_data <= '0;
-    end else if (evict_now) begin
+    end else begin
       evict_tag  <= victim_tag;
       evict_data <= victim_data;
     end
@@ -387,10 +412,19 @@ module acc_bank #(
   // Retire result
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic retire_clk;
+
+  clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (retire_compare),
+    .test_enable (test_mode),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_data <= '0;
-    end else if (retire_compare) begin
+    end else begin
       retire_data <= base;
     end
   end

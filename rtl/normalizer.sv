@@ -6,6 +6,7 @@
 module normalizer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             frame_start,
   input  logic             warp_active,
@@ -332,17 +333,25 @@ module normalizer (
   logic [POINTER_BITS-1:0]      read_pointer;
   logic [POINTER_BITS:0]        queue_count;
   logic                         queue_write;
+  logic [QUEUE_DEPTH-1:0]       entry_clk;
   logic [QUEUE_DEPTH-1:0][23:0] queue;
 
   assign queue_write = quotient_valid && !restart;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_write && (write_pointer == POINTER_BITS'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
     logic [23:0] stored;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk[e] or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else if (queue_write && (write_pointer == POINTER_BITS'(e))) begin
+      end else begin
         stored <= quotient_rgb;
       end
     end

@@ -6,6 +6,7 @@
 module splat (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               pix_valid,
   input  logic signed [12:0] pix_x,
@@ -46,6 +47,7 @@ module splat (
   // ----------------------------------------------------------------------------
 
   logic                pixel_load;
+  logic                pixel_clk;
   logic                pixel_valid;
   logic signed [12:0]  pixel_x;
   logic signed [12:0]  pixel_y;
@@ -55,6 +57,13 @@ module splat (
 
   assign pixel_load = pix_valid && (phase == 2'd0);
 
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_load),
+    .test_enable (test_mode),
+    .gated_clk   (pixel_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
@@ -63,14 +72,14 @@ module splat (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_x   <= '0;
       pixel_y   <= '0;
       pixel_u   <= '0;
       pixel_v   <= '0;
       pixel_rgb <= '0;
-    end else if (pixel_load) begin
+    end else begin
       pixel_x   <= pix_x;
       pixel_y   <= pix_y;
       pixel_u   <= pix_u;
@@ -87,6 +96,7 @@ module splat (
   logic [4:0]      v_top;
   logic [3:0][6:0] weight_next;
   logic            weight_load;
+  logic            weight_clk;
   logic            weight_valid;
   logic [3:0][6:0] weight;
   logic [23:0]     color;
@@ -112,6 +122,13 @@ module splat (
 
   assign weight_load = pixel_valid && (phase == 2'd1);
 
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_load),
+    .test_enable (test_mode),
+    .gated_clk   (weight_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_valid <= 1'b0;
@@ -120,11 +137,11 @@ module splat (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight <= '0;
       color  <= '0;
-    end else if (weight_load) begin
+    end else begin
       weight <= weight_next;
       color  <= pixel_rgb;
     end
@@ -190,10 +207,34 @@ module splat (
     end
   end
 
+  logic             red_clk;
+  logic             green_clk;
+  logic             blue_clk;
   logic [3:0][6:0]  weight_lane;
   logic [3:0][15:0] red_lane;
   logic [3:0][15:0] green_lane;
   logic [3:0][15:0] blue_lane;
+
+  clock_gate u_red_gate (
+    .clk         (clk),
+    .enable      (weight_valid && (phase == 2'd2)),
+    .test_enable (test_mode),
+    .gated_clk   (red_clk)
+  );
+
+  clock_gate u_green_gate (
+    .clk         (clk),
+    .enable      (weight_valid && (phase == 2'd0)),
+    .test_enable (test_mode),
+    .gated_clk   (green_clk)
+  );
+
+  clock_gate u_blue_gate (
+    .clk         (clk),
+    .enable      (weight_valid && (phase == 2'd1)),
+    .test_enable (test_mode),
+    .gated_clk   (blue_clk)
+  );
 
   // A target off the frame, or one of weight 0, still takes its bank slot as a
   // null contribution.
@@ -207,13 +248,13 @@ module splat (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge red_clk or negedge rst_n) begin
     if (!rst_n) begin
       contrib_macro <= '0;
       contrib_word  <= '0;
       weight_lane   <= '0;
       red_lane      <= '0;
-    end else if (weight_valid && (phase == 2'd2)) begin
+    end else begin
       contrib_macro <= target_macro;
       contrib_word  <= target_word;
       weight_lane   <= weight;
@@ -221,18 +262,18 @@ module splat (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge green_clk or negedge rst_n) begin
     if (!rst_n) begin
       green_lane <= '0;
-    end else if (weight_valid && (phase == 2'd0)) begin
+    end else begin
       green_lane <= lane_product;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge blue_clk or negedge rst_n) begin
     if (!rst_n) begin
       blue_lane <= '0;
-    end else if (weight_valid && (phase == 2'd1)) begin
+    end else begin
       blue_lane <= lane_product;
     end
   end
