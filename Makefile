@@ -12,6 +12,9 @@ include tools/tools.mk
 # Project checks outside the sign-off command
 include tools/verify.mk
 
+# Clock tree, routing, fill and GDS
+include tools/finish.mk
+
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 
