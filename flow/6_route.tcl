@@ -1,0 +1,38 @@
+# ==============================================================================
+# 6_route.tcl
+# Detailed routing
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/report_stage.tcl
+
+read_guides $::env(GUIDE_FILE)
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
+  lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+}
+detailed_route {*}$route_args
+
+if {[info exists ::env(POST_DETAILED_ROUTE_TCL)]} {
+  source $::env(POST_DETAILED_ROUTE_TCL)
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_antennas -report_file $::env(REPORTS_DIR)/6_route_antenna.rpt
+global_connect
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+report_stage 6_route
+
+write_db $::env(OUTPUT_DB)
