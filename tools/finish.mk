@@ -13,6 +13,9 @@ KLAYOUT = klayout
 # the net while the trees are built, so gates are not copied.
 export CTS_EXTRA_ARGS = -max_skew 0.5 -no_gate_clones
 
+# Repair on extracted wires after detailed routing uses the router's own command.
+export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route.tcl
+
 .PHONY: cts groute route finish gds eco final_picture backend
 
 cts:    $(BUILD_DIR)/5_cts.odb
@@ -47,13 +50,14 @@ $(STAMP_DIR)/cts: $(BUILD_DIR)/4_dpl.odb $(FINISH_COMMON) $(FLOW_DIR)/5_cts.tcl 
 $(STAMP_DIR)/groute: $(BUILD_DIR)/5_cts.odb $(FINISH_COMMON) $(FLOW_DIR)/6_groute.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(GROUTE_VARS))
 
-$(STAMP_DIR)/route: $(BUILD_DIR)/6_groute.odb $(FINISH_COMMON) $(FLOW_DIR)/6_route.tcl FORCE
+$(STAMP_DIR)/route: $(BUILD_DIR)/6_groute.odb $(FINISH_COMMON) $(FLOW_DIR)/6_route.tcl \
+  tools/hooks/post_route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_VARS))
 
 $(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb $(FINISH_COMMON) $(FLOW_DIR)/7_finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FINAL_VARS))
 
-$(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py $(FLOW_DIR)/seal_ring.py FORCE
+$(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(GDS_VARS))
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/8_eco.tcl FORCE
@@ -71,7 +75,8 @@ $(BUILD_DIR)/6_groute.odb: $(STAMP_DIR)/groute
 	  GUIDE_FILE=$(abspath $(BUILD_DIR))/6_groute.guide,$@)
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
-	$(call run_layout,6_route,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_groute.odb,$@)
+	$(call run_layout,6_route,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_groute.odb \
+	  GUIDE_FILE=$(abspath $(BUILD_DIR))/6_groute.guide,$@)
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -84,14 +89,19 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 
-# The seal ring is the kit's PCell, drawn by its own script in KLayout.
+# The seal ring is the kit's PCell, drawn by the kit's own script over the die.
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+DIE_WIDTH   = $(word 3,$(DIE_AREA))
+DIE_HEIGHT  = $(word 4,$(DIE_AREA))
+
 $(BUILD_DIR)/6_sealring.gds: $(STAMP_DIR)/gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	$(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/seal_ring.py -rd die="$(DIE_AREA)" -rd output=$(abspath $@) \
+	$(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_WIDTH) \
+	  -rd height=$(DIE_HEIGHT) -rd output=$(abspath $@) \
 	  > $(LOG_DIR)/6_sealring.log 2>&1 || { tail -20 $(LOG_DIR)/6_sealring.log; exit 1; }
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_sealring.gds
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def=$(abspath $(BUILD_DIR))/6_final.def \
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def_file=$(abspath $(BUILD_DIR))/6_final.def \
 	  -rd tech="$(KLAYOUT_TECH_FILE)" -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  -rd gds="$(GDS_FILES)" -rd seal=$(abspath $<) -rd output=$(abspath $@).tmp \
 	  > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
