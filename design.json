@@ -5,6 +5,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_512x32.sv",
     "rtl/mbist_collar.sv",

@@ -69,7 +69,12 @@ module wrp_core #(
   // The core video path is held by a register of the register file, which drops it for
   // RST_N and SOFT_RESET. The PCLK_IN side takes the same level through its own
   // synchronizer. Under TEST_MODE both follow RST_N, so that scan controls them.
-  assign rst_video_n = test_mode ? rst_n : video_run;
+  reset_mux u_rst_video (
+    .rst_n_function (video_run),
+    .rst_n_test     (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (rst_video_n)
+  );
 
   reset_sync u_rst_pclk (
     .clk       (pclk),
