@@ -8,7 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/dolerite_wrp/1_synth.v"
-def   = "build/dolerite_wrp/4_dpl.def"
+def   = "build/dolerite_wrp/6_final.def"
+gds   = "build/dolerite_wrp/6_final.gds"
 
 # The layout comes as DEF, so the pad and bond pad views join the kit's cells.
 [platform]
