@@ -80,7 +80,7 @@ export IO_SOUTH_PINS = \
 export BANK_MACROS        = u_core/u_bank*/u_ram*/u_macro
 export MESH_MACRO         = u_core/u_interp/u_mesh_ram/u_macro
 export MACRO_BACK_GAP     = 7.56
-export NORTH_BAND_HEIGHT  = 234.36
+export NORTH_BAND_HEIGHT  = 249.48
 export MACRO_PLACE_HALO   = 7.56 7.56
 export MESH_STRIP_DENSITY = 50
 
