@@ -199,7 +199,7 @@ scan-sim-case:
 
 BIST_BENCH   = tests/bist_netlist/bist_netlist_tb.sv
 BIST_CASE    = tests/cases/bist_netlist/bank2_macro1_stuck.sv
-BIST_NETLIST ?= $(PLACED_NETLIST)
+BIST_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.v) $(PLACED_NETLIST))
 
 bist-netlist: bist-netlist-rtl bist-netlist-synth bist-netlist-final bist-netlist-case
 
@@ -212,7 +212,7 @@ bist-netlist-synth:
 	$(call run_sim,bist_synth,bist_netlist_tb,$(BIST_BENCH) $(SYNTH_NETLIST) $(KIT_MODELS))
 	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_synth/sim.log
 
-# The last netlist of the layout, or the one given as BIST_NETLIST
+# The routed netlist, else the placed one, or the one given as BIST_NETLIST
 bist-netlist-final:
 	$(call need_file,$(BIST_NETLIST),place)
 	@echo "BIST on $(BIST_NETLIST)"
