@@ -159,12 +159,21 @@ module dolerite_wrp_tb;
     core_cycles <= core_cycles + 1;
   end
 
+  // PCLK_IN may stop low while no frame is sent, which the interface allows.
+  // Mesh loads and BIST runs stop it, because every pixel clock edge costs
+  // simulation time.
+  bit pclk_stopped;
+
   initial begin
-    PCLK_IN = 1'b0;
+    PCLK_IN      = 1'b0;
+    pclk_stopped = 1'b0;
     #7.7;
     forever begin
       #(pclk_period / 2.0);
       PCLK_IN = ~PCLK_IN;
+      if (PCLK_IN == 1'b0 && pclk_stopped) begin
+        wait (!pclk_stopped);
+      end
     end
   end
 
@@ -196,10 +205,10 @@ module dolerite_wrp_tb;
     for (int edge_index = 1; edge_index <= edges; edge_index++) begin
       SPI_MOSI = command[48 - edge_index];
       #(sck_period / 2.0);
-      if (edge_index >= 17) begin
+      if (edge_index >= 17 && edge_index <= 48) begin
         read_data[48 - edge_index] = SPI_MISO;
       end
-      if (spi_check_miso && (SPI_MISO !== 1'b0) && (edge_index <= 16 || write == 1'b1)) begin
+      if (spi_check_miso && (SPI_MISO !== 1'b0) && (edge_index <= 16 || edge_index > 48 || write == 1'b1)) begin
         fail($sformatf("SPI_MISO is %b before SCK edge %0d, expected 0", SPI_MISO, edge_index));
       end
       SCK = 1'b1;
@@ -270,12 +279,14 @@ module dolerite_wrp_tb;
   // ----------------------------------------------------------------------------
 
   task automatic load_mesh();
+    pause_video_clock();
     write_register(REG_MESH_ADDR, 32'h0);
     for (int word = 0; word < MESH_WORDS; word++) begin
       write_register(REG_MESH_DATA, mesh[word]);
     end
     expect_register(REG_MESH_ADDR, 32'h1ff, MESH_WORDS, "mesh address after a load");
     expect_status(MESH_VALID, 1'b1, "mesh valid after a load");
+    pclk_stopped = 1'b0;
   endtask
 
   function automatic int to_fixed(real pixels);
@@ -301,38 +312,29 @@ module dolerite_wrp_tb;
     end
   endfunction
 
-  // floor(dy) = -8 everywhere, with folds of several depths in x
-  function automatic void mesh_band_low();
+  // Band edges in the top rows of one mesh. The left half has floor(dy) = -8
+  // with folds of several depths in x, the right edge floor(dy) = -2 with dx up
+  // to +48 pixels. Mesh rows 2 and 3 leave the band, so that no contribution
+  // lands from about line 42 (right) or 60 (left) until about line 100, and the
+  // rows in between must come out black.
+  function automatic void mesh_band_edges();
+    int dx16;
+    int dy16;
     int fold;
     for (int j = 0; j < MESH_ROWS; j++) begin
       for (int i = 0; i < MESH_COLUMNS; i++) begin
         fold = (i % 2 == 0) ? 1 : -1;
-        set_point(i, j,
-                  (i < 13) ? fold * (160 + 96 * ((i + j) % 4)) : 24 * (i - 13) + 5 * j,
-                  ((i + j) % 2 == 0) ? -128 : -113);
-      end
-    end
-  endfunction
-
-  // floor(dy) = -2 everywhere, dx of +48 pixels at the right edge, a fold in
-  // the middle, and two stripes out of band: lines 0 to about 40 and a stripe
-  // around line 270, where every contribution is dropped.
-  function automatic void mesh_band_high();
-    int dx16;
-    int dy16;
-    for (int j = 0; j < MESH_ROWS; j++) begin
-      for (int i = 0; i < MESH_COLUMNS; i++) begin
-        if (i >= 23) begin
-          dx16 = 768;
-        end else if (i >= 21) begin
-          dx16 = 256 * (i - 20);
-        end else if (i >= 8 && i <= 14) begin
-          dx16 = (i % 2 == 0) ? 320 : -320;
+        if (i < 13) begin
+          dx16 = fold * (160 + 96 * ((i + j) % 4));
+          dy16 = ((i + j) % 2 == 0) ? -128 : -113;
+        end else if (i < 21) begin
+          dx16 = 24 * (i - 13) + 5 * j;
+          dy16 = ((i + j) % 2 == 0) ? -80 : -64;
         end else begin
-          dx16 = 0;
+          dx16 = (i >= 23) ? 768 : 256 * (i - 20);
+          dy16 = ((i + j) % 2 == 0) ? -17 : -32;
         end
-        dy16 = ((i + j) % 2 == 0) ? -17 : -32;
-        if (j == 0 || j == 1 || j == 8 || j == 9) begin
+        if (j == 2 || j == 3) begin
           dy16 = 0;
         end
         set_point(i, j, dx16, dy16);
@@ -340,21 +342,19 @@ module dolerite_wrp_tb;
     end
   endfunction
 
-  // Eight input columns into one output column, rows squeezed and stretched
+  // Four times magnification of input columns 0 to 96, with small fractions
+  // that truncate many weights to 0, and eight input columns into one output
+  // column from there on. Rows are squeezed and stretched in turn.
   function automatic void mesh_compress();
+    int dx16;
     for (int j = 0; j < MESH_ROWS; j++) begin
       for (int i = 0; i < MESH_COLUMNS; i++) begin
-        set_point(i, j, -448 * i, (j % 2 == 0) ? -17 : -128);
-      end
-    end
-  endfunction
-
-  // Four times magnification of the left quarter, with small fractions that
-  // truncate many weights to 0
-  function automatic void mesh_expand();
-    for (int j = 0; j < MESH_ROWS; j++) begin
-      for (int i = 0; i < MESH_COLUMNS; i++) begin
-        set_point(i, j, 1536 * (i < 21 ? i : 21) + 1 + (i + j) % 3, -17 - 14 * (j % 2));
+        if (i < 3) begin
+          dx16 = 1536 * i + 1 + (i + j) % 3;
+        end else begin
+          dx16 = 5952 - 448 * i;
+        end
+        set_point(i, j, dx16, (j % 2 == 0) ? -17 : -128);
       end
     end
   endfunction
@@ -542,6 +542,16 @@ module dolerite_wrp_tb;
     end
   endtask
 
+  // Output row R leaves during input line R + 10, so rows 0 to last_row have
+  // been compared once line last_row + 11 starts.
+  task automatic wait_output_rows(int frame_number, int last_row);
+    wait_line(frame_number, last_row + OUTPUT_DELAY + 1);
+  endtask
+
+  task automatic pause_video_clock();
+    pclk_stopped = frame_queue.size() == 0 && line_kind == LINE_IDLE;
+  endtask
+
   task automatic queue_frame(bit warped, int picture, int seed, int abort_after_row = -1);
     frame_t next;
     next.warped          = warped;
@@ -675,17 +685,27 @@ module dolerite_wrp_tb;
     expect_status(REFUSED, 1'b0, "warp enable not refused");
   endtask
 
-  task automatic report_line_load();
+  // LINE_LOAD changes only at the end of a warped frame. A run that stops
+  // inside its frames reads the reset value 0.
+  task automatic report_line_load(bit frame_ended = 1'b1);
     logic [31:0] load;
     read_register(REG_LINE_LOAD, load);
     $display("FIGURE cycles_per_kpixel %0d", 1000 * int'(load[15:0]) / 800);
-    if (load[15:0] != 16'd2400) begin
+    if (frame_ended && load[15:0] != 16'd2400) begin
       fail($sformatf("LINE_LOAD reads %0d, expected 2400 for a stall-free core", load[15:0]));
+    end
+    if (!frame_ended && load[15:0] != 16'd0) begin
+      fail($sformatf("LINE_LOAD reads %0d before any warped frame has ended, expected 0", load[15:0]));
     end
   endtask
 
   task automatic check_clean_status(string what);
     expect_register(REG_STATUS, 32'h0001_ff17, 32'h0000_0003, what);
+    expect_fault_pin(1'b1, what);
+  endtask
+
+  task automatic check_clean_status_no_mesh(string what);
+    expect_register(REG_STATUS, 32'h0001_ff17, 32'h0000_0001, what);
     expect_fault_pin(1'b1, what);
   endtask
 
@@ -696,7 +716,9 @@ module dolerite_wrp_tb;
     if (status[BIST_BUSY] !== 1'b1 || status[READY] !== 1'b0 || status[BIST_DONE] !== 1'b0) begin
       fail($sformatf("BIST did not start: STATUS 0x%08h", status));
     end
+    pause_video_clock();
     wait_status(BIST_DONE, 1'b1, 80, "BIST end");
+    pclk_stopped = 1'b0;
     read_register(REG_STATUS, status);
     if (status[BIST_BUSY] !== 1'b0 || status[MESH_VALID] !== 1'b0) begin
       fail($sformatf("after BIST: STATUS 0x%08h, expected BIST_BUSY 0 and MESH_VALID 0", status));
@@ -746,19 +768,12 @@ module dolerite_wrp_tb;
   endtask
 
   task automatic run_band_edges();
-    logic [31:0] status;
-    mesh_band_low();
+    mesh_band_edges();
     load_mesh();
     start_warp();
     queue_frame(1'b1, 1, 11);
-    wait_frames_done(1);
-    check_clean_status("after the floor(dy) = -8 frame");
-
-    mesh_band_high();
-    load_mesh();
-    queue_frame(1'b1, 0, 12);
-    wait_frames_done(2);
-    expect_status(MESH_RANGE, 1'b1, "out-of-band stripes flagged");
+    wait_output_rows(1, 120);
+    expect_status(MESH_RANGE, 1'b1, "out-of-band stripe flagged");
     expect_fault_pin(1'b0, "MESH_RANGE drives FAULT_N");
     write_register(REG_FAULT_MASK, 32'h0000_0800);
     expect_fault_pin(1'b1, "MESH_RANGE masked");
@@ -766,8 +781,8 @@ module dolerite_wrp_tb;
     expect_fault_pin(1'b0, "MESH_RANGE unmasked");
     write_register(REG_STATUS, 32'h0000_0800);
     expect_fault_pin(1'b1, "MESH_RANGE cleared");
-    check_clean_status("after the floor(dy) = -2 frame");
-    report_line_load();
+    check_clean_status("after the band edge rows");
+    report_line_load(1'b0);
   endtask
 
   task automatic run_compress();
@@ -775,15 +790,9 @@ module dolerite_wrp_tb;
     load_mesh();
     start_warp();
     queue_frame(1'b1, 2, 21);
-    wait_frames_done(1);
-    check_clean_status("after the compressed frame");
-
-    mesh_expand();
-    load_mesh();
-    queue_frame(1'b1, 1, 22);
-    wait_frames_done(2);
-    check_clean_status("after the magnified frame");
-    report_line_load();
+    wait_output_rows(1, 64);
+    check_clean_status("after the compressed and magnified rows");
+    report_line_load(1'b0);
   endtask
 
   task automatic run_resets();
@@ -793,12 +802,17 @@ module dolerite_wrp_tb;
     load_mesh();
     start_warp();
 
+    // The host restarts the video after each reset, so the source cuts its
+    // frame there and the chip takes the next VSYNC as a first frame.
+    queue_frame(1'b1, 0, 31, 27);
+    queue_frame(1'b1, 1, 32, 40);
+    queue_frame(1'b0, 0, 33);
+
     // Backlog and a cut SPI frame in a checked frame
-    queue_frame(1'b1, 0, 31);
     wait_line(1, 5);
     #(pclk_period * 100);
     hold_core(200.0);
-    wait_line(1, 100);
+    wait_line(1, 7);
     write_register(REG_FAULT_MASK, 32'h0000_0100);
     spi_frame(1'b1, REG_FAULT_MASK, 32'h0000_1f00, data, 40);
     expect_register(REG_FAULT_MASK, 32'hffff_ffff, 32'h0000_0100, "write cut short by SPI_CS_N");
@@ -806,14 +820,10 @@ module dolerite_wrp_tb;
     expect_register(REG_FAULT_MASK, 32'hffff_ffff, 32'h0000_0100, "write one edge short");
     spi_frame(1'b0, REG_ID, 32'h0, data, 20);
     expect_register(REG_ID, 32'hffff_ffff, CHIP_ID, "read after a short read");
-    wait_frames_done(1);
-    check_clean_status("after the backlogged frame");
-    report_line_load();
+    write_register(REG_FAULT_MASK, 32'h0);
 
-    // Soft reset in mid-frame
-    queue_frame(1'b1, 0, 32);
-    queue_frame(1'b1, 1, 33);
-    wait_line(2, 240);
+    // Soft reset in mid-frame, after output rows 0 to 13
+    wait_line(1, 24);
     #(pclk_period * 300);
     fork
       write_register(REG_CTRL, 32'h3);
@@ -827,14 +837,14 @@ module dolerite_wrp_tb;
     expect_register(REG_CTRL, 32'h7, 32'h1, "first access after SOFT_RESET");
     expect_status(MESH_VALID, 1'b1, "mesh kept by SOFT_RESET");
     wait_status(READY, 1'b1, 10, "ready after SOFT_RESET");
-    wait_frames_done(3);
-    check_clean_status("after the frame behind SOFT_RESET");
     read_register(REG_DROP_COUNT, data);
     $display("DROP_COUNT after SOFT_RESET in mid-frame: %0d", data[15:0]);
+    write_register(REG_DROP_COUNT, 32'h0000_5a5a);
+    expect_register(REG_DROP_COUNT, 32'hffff_ffff, 32'h0, "DROP_COUNT cleared by a write");
+    wait_output_rows(2, 20);
+    check_clean_status("after the frame behind SOFT_RESET");
 
     // RST_N in mid-frame, with an SPI write cut by it
-    queue_frame(1'b1, 2, 34);
-    wait_line(4, 300);
     #(pclk_period * 200);
     fork
       spi_frame(1'b1, REG_FAULT_MASK, 32'h0000_1f00, data);
@@ -853,6 +863,11 @@ module dolerite_wrp_tb;
     wait_status(READY, 1'b1, 10, "ready after RST_N");
     expect_fault_pin(1'b1, "FAULT_N after RST_N");
     sync_check_from = pclk_cycles + 16;
+
+    // Without a mesh the next frame is bypassed and black
+    wait_output_rows(3, 5);
+    check_clean_status_no_mesh("after the frame behind RST_N");
+    report_line_load(1'b0);
   endtask
 
   task automatic expect_register_nonzero(logic [6:0] address, logic [31:0] mask, string what);
@@ -867,17 +882,20 @@ module dolerite_wrp_tb;
     mesh_typical();
     load_mesh();
     start_warp();
-    queue_frame(1'b1, 1, 41);
+    queue_frame(1'b1, 1, 41, 24);
     queue_frame(1'b1, 0, 42);
+    queue_frame(1'b1, 0, 43);
 
-    // Input overflow while no output row is due
+    // Input overflow while no output row is due. The core stands still from
+    // the end of row 5 to past the start of row 6, so that the FIFO is full
+    // when the start of row 6 arrives. The host then restarts the video, which
+    // aborts the frame.
     wait_line(1, 5);
-    #(pclk_period * 200);
+    #(pclk_period * 820);
     leave_frame_unchecked();
-    hold_core(2000.0);
+    hold_core(4000.0);
     wait_line(1, 20);
-    expect_status(IN_OVERFLOW, 1'b1, "input overflow flagged");
-    expect_status(OUT_UNDERFLOW, 1'b0, "no underflow from an input overflow");
+    expect_register(REG_STATUS, 32'h0000_0700, 32'h0000_0100, "input overflow flagged alone");
     expect_fault_pin(1'b0, "IN_OVERFLOW drives FAULT_N");
     write_register(REG_FAULT_MASK, 32'h0000_0100);
     expect_fault_pin(1'b1, "IN_OVERFLOW masked");
@@ -885,13 +903,21 @@ module dolerite_wrp_tb;
     expect_status(IN_OVERFLOW, 1'b0, "input overflow cleared");
     write_register(REG_FAULT_MASK, 32'h0);
     expect_fault_pin(1'b1, "FAULT_N after the overflow is cleared");
+    wait_line(2, 0);
+    expect_status(FRAME_ERROR, 1'b1, "frame behind the overflow aborted");
+    write_register(REG_STATUS, 32'h0000_0400);
+
+    // Backlogged line in a checked frame
+    wait_line(2, 5);
+    #(pclk_period * 100);
+    hold_core(200.0);
 
     // Output underflow while no input row arrives
-    wait_line(1, HEIGHT + 5);
+    wait_line(2, HEIGHT + 5);
     #(pclk_period * 300);
     leave_frame_unchecked();
     hold_core(5000.0);
-    wait_line(1, HEIGHT + 9);
+    wait_line(2, HEIGHT + 9);
     expect_status(OUT_UNDERFLOW, 1'b1, "output underflow flagged");
     expect_status(IN_OVERFLOW, 1'b0, "no overflow from an output underflow");
     expect_fault_pin(1'b0, "OUT_UNDERFLOW drives FAULT_N");
@@ -903,9 +929,12 @@ module dolerite_wrp_tb;
     expect_fault_pin(1'b1, "OUT_UNDERFLOW cleared");
     write_register(REG_FAULT_MASK, 32'h0);
 
+    // The underflow comes after the last input row, so the frame's LINE_LOAD
+    // holds every row, the backlogged one included.
     wait_frames_done(2);
-    check_clean_status("after the frame behind the FIFO faults");
     report_line_load();
+    wait_output_rows(3, 9);
+    check_clean_status("after the frame behind the FIFO faults");
   endtask
 
   task automatic run_bist_pass();
@@ -919,6 +948,17 @@ module dolerite_wrp_tb;
     end
     expect_register(REG_STATUS, 32'h0001_ff1f, 32'h0000_0009, "status after a passing BIST");
     expect_fault_pin(1'b1, "FAULT_N after a passing BIST");
+
+    // RST_N stops a run and resets its results
+    write_register(REG_CTRL, 32'h4);
+    expect_status(BIST_BUSY, 1'b1, "second BIST run started");
+    apply_reset();
+    #(60.0);
+    expect_register(REG_STATUS, 32'h0001_ff1f, 32'h0000_0010, "status in the sweep after RST_N during BIST");
+    expect_register(REG_BIST_FAIL, 32'hffff_ffff, 32'h0, "BIST_FAIL after RST_N during BIST");
+    expect_register(REG_BIST_CYCLES, 32'hffff_ffff, 32'h0, "BIST_CYCLES after RST_N during BIST");
+    wait_status(READY, 1'b1, 10, "ready after RST_N during BIST");
+    expect_status(BIST_BUSY, 1'b0, "no BIST after RST_N");
   endtask
 
   task automatic run_bist_fault();
@@ -1002,7 +1042,9 @@ module dolerite_wrp_tb;
     expect_register(REG_FAULT_MASK, 32'hffff_ffff, 32'h0000_0400, "FAULT_MASK write during BIST served");
     write_register(REG_FAULT_MASK, 32'h0);
     expect_register(REG_ID, 32'hffff_ffff, CHIP_ID, "read during BIST");
+    pause_video_clock();
     wait_status(BIST_DONE, 1'b1, 80, "BIST end");
+    pclk_stopped = 1'b0;
     expect_status(MESH_VALID, 1'b0, "BIST clears MESH_VALID");
     wait_status(READY, 1'b1, 10, "ready after the BIST sweep");
     read_register(REG_BIST_FAIL, fail_bits);
@@ -1025,28 +1067,39 @@ module dolerite_wrp_tb;
     expect_status(BIST_BUSY, 1'b0, "no BIST while the warp is enabled");
     write_register(REG_STATUS, 32'h0001_0000);
 
-    // The banks must be clean after BIST, so the next frame is exact
+    // The banks must be clean after BIST, so that every row slot of the next
+    // frame is exact
     queue_frame(1'b1, 0, 71);
-    wait_frames_done(1);
+    wait_output_rows(1, 19);
     check_clean_status("after the frame behind BIST");
-    report_line_load();
+    report_line_load(1'b0);
   endtask
 
   task automatic run_abort();
     logic [31:0] data;
+    int          abort_row;
+    abort_row = 20;
+    void'($value$plusargs("abort_row=%d", abort_row));
     mesh_typical();
     load_mesh();
     start_warp();
-    queue_frame(1'b1, 1, 51, 250);
+    queue_frame(1'b1, 1, 51, abort_row);
     queue_frame(1'b1, 0, 52);
-    wait_frames_done(1);
+
+    // The banks are cleared during line 0 of the new frame, with READY kept
+    wait_line(2, 0);
+    #(pclk_period * 100);
+    read_register(REG_STATUS, data);
+    if (data[SWEEP_BUSY] !== 1'b1 || data[READY] !== 1'b1) begin
+      fail($sformatf("no sweep with READY kept in line 0 after the abort: STATUS 0x%08h", data));
+    end
     expect_status(FRAME_ERROR, 1'b1, "aborted frame flagged");
     expect_fault_pin(1'b0, "FRAME_ERROR drives FAULT_N");
     write_register(REG_STATUS, 32'h0000_0400);
     expect_fault_pin(1'b1, "FRAME_ERROR cleared");
-    wait_frames_done(2);
+    wait_output_rows(2, 25);
     check_clean_status("after the frame behind the abort");
-    report_line_load();
+    report_line_load(1'b0);
   endtask
 
   task automatic run_spi();
@@ -1115,6 +1168,14 @@ module dolerite_wrp_tb;
     spi_frame(1'b0, REG_DROP_COUNT, 32'h0, data, 30);
     check_miso_released("after a short read");
     expect_register(REG_ID, 32'hffff_ffff, CHIP_ID, "read after short frames");
+
+    // Long frames
+    spi_frame(1'b1, REG_FAULT_MASK, 32'h0000_0500, data, 52);
+    spi_frame(1'b0, REG_FAULT_MASK, 32'h0, data, 52);
+    if (data !== 32'h0000_0500) begin
+      fail($sformatf("edges after 48 not ignored: FAULT_MASK reads 0x%08h, expected 0x00000500", data));
+    end
+    write_register(REG_FAULT_MASK, 32'h0);
 
     // Frames during RST_N are ignored
     RST_N = 1'b0;
