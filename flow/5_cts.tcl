@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
 # Port budgets and crossings are read again with the tree in place.
 set ::clock_tree_built 1
 read_constraints
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 estimate_parasitics -placement
 repair_clock_nets

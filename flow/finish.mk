@@ -15,6 +15,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
+# The stages from the tree on time and repair the sign-off modes, each at both
+# corners, in place of the flow's single constraint file.
+export TIMING_MODES = func constraints/func.sdc bist constraints/bist.sdc shift constraints/shift.sdc
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------

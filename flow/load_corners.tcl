@@ -16,11 +16,24 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  set files_var "[string toupper $corner]_LIB_FILES"
-  foreach lib $::env($files_var) {
-    read_liberty -corner $corner $lib
+# Each corner's views are read once. Scenes pair them with the sign-off modes
+# below, or stand alone as corners of the flow's own constraints.
+proc corner_libs {corner} {
+  return $::env([string toupper $corner]_LIB_FILES)
+}
+
+if {[info exists ::env(TIMING_MODES)]} {
+  foreach corner $::env(CORNERS) {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+  }
+} else {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -36,18 +49,57 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 }
 
 # A constraint that matches nothing stops the flow, as in the earlier stages.
-proc read_constraints {} {
+# The note that a mode has several scenes is expected once the scenes exist.
+proc read_checked_sdc {file args} {
   with_output_to_variable sdc_log {
-    read_sdc $::env(SDC_FILE)
+    read_sdc {*}$args $file
   }
   puts $sdc_log
   foreach line [split $sdc_log "\n"] {
+    if {[string match "*STA-1556*" $line]} {
+      continue
+    }
     if {[regexp {^\[?(WARNING|ERROR)} $line] || [regexp {not found|matches nothing|no objects} $line]} {
-      error "constraint problem in $::env(SDC_FILE): $line"
+      error "constraint problem in $file: $line"
     }
   }
 }
+
+# With TIMING_MODES the stage times every sign-off mode at every corner, so that
+# hold repair also sees scan shift, where the test clock muxes join the trees.
+proc read_constraints {} {
+  if {![info exists ::env(TIMING_MODES)]} {
+    read_checked_sdc $::env(SDC_FILE)
+    return
+  }
+  foreach {mode file} $::env(TIMING_MODES) {
+    read_checked_sdc $file -mode $mode
+  }
+}
+
+proc propagate_clocks {} {
+  if {![info exists ::env(TIMING_MODES)]} {
+    set_propagated_clock [all_clocks]
+    return
+  }
+  foreach {mode file} $::env(TIMING_MODES) {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
 read_constraints
+
+set ::timing_scenes $::env(CORNERS)
+if {[info exists ::env(TIMING_MODES)]} {
+  set ::timing_scenes {}
+  foreach {mode file} $::env(TIMING_MODES) {
+    foreach corner $::env(CORNERS) {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+      lappend ::timing_scenes ${mode}_$corner
+    }
+  }
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -56,5 +108,5 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-  set_propagated_clock [all_clocks]
+  propagate_clocks
 }

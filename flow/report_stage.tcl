@@ -7,22 +7,22 @@
 # a run can be judged from the log alone.
 proc report_stage {stage} {
   set summary {}
-  foreach corner $::env(CORNERS) {
-    lappend summary [format "%-6s setup wns %8.3f tns %10.3f   hold wns %8.3f tns %10.3f" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach scene $::timing_scenes {
+    lappend summary [format "%-10s setup wns %8.3f tns %10.3f   hold wns %8.3f tns %10.3f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
-  lappend summary {*}[sram_clock_lead slow]
+  lappend summary {*}[sram_clock_lead [lindex $::timing_scenes 0]]
   foreach line $summary {
     puts "$stage: $line"
   }
 
   with_output_to_variable details {
     report_design_area
-    foreach corner $::env(CORNERS) {
-      report_clock_latency -corner $corner
-      report_clock_skew -corner $corner
-      report_clock_skew -hold -corner $corner
+    foreach scene $::timing_scenes {
+      report_clock_latency -scene $scene
+      report_clock_skew -scene $scene
+      report_clock_skew -hold -scene $scene
     }
     report_checks -path_delay max -group_path_count 1 -format end
     report_checks -path_delay min -group_path_count 1 -format end
@@ -38,16 +38,16 @@ proc report_stage {stage} {
 }
 
 # The SRAM clock pins may run ahead of the bank registers. The lead of each
-# macro is the mean clock skew of its read paths into their registers, at the
-# given corner (positive when the macro's clock comes first).
-proc sram_clock_lead {corner} {
+# macro is the mean clock skew of its read paths into their registers, in the
+# given scene (positive when the macro's clock comes first).
+proc sram_clock_lead {scene} {
   set lines {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
-    set ends [find_timing_paths -from $clock_pin -path_delay max -corner $corner \
+    set ends [find_timing_paths -from $clock_pin -path_delay max -corner $scene \
       -group_path_count 64 -endpoint_path_count 1]
     set total 0.0
     foreach end $ends {
@@ -55,8 +55,8 @@ proc sram_clock_lead {corner} {
     }
     set lead [expr {[llength $ends] ? 1e9 * $total / [llength $ends] : 0.0}]
     set worst [expr {[llength $ends] ? 1e9 * [[lindex $ends 0] slack] : 0.0}]
-    lappend lines [format "%-6s sram lead %6.3f ns over %2d read paths, worst read slack %6.3f ns  %s" \
-      $corner $lead [llength $ends] $worst [get_full_name [get_cells [$inst getName]]]]
+    lappend lines [format "%-10s sram lead %6.3f ns over %2d read paths, worst read slack %6.3f ns  %s" \
+      $scene $lead [llength $ends] $worst [get_full_name [get_cells [$inst getName]]]]
   }
   return $lines
 }
