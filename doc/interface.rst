@@ -112,7 +112,8 @@ Active rows                     480 consecutive lines
 Vertical blanking               at least 11 lines without VIN_DE after row 479
                                 before VIN_VSYNC rises
 VSYNC position                  VIN_VSYNC changes only in lines without VIN_DE,
-                                and rises at least one line start before row 0
+                                rises and falls at most once in a line, and
+                                rises at least one line start before row 0
 ==============================  ===============================================
 
 The core takes at most 800 pixels of a line and 480 rows of a frame. Pixel x of

@@ -28,7 +28,6 @@ module vout_timing (
 
   localparam int         POSITION_BITS = 13;
   localparam int         LINE_DELAY    = 10;
-  localparam logic [3:0] EDGE_LINES    = 4'd10;
   localparam logic [8:0] FRAME_ROWS    = 9'd480;
   localparam logic [9:0] LINE_PIXELS   = 10'd800;
 
@@ -221,22 +220,30 @@ module vout_timing (
 
   // After each VSYNC, words are dropped until the first pixel of a warped frame
   // is at the head, which realigns the output after an aborted or broken frame.
+  // Start-of-frame words are dropped too until row 1 of the new frame has
+  // started. An aborted warped frame can leave its own one queued, and the core
+  // pushes old words until the new row 0 reaches it. The new frame's own word is
+  // pushed only after its line 8.
   logic seek_q;
+  logic sof_allowed;
+  logic sof_head;
   logic seek_pop;
   logic pixel_pop;
   logic missing;
 
-  assign seek_pop  = seek_q && !fifo_empty && !fifo_word[24];
-  assign pixel_pop = de_next && warped && !seek_q && !fifo_empty;
-  assign missing   = de_next && warped && (seek_q || fifo_empty);
-  assign fifo_pop  = seek_pop || pixel_pop;
+  assign sof_allowed = (rows_q >= 9'd2);
+  assign sof_head    = !fifo_empty && fifo_word[24] && sof_allowed;
+  assign seek_pop    = seek_q && !fifo_empty && !sof_head;
+  assign pixel_pop   = de_next && warped && !seek_q && !fifo_empty;
+  assign missing     = de_next && warped && (seek_q || fifo_empty);
+  assign fifo_pop    = seek_pop || pixel_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seek_q <= 1'b1;
     end else if (vsync_rise) begin
       seek_q <= 1'b1;
-    end else if (seek_q && !fifo_empty && fifo_word[24]) begin
+    end else if (seek_q && sof_head) begin
       seek_q <= 1'b0;
     end
   end
@@ -245,53 +252,61 @@ module vout_timing (
   // Output registers
   // ----------------------------------------------------------------------------
 
-  // A VSYNC edge is replayed at the same position ten line starts later.
-  logic      rise_pending_q;
-  logic [3:0] rise_lines_q;
-  position_t rise_position_q;
-  logic      fall_pending_q;
-  logic [3:0] fall_lines_q;
-  position_t fall_position_q;
-  logic      rise_fire;
-  logic      fall_fire;
-  logic [3:0] rise_lines;
-  logic [3:0] fall_lines;
-
-  assign rise_lines = hsync_rise ? rise_lines_q - 4'd1 : rise_lines_q;
-  assign fall_lines = hsync_rise ? fall_lines_q - 4'd1 : fall_lines_q;
-  assign rise_fire  = rise_pending_q && (rise_lines == 4'd0) && (position == rise_position_q);
-  assign fall_fire  = fall_pending_q && (fall_lines == 4'd0) && (position == fall_position_q);
+  // VSYNC edges are queued per line like the rows, because an aborted frame can
+  // bring the next VSYNC fewer than ten lines after the last one.
+  logic                  edge_rise_q;
+  logic                  edge_fall_q;
+  position_t             edge_rise_position_q;
+  position_t             edge_fall_position_q;
+  logic [LINE_DELAY-1:0] queue_rise_q;
+  logic [LINE_DELAY-1:0] queue_fall_q;
+  position_t             queue_rise_position_q [LINE_DELAY];
+  position_t             queue_fall_position_q [LINE_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rise_pending_q  <= 1'b0;
-      rise_lines_q    <= 4'd0;
-      rise_position_q <= '0;
-      fall_pending_q  <= 1'b0;
-      fall_lines_q    <= 4'd0;
-      fall_position_q <= '0;
+      edge_rise_q          <= 1'b0;
+      edge_fall_q          <= 1'b0;
+      edge_rise_position_q <= '0;
+      edge_fall_position_q <= '0;
+      queue_rise_q         <= '0;
+      queue_fall_q         <= '0;
+      for (int i = 0; i < LINE_DELAY; i++) begin
+        queue_rise_position_q[i] <= '0;
+        queue_fall_position_q[i] <= '0;
+      end
     end else begin
-      if (vsync_rise && line_known_q) begin
-        rise_pending_q  <= 1'b1;
-        rise_lines_q    <= EDGE_LINES;
-        rise_position_q <= position;
-      end else if (rise_fire) begin
-        rise_pending_q <= 1'b0;
-      end else if (rise_pending_q && hsync_rise) begin
-        rise_lines_q <= rise_lines;
+      if (hsync_rise) begin
+        queue_rise_q             <= {queue_rise_q[LINE_DELAY-2:0], edge_rise_q};
+        queue_fall_q             <= {queue_fall_q[LINE_DELAY-2:0], edge_fall_q};
+        queue_rise_position_q[0] <= edge_rise_position_q;
+        queue_fall_position_q[0] <= edge_fall_position_q;
+        for (int i = 1; i < LINE_DELAY; i++) begin
+          queue_rise_position_q[i] <= queue_rise_position_q[i-1];
+          queue_fall_position_q[i] <= queue_fall_position_q[i-1];
+        end
+        edge_rise_q <= 1'b0;
+        edge_fall_q <= 1'b0;
       end
 
+      if (vsync_rise && line_known_q) begin
+        edge_rise_q          <= 1'b1;
+        edge_rise_position_q <= position;
+      end
       if (vsync_fall && line_known_q) begin
-        fall_pending_q  <= 1'b1;
-        fall_lines_q    <= EDGE_LINES;
-        fall_position_q <= position;
-      end else if (fall_fire) begin
-        fall_pending_q <= 1'b0;
-      end else if (fall_pending_q && hsync_rise) begin
-        fall_lines_q <= fall_lines;
+        edge_fall_q          <= 1'b1;
+        edge_fall_position_q <= position;
       end
     end
   end
+
+  logic rise_fire;
+  logic fall_fire;
+
+  assign rise_fire = hsync_rise ? (queue_rise_q[LINE_DELAY-2] && (position == queue_rise_position_q[LINE_DELAY-2]))
+                                : (queue_rise_q[LINE_DELAY-1] && (position == queue_rise_position_q[LINE_DELAY-1]));
+  assign fall_fire = hsync_rise ? (queue_fall_q[LINE_DELAY-2] && (position == queue_fall_position_q[LINE_DELAY-2]))
+                                : (queue_fall_q[LINE_DELAY-1] && (position == queue_fall_position_q[LINE_DELAY-1]));
 
   logic        vout_hsync_q;
   logic        vout_vsync_q;
