@@ -1072,6 +1072,17 @@ module dolerite_wrp_tb;
     queue_frame(1'b1, 0, 71);
     wait_output_rows(1, 19);
     check_clean_status("after the frame behind BIST");
+
+    // BIST start with WARP_EN cleared while the warped frame is still in progress
+    write_register(REG_CTRL, 32'h0);
+    write_register(REG_CTRL, 32'h4);
+    read_register(REG_STATUS, data);
+    if (data[REFUSED] !== 1'b1 || data[BIST_BUSY] !== 1'b0 || data[READY] !== 1'b1) begin
+      fail($sformatf("BIST start during a warped frame not refused: STATUS 0x%08h", data));
+    end
+    write_register(REG_STATUS, 32'h0001_0000);
+    wait_output_rows(1, 22);
+    check_clean_status("after a refused BIST start in a warped frame");
     report_line_load(1'b0);
   endtask
 
@@ -1202,6 +1213,82 @@ module dolerite_wrp_tb;
     expect_register(REG_CTRL, 32'hffff_ffff, 32'h0, "WARP_EN cleared");
   endtask
 
+  // Under TEST_MODE the PCLK_IN logic runs on CORE_CLK and RST_N reaches every
+  // flop without a synchronizer. VOUT_RGB[7:0] are not checked here, because
+  // they carry the chain outputs once the chains are stitched.
+  task automatic expect_scan_outputs(bit hsync, string what);
+    if (VOUT_HSYNC !== hsync || VOUT_VSYNC !== 1'b0 || VOUT_DE !== 1'b0 || VOUT_RGB[23:8] !== 16'h0) begin
+      fail($sformatf("%s: VOUT_HSYNC %b VOUT_VSYNC %b VOUT_DE %b VOUT_RGB[23:8] %04h, expected HSYNC %b and 0",
+                     what, VOUT_HSYNC, VOUT_VSYNC, VOUT_DE, VOUT_RGB[23:8], hsync));
+    end
+    if (PCLK_OUT !== ~CORE_CLK) begin
+      fail($sformatf("%s: PCLK_OUT is %b with CORE_CLK %b, expected CORE_CLK inverted", what, PCLK_OUT, CORE_CLK));
+    end
+  endtask
+
+  task automatic scan_edges(int count, bit hsync, string what);
+    repeat (count) begin
+      @(posedge CORE_CLK);
+      #1;
+      expect_scan_outputs(hsync, what);
+    end
+  endtask
+
+  task automatic run_scan_mode();
+    TEST_MODE    = 1'b1;
+    SCAN_EN      = 1'b0;
+    RST_N        = 1'b0;
+    SPI_CS_N     = 1'b1;
+    SPI_MOSI     = 1'b0;
+    SCK          = 1'b0;
+    miso_pull    = 1'b0;
+    #1;
+    pclk_stopped = 1'b1;
+    #(200.0);
+    @(negedge CORE_CLK);
+    VIN_HSYNC = 1'b0;
+    VIN_VSYNC = 1'b0;
+    VIN_DE    = 1'b0;
+    VIN_RGB   = 24'ha5c3_5a;
+    #1;
+    expect_scan_outputs(1'b0, "in reset");
+    if (FAULT_N !== 1'b1) begin
+      fail("FAULT_N is not high in reset under TEST_MODE");
+    end
+    scan_edges(2, 1'b0, "CORE_CLK in reset");
+
+    // HSYNC through the output raster on CORE_CLK edges, PCLK_IN stopped
+    @(negedge CORE_CLK);
+    RST_N = 1'b1;
+    scan_edges(4, 1'b0, "after RST_N");
+    @(negedge CORE_CLK);
+    VIN_HSYNC = 1'b1;
+    scan_edges(SYNC_DELAY, 1'b0, "HSYNC rise on its way");
+    scan_edges(6, 1'b1, "HSYNC rise after K CORE_CLK edges");
+    @(negedge CORE_CLK);
+    VIN_HSYNC = 1'b0;
+    scan_edges(SYNC_DELAY, 1'b1, "HSYNC fall on its way");
+    scan_edges(2, 1'b0, "HSYNC fall after K CORE_CLK edges");
+    @(negedge CORE_CLK);
+    VIN_HSYNC = 1'b1;
+    scan_edges(SYNC_DELAY, 1'b0, "second HSYNC rise on its way");
+    scan_edges(2, 1'b1, "HSYNC high again");
+
+    // RST_N acts at once with CORE_CLK held low
+    core_hold_ns = 400.0;
+    @(negedge CORE_CLK);
+    #(20.0);
+    RST_N = 1'b0;
+    #1;
+    expect_scan_outputs(1'b0, "RST_N low with CORE_CLK stopped");
+    #(150.0);
+    RST_N = 1'b1;
+    #(20.0);
+    expect_scan_outputs(1'b0, "RST_N released with CORE_CLK stopped");
+    scan_edges(SYNC_DELAY, 1'b0, "HSYNC after the reset");
+    scan_edges(2, 1'b1, "HSYNC back after the reset");
+  endtask
+
   // ----------------------------------------------------------------------------
   // Main sequence
   // ----------------------------------------------------------------------------
@@ -1244,7 +1331,11 @@ module dolerite_wrp_tb;
       end
     join_none
 
-    start_chip();
+    if (test_name == "scan_mode") begin
+      run_scan_mode();
+    end else begin
+      start_chip();
+    end
     case (test_name)
       "workload":   run_workload();
       "band_edges": run_band_edges();
@@ -1256,6 +1347,7 @@ module dolerite_wrp_tb;
       "guards":     run_guards();
       "abort":      run_abort();
       "spi":        run_spi();
+      "scan_mode":  ;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d core cycles, %0d output rows checked", test_name, core_cycles, output_rows_seen);
