@@ -64,7 +64,8 @@
       "+test=bist_fault",
       "+test=guards",
       "+test=abort",
-      "+test=spi"
+      "+test=spi",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/plan.rst",
