@@ -31,13 +31,23 @@ set_case_analysis 1 [get_ports TEST_MODE]
 # CORE_CLK: tester timing
 # ------------------------------------------------------------------------------
 
-# Every port but the clock pins and TEST_MODE moves at 20% of the shift period.
-# PCLK_IN and SCK are deselected at the clock muxes and get no delay.
+# Every data port moves at 20% of the shift period. PCLK_IN and SCK are
+# deselected at the clock muxes and get no delay.
 set tester_delay [expr {0.2 * $test_period}]
-set tester_inputs  [get_ports {VIN_* SPI_CS_N SPI_MOSI RST_N SCAN_EN}]
+set tester_inputs  [get_ports {VIN_* SPI_CS_N SPI_MOSI SCAN_EN}]
 set tester_outputs [get_ports {VOUT_* SPI_MISO FAULT_N}]
 
 set_input_delay  -clock CORE_CLK -max $tester_delay $tester_inputs
 set_input_delay  -clock CORE_CLK -min 0.0           $tester_inputs
 set_output_delay -clock CORE_CLK -max $tester_delay $tester_outputs
 set_output_delay -clock CORE_CLK -min 0.0           $tester_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous reset
+# ------------------------------------------------------------------------------
+
+# With the synchronizers bypassed RST_N resets every flip-flop directly. It stays
+# asynchronous in test and is held high while the chains shift, so its paths are
+# bounded to one fifth of the shift period and the removal check is dropped.
+set_max_delay $tester_delay -ignore_clock_latency -from [get_ports RST_N]
+set_false_path -hold -from [get_ports RST_N]

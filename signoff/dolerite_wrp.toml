@@ -83,8 +83,8 @@ and 10 pF for sg13g2_IOPadTriOut16mA."""
 scheme = "other"
 modes  = ["shift"]
 from   = ["RST_N"]
-reason = """In shift the reset synchronizers are bypassed and the tester drives RST_N \
-against CORE_CLK, which the port delay times."""
+reason = """In shift the reset synchronizers are bypassed, so RST_N resets every flip-flop \
+directly. It is held high while the chains shift, and its maximum delay bounds it."""
 
 [[crossing]]
 scheme = "synchroniser"
