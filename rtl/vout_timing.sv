@@ -155,11 +155,14 @@ module vout_timing (
       end
 
       // A new frame drops every row of the old one that has not started yet.
+      // Lines with a VSYNC edge carry no row, so the position field holds the
+      // VSYNC rise for the edge queue below.
       if (vsync_rise) begin
-        frame_seen_q   <= 1'b1;
-        rows_q         <= 9'd0;
-        record_valid_q <= 1'b0;
-        queue_valid_q  <= '0;
+        frame_seen_q      <= 1'b1;
+        rows_q            <= 9'd0;
+        record_valid_q    <= 1'b0;
+        record_position_q <= position;
+        queue_valid_q     <= '0;
       end
     end
   end
@@ -256,33 +259,27 @@ module vout_timing (
   // bring the next VSYNC fewer than ten lines after the last one.
   logic                  edge_rise_q;
   logic                  edge_fall_q;
-  position_t             edge_rise_position_q;
   position_t             edge_fall_position_q;
   logic [LINE_DELAY-1:0] queue_rise_q;
   logic [LINE_DELAY-1:0] queue_fall_q;
-  position_t             queue_rise_position_q [LINE_DELAY];
   position_t             queue_fall_position_q [LINE_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_rise_q          <= 1'b0;
       edge_fall_q          <= 1'b0;
-      edge_rise_position_q <= '0;
       edge_fall_position_q <= '0;
       queue_rise_q         <= '0;
       queue_fall_q         <= '0;
       for (int i = 0; i < LINE_DELAY; i++) begin
-        queue_rise_position_q[i] <= '0;
         queue_fall_position_q[i] <= '0;
       end
     end else begin
       if (hsync_rise) begin
         queue_rise_q             <= {queue_rise_q[LINE_DELAY-2:0], edge_rise_q};
         queue_fall_q             <= {queue_fall_q[LINE_DELAY-2:0], edge_fall_q};
-        queue_rise_position_q[0] <= edge_rise_position_q;
         queue_fall_position_q[0] <= edge_fall_position_q;
         for (int i = 1; i < LINE_DELAY; i++) begin
-          queue_rise_position_q[i] <= queue_rise_position_q[i-1];
           queue_fall_position_q[i] <= queue_fall_position_q[i-1];
         end
         edge_rise_q <= 1'b0;
@@ -290,8 +287,7 @@ module vout_timing (
       end
 
       if (vsync_rise && line_known_q) begin
-        edge_rise_q          <= 1'b1;
-        edge_rise_position_q <= position;
+        edge_rise_q <= 1'b1;
       end
       if (vsync_fall && line_known_q) begin
         edge_fall_q          <= 1'b1;
@@ -303,8 +299,8 @@ module vout_timing (
   logic rise_fire;
   logic fall_fire;
 
-  assign rise_fire = hsync_rise ? (queue_rise_q[LINE_DELAY-2] && (position == queue_rise_position_q[LINE_DELAY-2]))
-                                : (queue_rise_q[LINE_DELAY-1] && (position == queue_rise_position_q[LINE_DELAY-1]));
+  assign rise_fire = hsync_rise ? (queue_rise_q[LINE_DELAY-2] && (position == queue_position_q[LINE_DELAY-2]))
+                                : (queue_rise_q[LINE_DELAY-1] && (position == queue_position_q[LINE_DELAY-1]));
   assign fall_fire = hsync_rise ? (queue_fall_q[LINE_DELAY-2] && (position == queue_fall_position_q[LINE_DELAY-2]))
                                 : (queue_fall_q[LINE_DELAY-1] && (position == queue_fall_position_q[LINE_DELAY-1]));
 
