@@ -36,12 +36,12 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 3984 sites by 506 rows (1912.32 x 1912.68 um), sized for 0.82 mm2 of
+# Square core of 4032 sites by 512 rows (1935.36 um), sized for 0.86 mm2 of
 # cells at 56% beside 2.19 mm2 of macros. The die adds about 370 um a side for
 # seal ring, bond pad, pad cell and core ring, and is a whole number of microns
 # so that the pad rows fill without a gap.
-export DIE_AREA   = 0 0 2653 2653
-export CORE_AREA  = 370.56 370.44 2282.88 2283.12
+export DIE_AREA   = 0 0 2676 2676
+export CORE_AREA  = 370.56 370.44 2305.92 2305.80
 export PLACE_SITE = CoreSite
 
 # Pad ring: seal ring offset plus bond pad depth
