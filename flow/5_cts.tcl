@@ -114,14 +114,10 @@ if {[llength $test_inputs] != 2} {
 detailed_placement
 estimate_parasitics -placement
 
-set cts_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) \
-  -root_buf $::env(CTS_TRUNK_BUFFER)]
-if {[info exists ::env(CTS_EXTRA_ARGS)]} {
-  lappend cts_args {*}$::env(CTS_EXTRA_ARGS)
-}
-clock_tree_synthesis {*}$cts_args
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_TRUNK_BUFFER) \
+  {*}[stage_args CTS_EXTRA_ARGS]
 
 foreach test_input $test_inputs {
   $test_input connect $root_net
@@ -149,7 +145,8 @@ report_stage 5_cts_tree
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  {*}[stage_args REPAIR_DESIGN_ARGS]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -15,11 +15,8 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set route_args [list -verbose -congestion_report_file $::env(REPORTS_DIR)/6_groute_congestion.rpt]
-if {[info exists ::env(GROUTE_EXTRA_ARGS)]} {
-  lappend route_args {*}$::env(GROUTE_EXTRA_ARGS)
-}
-global_route {*}$route_args
+global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/6_groute_congestion.rpt \
+  {*}[stage_args GROUTE_EXTRA_ARGS]
 
 estimate_parasitics -global_routing
 report_stage 6_groute_first
@@ -29,7 +26,8 @@ report_stage 6_groute_first
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  {*}[stage_args REPAIR_DESIGN_ARGS]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

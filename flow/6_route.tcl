@@ -12,13 +12,9 @@ read_guides $::env(GUIDE_FILE)
 # Route
 # ------------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_ARGS)]} {
-  lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
-}
-detailed_route {*}$route_args
+  -verbose 1 {*}[stage_args DETAILED_ROUTE_ARGS]
 
 if {[info exists ::env(POST_DETAILED_ROUTE_TCL)]} {
   source $::env(POST_DETAILED_ROUTE_TCL)

@@ -34,9 +34,13 @@ export CTS_BUF_LIST        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Hold into the SRAMs needs a real margin at the fast corner.
+# Hold into the SRAMs needs a real margin at the fast corner. Slew and load
+# keep a fifth in hand, since extraction reads long nets heavier than the
+# estimates do.
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.1
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # ------------------------------------------------------------------------------
 # Routing

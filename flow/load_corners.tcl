@@ -16,6 +16,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
+# Options that a stage passes on to a command, empty when not set
+proc stage_args {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
 # Each corner's views are read once. Scenes pair them with the sign-off modes
 # below, or stand alone as corners of the flow's own constraints.
 proc corner_libs {corner} {
