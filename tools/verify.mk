@@ -52,8 +52,9 @@ endef
 
 # The last netlist of the CI flow against the RTL, and a netlist with its
 # VOUT_HSYNC pad tied low, which must be found unequal. Both run in functional
-# mode. The TEST_MODE and SCAN_EN pads are opened in both designs, so that the
-# job's constants reach the test muxes and every scan enable pin.
+# mode. The TEST_MODE and SCAN_EN pads are opened in both designs and in the
+# synthesis stages that guide the search, so that the job's constants reach the
+# test muxes and every scan enable pin.
 EQUIVALENCE_CASE = tests/cases/equivalence/vout_hsync_stuck.sed
 EQUIVALENCE_PADS = u_pad_TEST_MODE u_pad_SCAN_EN
 
@@ -87,7 +88,11 @@ define run_equivalence
 	tclsh tools/open_pads.tcl $$work/raw/ref.v $$work/in/ref.v $(EQUIVALENCE_PADS) > $$work/pads.log; \
 	tclsh tools/open_pads.tcl $$work/raw/net.v $$work/in/net.v $(EQUIVALENCE_PADS) >> $$work/pads.log; \
 	cp $$work/raw/ref.v.boxes $$work/in/; \
-	cp -r $(SYNTH_STAGES) $$work/in/stages; \
+	mkdir -p $$work/in/stages; \
+	cp $(SYNTH_STAGES)/* $$work/in/stages/; \
+	for stage in $$work/in/stages/*.v; do \
+	  tclsh tools/open_pads.tcl $(SYNTH_STAGES)/$$(basename $$stage) $$stage $(EQUIVALENCE_PADS) >> $$work/pads.log; \
+	done; \
 	libs=""; \
 	for lib in $(LIB_FILES); do libs="$$libs, '$$(readlink -f $$lib)'"; done; \
 	sed "s|LIBERTY_FILES|$${libs#, }|" tools/equivalence.yaml > $$work/job.yaml; \
