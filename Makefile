@@ -43,7 +43,7 @@ lock:
 	signoff lock
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
 early: $(BUILD_DIR)/4_dpl.def

@@ -51,7 +51,7 @@ signoff_only() {
 # ------------------------------------------------------------------------------
 
 step lock        signoff lock
-step function    signoff_only function --only lock,design,bench,mutants
+step function    signoff_only function --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
 # Layout through placement
