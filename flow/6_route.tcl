@@ -27,8 +27,7 @@ if {[info exists ::env(POST_DETAILED_ROUTE_TCL)]} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_route_antenna.rpt
 global_connect
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_wires
 report_stage 6_route
 
 write_db $::env(OUTPUT_DB)

@@ -26,6 +26,5 @@ write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells [list $::env(IO_BONDPAD_NAME) {*}$::env(FILL_CELLS)] $::env(OUTPUT_NETLIST)
 write_sdc $::env(OUTPUT_SDC)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_wires
 report_stage 6_final

@@ -21,7 +21,6 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-define_process_corner -ext_model_index 0 X
 if {[dict size $spef_files] == [llength $::env(CORNERS)]} {
   foreach scene $::timing_scenes {
     set corner [lindex [split $scene _] end]
@@ -29,7 +28,7 @@ if {[dict size $spef_files] == [llength $::env(CORNERS)]} {
   }
   puts "eco: parasitics of sign-off from $::env(ECO_SPEF_DIR)"
 } else {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  extract_wires
   puts "eco: no sign-off parasitics for this layout, wires extracted"
 }
 report_stage 8_eco_before
@@ -41,7 +40,7 @@ report_stage 8_eco_before
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  {*}[stage_args REPAIR_DESIGN_ARGS]
+  -max_wire_length $::env(MAX_WIRE_LENGTH) {*}[stage_args REPAIR_DESIGN_ARGS]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -65,5 +64,5 @@ write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells [list $::env(IO_BONDPAD_NAME) {*}$::env(FILL_CELLS)] $::env(OUTPUT_NETLIST)
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_wires
 report_stage 8_eco

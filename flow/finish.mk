@@ -42,6 +42,10 @@ export HOLD_SLACK_MARGIN  = 0.1
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 
+# TEST_MODE reaches clock gates in the channels and the test muxes in the north
+# band from one driver. Nets longer than this are buffered on the way.
+export MAX_WIRE_LENGTH = 800
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -118,3 +118,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   propagate_clocks
 }
+
+# Extracted wires reach the timer through a SPEF file, which stays beside the
+# stage's database.
+proc extract_wires {} {
+  regsub {\.odb(\.tmp)?$} $::env(OUTPUT_DB) .spef spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
