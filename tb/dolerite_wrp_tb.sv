@@ -933,6 +933,16 @@ module dolerite_wrp_tb;
     // holds every row, the backlogged one included.
     wait_frames_done(2);
     report_line_load();
+
+    // PCLK_IN stops for a moment every 13 output pixels, so that the output
+    // FIFO refills to full from every read position in turn
+    wait_line(3, 13);
+    repeat (140) begin
+      repeat (12) @(negedge PCLK_IN);
+      pclk_stopped = 1'b1;
+      #(pclk_period * 5);
+      pclk_stopped = 1'b0;
+    end
     wait_output_rows(3, 9);
     check_clean_status("after the frame behind the FIFO faults");
   endtask
