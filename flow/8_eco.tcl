@@ -41,8 +41,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH) {*}[stage_args REPAIR_DESIGN_ARGS]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 

@@ -67,3 +67,13 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                    $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                    $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
                    $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The round works on sign-off's own parasitics, so it repairs misses and keeps
+# only a small hold margin. With the stages' 0.1 ns it pads hundreds of ends
+# that sign-off already passes.
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN  = 0.02
