@@ -44,7 +44,7 @@ foreach iterm [$pad_net getITerms] {
 set trunk {}
 set previous $pad_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
-  set buffer [odb::dbInst_create $block $trunk_master "core_clk_trunk_$stage"]
+  set buffer [odb::dbInst_create $block $trunk_master "core_clk_trunk_buffer_$stage"]
   set y [expr {$start_y + ($root_y - $start_y) * $stage / $stages}]
   $buffer setLocation $root_x $y
   $buffer setPlacementStatus PLACED
