@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. equivalence_test_pads.rst
+.. r05_equivalence_test_pads.rst
 .. Equivalence of the stitched netlist with the test pads opened
 .. ==============================================================================
 
-Equivalence of the stitched netlist
-===================================
+R05 Equivalence of the stitched netlist
+=======================================
 
 The netlist after chain stitching and detailed placement (``4_dpl.v``, 8,074
 scan flops in eight chains) was compared with the RTL in functional mode, with

@@ -1,0 +1,60 @@
+.. ==============================================================================
+.. README.rst
+.. Table of the recorded runs
+.. ==============================================================================
+
+====
+Runs
+====
+
+This folder holds a short record of every run of the chip that decided
+something, failed runs included, numbered in the order in which the runs were
+made. Each record gives the cause, the fix, the figures before and after, and
+what was not checked. The runs are listed below.
+
+   =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
+   Run                            Decision                              Stage reached       WNS               TNS   Hold            Overflow     DRC    Standard-cell
+                                                                                                                                                 count  area
+   =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
+   r01_cell_count.rst             seven write-combining entries         synthesis           -2.02 ns (wire    n/a   n/a             n/a          n/a    604,030 um2
+                                                                                            load)
+   r02_first_floorplan.rst        supply pad links, endpoint check,     detailed placement  +1.60 ns (global  0     n/a             n/a          n/a    809,964 um2
+                                  SCAN_EN held at 0 while placing                           placement)                                                  (59.9%)
+   r03_core_resize.rst            core 1935.36 um, chains ordered by    detailed placement  +0.088 ns         0     -0.37 ns        462 tracks   n/a    0.81 mm2
+                                  clock                                                                             before repair                       (52.0%)
+   r04_equivalence_placed.rst     bond pads out of the netlists, SCE    global placement    n/a               n/a   n/a             n/a          n/a    n/a
+                                  pins tied low for the proof
+   r05_equivalence_test_pads.rst  test pads opened for the functional   detailed placement  n/a               n/a   n/a             n/a          n/a    n/a
+                                  proof
+   r06_clock_tree.rst             test mux inputs off the root while    clock tree          n/a               n/a   n/a             n/a          n/a    n/a
+                                  building, muxes among their loads
+   r07_mutants_first.rst          failed, 23 of 30 mutants caught,      RTL mutants         n/a               n/a   n/a             n/a          n/a    n/a
+                                  survivors listed
+   r08_seven_entries.rst          core 1912.32 x 1912.68 um             detailed placement  +0.098 ns         0     -0.38 ns        590 tracks   n/a    n/a (52.3%)
+                                                                                                                    before repair
+   r09_mesh_strip.rst             strip under the mesh macro at 50%     detailed placement  +0.123 ns         n/a   n/a             279 tracks   n/a    n/a (52.29%)
+                                  density
+   r10_bench_time.rst             clock gates kept, bench shortened     RTL bench           n/a               n/a   n/a             n/a          n/a    n/a
+   r11_first_route.rst            repair in every mode at both corners  routed, sign-off    +1.17 ns          0     +0.128 ns       996 tracks   277    n/a
+   r12_video_reset.rst            video reset select as a kit mux       RTL crossings       n/a               n/a   n/a             n/a          n/a    n/a
+   r13_north_band.rst             north band 249.48 um                  detailed placement  +0.118 ns         n/a   n/a             152 tracks   n/a    n/a (52.24%)
+   r14_abort_rows.rst             start-of-frame words skipped, VSYNC   RTL bench           n/a               n/a   n/a             n/a          n/a    n/a
+                                  edges queued per line
+   r15_shift_reset.rst            RST_N asynchronous in shift           routed, sign-off    +1.40 ns          0     +0.095 ns       n/a          277    n/a
+   r16_core_routed_area.rst       core 1935.36 um from the routed area  detailed placement  +0.611 ns         0     -0.365 ns       65 tracks    n/a    778,408 um2
+                                                                                                                    before repair                       (50.08%)
+   r17_test_mode_slew.rst         repair of case-analysis nets, 20%     routed, sign-off    +0.998 ns         0     +0.097 ns       1,128 edges  277    867,532 um2
+                                  margins, 800 um wires                                                                                                 (55.8%)
+   r18_eco_round.rst              own margins for the ECO round         ECO, routed         +0.387 ns (flow)  0     +0.102 ns       n/a          245    867,617 um2
+                                                                                                                    (flow)                              (55.8%)
+   =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
+
+Each row gives the figures of the last run in its record, at the stage reached.
+WNS is the worst setup slack at the slow corner, with ideal clocks before the
+clock tree and from sign-off after routing, unless marked as the flow's own
+figure. Hold is the worst hold slack. Overflow is that of the global routing
+estimate or global route against the adjusted capacity. The DRC count is the
+markers left by detailed routing, because sign-off's DRC has not been run yet.
+The standard-cell area excludes pads, SRAMs, fill and decap, and the
+utilization beside it follows the specification's definition. A figure that a
+run did not produce or report is marked n/a.
