@@ -517,30 +517,41 @@ delays of 20% of the period.
 
 Utilization is the standard-cell area without fill and decap, divided by the
 core area less the macro area. Its target of 56% sets a square core from the
-cell area A::
+cell area A of the routed chip and the 2,191,289 um2 of the nine SRAMs::
 
     side = sqrt(A / 0.56 + 2,191,289 um2)
 
-The cell area is an estimate until the first placement measures it. The sizes
-that follow from it are listed below.
+A is the area measured after detailed placement, grown by what the clock tree
+and routing add to it, because the utilization is judged on the routed chip.
+The core and die derived in this way are the outline of the RTL freeze
+candidate (run r16). The derivation is listed below.
 
-===========  ================================================  ===============
-Item         Derivation                                        Value
-===========  ================================================  ===============
-Cell area A  31,000 cells after scan, trees and repair         0.76 mm2
-                                                               (estimate)
-Core side    sqrt(0.76 mm2 / 0.56 + 2.19 mm2)                  1,884 um
-Die margin   seal ring 70 + bond pad 70 + pad cell 180 + core  370 um a side
+===========  =================================================  ================
+Item         Derivation                                         Value
+===========  =================================================  ================
+Placed area  standard cells after detailed placement            0.778 mm2
+Growth       clock tree +7.6%, routed chip +10.6%, both over    x 1.106
+             the placed area
+Cell area A  0.778 mm2 x 1.106                                  0.86 mm2
+Core side    sqrt(0.86 mm2 / 0.56 + 2.191 mm2)                  1.930 mm
+Core         4,032 sites of 0.48 um and 512 rows of 3.78 um     1,935.36 um
+                                                                square
+Core origin  south-west corner of the core in the die           (370.56, 370.44)
+Die margin   seal ring 70 + bond pad 70 + pad cell 180 + core   370 um a side
              ring and clearance 50
-Die side     1,884 + 2 x 370                                   2,624 um
-Pads         22 pads of 80 um, two 180 um corners, seal ring   2,260 um a side
-===========  ================================================  ===============
+Die side     1,935.36 + 2 x 370, rounded up to whole microns    2,676 um
+Pads         22 pads of 80 um and two 180 um corners, with      2,400 um a side
+             140 um of seal ring and bond pad at each end
+===========  =================================================  ================
 
-The pads leave about 360 um of filler on each side, so the die is set by the
-core. The floorplan snaps the core to the cell grid, 3,922 sites by 498 rows
-(1,882.56 x 1,882.44 um), in a die of 2,623 um, a whole number of microns so
-that the pad rows fill without a gap. The outline is fixed at RTL freeze from
-the measured cell area.
+The site and row grids meet every 30.24 um, and 1,935.36 um is the first such
+length above the derived side, so the core is exactly square. The die is a
+whole number of microns so that the pad rows fill without a gap, which leaves
+core margins of 370.08 to 370.56 um. A side of 22 pads keeps 276 um of filler,
+so the die is set by the core and not by the pads.
+
+The routed chip holds 0.8675 mm2 of standard cells (run r17). On 1.554 mm2 of
+core outside the macros this is a utilization of 55.8%.
 
 9.2 Pads
 --------
@@ -620,25 +631,42 @@ Height     four macro heights 1,346 + two channels 240 + north  1,823 um
            band 230 + back gap 8
 =========  ===================================================  ========
 
-The spine, channels and band are set from the measured core side S. The
-spine is S - 1,568.96 um wide. The north band is at least 230 um high, rounded
-up to whole cell rows (234.36 um), and the two channels share the rest of the
-height equally, (S - 1,345.84 - 234.36 - 7.56) / 2 um each. The placement at
-the estimated core is listed below, with the core's south-west corner as
-origin, before snapping to the 3.78 um row grid.
+The spine, channels and band are set from the core side S = 1,935.36 um and
+the macro size of 784.48 x 336.46 um, as listed below.
+
+==========  ==================================================  =========
+Region      Derivation                                          Size (um)
+==========  ==================================================  =========
+Spine       S - 2 x 784.48                                      366.40
+North band  234.36 (62 rows) raised by 4 rows                   249.48
+Back gap    two rows                                            7.56
+Channels    (S - 4 x 336.46 - 249.48 - 7.56) / 2                166.24
+Macro halo  two rows                                            7.56
+Mesh strip  north band less the mesh SRAM height of 191.34      58.14
+==========  ==================================================  =========
+
+The north band must be at least 230 um high. It is four rows taller than the
+234.36 um it started at, so that the strip between the mesh SRAM and the
+macros of banks 2 and 3 carries the wires between the two halves of the band,
+the spine and the mesh pins (run r13). Cells in that strip, across the width
+of the mesh SRAM, are held to 50% density (run r09).
+
+The placement is listed below, with the core's south-west corner as origin.
 
 ====================  ===========  ==================  ====================
 Object                Orientation  x (um)              y (um)
 ====================  ===========  ==================  ====================
-Bank 0 and 1 macro 0  MX           0 and 1,099.52      0
-South channel                      full width          336.46 to 484.58
-Bank 0 and 1 macro 1  R0           0 and 1,099.52      484.58
-Bank 2 and 3 macro 0  MX           0 and 1,099.52      828.60
-North channel                      full width          1,165.06 to 1,313.18
-Bank 2 and 3 macro 1  R0           0 and 1,099.52      1,313.18
-North band                         full width          1,649.64 to 1,884.00
-Mesh SRAM             R0           733.68              1,692.66
-Spine                              784.48 to 1,099.52  full height
+Bank 0 and 1 macro 0  MX           0 and 1,150.88      0
+South channel                      full width          336.46 to 502.70
+Bank 0 and 1 macro 1  R0           0 and 1,150.88      502.70
+Back gap                           both columns        839.16 to 846.72
+Bank 2 and 3 macro 0  MX           0 and 1,150.88      846.72
+North channel                      full width          1,183.18 to 1,349.42
+Bank 2 and 3 macro 1  R0           0 and 1,150.88      1,349.42
+North band                         full width          1,685.88 to 1,935.36
+Mesh strip                         759.36 to 1,176.00  1,685.88 to 1,744.02
+Mesh SRAM             R0           759.36              1,744.02
+Spine                              784.48 to 1,150.88  full height
 ====================  ===========  ==================  ====================
 
 9.4 Regions
@@ -648,15 +676,15 @@ The logic is placed by region, as listed below. Halos around the macros come
 out of the channels and the band.
 
 ==========  ============================  ==========================================
-Region      Extent at the estimated core  Logic
+Region      Extent                        Logic
 ==========  ============================  ==========================================
-Channels    1,884 x 148 um, two           bank bit slices, DOUT and DIN registers,
+Channels    1,935.36 x 166.24 um, two     bank bit slices, DOUT and DIN registers,
                                           collars, tag logic at mid-macro under the
                                           address pins
-Spine       315 um wide, full height      splat and normalizer between the channels,
+Spine       366.40 um wide, full height   splat and normalizer between the channels,
                                           registers, SPI, BIST and the clock root
                                           towards the south
-North band  234 um, full width            video capture and input FIFO (north-west),
+North band  249.48 um, full width         video capture and input FIFO (north-west),
                                           mesh SRAM with the interpolator beside and
                                           below it, output FIFO and vout_timing
                                           (north-east)
