@@ -8,9 +8,8 @@ Runs
 ====
 
 This folder holds a short record of every run of the chip that decided
-something, failed runs included, numbered in the order in which the runs were
-made. Each record gives the cause, the fix, the figures before and after, and
-what was not checked. The runs are listed below.
+something, failed runs included. Each record gives the cause, the fix, the
+figures before and after, and what was not checked. The runs are listed below.
 
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
    Run                            Decision                              Stage reached       WNS               TNS   Hold            Overflow     DRC    Standard-cell

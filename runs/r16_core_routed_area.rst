@@ -23,7 +23,7 @@ is listed below, from one build on the RTL between commits 6e85772 and
 
 At the RTL of commit 07a556e synthesis gave 31,720 cells (7,871 registers) and
 611,631 um2 of standard cells, and detailed placement held 778,408 um2. The
-routed chip would then hold about 778,408 x 1.106 = 0.86 mm2, which is 59% on
+routed chip would then hold about 778,408 um2 x 1.106 = 0.86 mm2, which is 59% on
 the 1912 um core of run r08 against the specification's 56%. The 7% that run
 r08 allowed for the later stages was too little.
 
