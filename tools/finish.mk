@@ -20,7 +20,7 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # Repair on extracted wires after detailed routing uses the router's own command.
 export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route.tcl
 
-.PHONY: cts groute route finish gds eco final_picture backend
+.PHONY: cts groute route finish gds eco eco_gds final_picture backend
 
 cts:    $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
@@ -28,6 +28,7 @@ route:  $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/6_final.def
 gds:    $(BUILD_DIR)/6_final.gds
 eco:    $(BUILD_DIR)/8_eco.odb
+eco_gds: $(BUILD_DIR)/8_eco.gds
 final_picture: $(REPORTS_DIR)/6_final.png
 backend: gds final_picture
 
@@ -43,7 +44,7 @@ GROUTE_VARS = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_
               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GROUTE_EXTRA_ARGS
 DROUTE_VARS = $(CORNER_VARS) DIODE_CELL DIODE_PIN DETAILED_ROUTE_ARGS POST_DETAILED_ROUTE_TCL
 FINAL_VARS  = $(CORNER_VARS) FILL_CELLS IO_BONDPAD_NAME
-GDS_VARS    = KLAYOUT_TECH_FILE GDS_FILES DIE_AREA
+GDS_VARS    = KLAYOUT_TECH_FILE GDS_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
 ECO_VARS    = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS DETAILED_ROUTE_ARGS \
               ECO_SPEF_DIR
 
@@ -63,7 +64,13 @@ $(STAMP_DIR)/route: $(BUILD_DIR)/6_groute.odb $(FINISH_COMMON) $(FLOW_DIR)/6_rou
 $(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb $(FINISH_COMMON) $(FLOW_DIR)/7_finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FINAL_VARS))
 
-$(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py FORCE
+$(STAMP_DIR)/sealring: FORCE
+	$(call stamp,/dev/null,DIE_AREA KIT_SCRIPTS)
+
+$(STAMP_DIR)/6_final_gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GDS_VARS))
+
+$(STAMP_DIR)/8_eco_gds: $(BUILD_DIR)/8_eco.def $(FLOW_DIR)/gds_merge.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(GDS_VARS))
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/8_eco.tcl FORCE
@@ -94,23 +101,38 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	  OUTPUT_SDC=$(abspath $(BUILD_DIR))/6_final.sdc,$@)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 
 # The seal ring is the kit's PCell, drawn by the kit's own script over the die.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2
 DIE_WIDTH   = $(word 3,$(DIE_AREA))
 DIE_HEIGHT  = $(word 4,$(DIE_AREA))
 
-$(BUILD_DIR)/6_sealring.gds: $(STAMP_DIR)/gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	$(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_WIDTH) \
-	  -rd height=$(DIE_HEIGHT) -rd output=$(abspath $@) \
-	  > $(LOG_DIR)/6_sealring.log 2>&1 || { tail -20 $(LOG_DIR)/6_sealring.log; exit 1; }
+$(BUILD_DIR)/6_sealring.gds: $(STAMP_DIR)/sealring
+	$(KIT_KLAYOUT) -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_WIDTH) -rd height=$(DIE_HEIGHT) \
+	  -rd output=$(abspath $@) > $(LOG_DIR)/6_sealring.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_sealring.log; exit 1; }
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_sealring.gds
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def_file=$(abspath $(BUILD_DIR))/6_final.def \
+# The routed chip and the ECO round each get a GDS: cell layouts, pads, bond
+# pads and seal ring merged onto the DEF, then metal fill. The fill is the
+# kit's, inside the seal ring. Its Activ and GatPoly step is left out, since it
+# had not ended after half an hour on a die of this size.
+LAYOUTS = 6_final 8_eco
+
+$(LAYOUTS:%=$(BUILD_DIR)/%_merged.gds): $(BUILD_DIR)/%_merged.gds: $(STAMP_DIR)/%_gds $(BUILD_DIR)/6_sealring.gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def_file=$(abspath $(BUILD_DIR))/$*.def \
 	  -rd tech="$(KLAYOUT_TECH_FILE)" -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-	  -rd gds="$(GDS_FILES)" -rd seal=$(abspath $<) -rd output=$(abspath $@).tmp \
-	  > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	  -rd gds="$(GDS_FILES)" -rd seal=$(abspath $(BUILD_DIR))/6_sealring.gds \
+	  -rd output=$(abspath $@).tmp > $(LOG_DIR)/$*_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$*_gds.log; exit 1; }
+	@mv $@.tmp $@
+
+$(LAYOUTS:%=$(BUILD_DIR)/%.gds): $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%_merged.gds
+	$(KIT_KLAYOUT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@).tmp \
+	  -rd no_activ $(abspath $<) > $(LOG_DIR)/$*_fill.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$*_fill.log; exit 1; }
+	@grep -q "Filling M5" $(LOG_DIR)/$*_fill.log || { echo "metal fill did not run"; exit 1; }
 	@mv $@.tmp $@
 
 $(REPORTS_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb
