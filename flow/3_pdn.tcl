@@ -65,9 +65,13 @@ set top2 [$tech findLayer TopMetal2]
 set top_via [$tech findVia TopVia2EWNS]
 set link_width [expr {round(10.0 * $dbu)}]
 set link_space [expr {round(5.0 * $dbu)}]
+set via_pitch [expr {round(2.0 * $dbu)}]
 
-proc pin_boxes {inst pin layer} {
-  set boxes {}
+# Only the pin shape on the core side of the pad is linked. The vdd and vss pins
+# also have a shape at the bond pad edge, and a link from there crosses the
+# IOVSS, IOVDD and vdd buses of the pad.
+proc inner_pin_box {inst pin layer side} {
+  set best {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ne $pin} {
       continue
@@ -79,11 +83,15 @@ proc pin_boxes {inst pin layer} {
         }
         set rect [odb::Rect rect_[incr ::rect_count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         [$inst getTransform] apply $rect
-        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        set found [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        if {$best eq "" || ($side eq "south" && [lindex $found 3] > [lindex $best 3]) \
+            || ($side eq "north" && [lindex $found 1] < [lindex $best 1])} {
+          set best $found
+        }
       }
     }
   }
-  return $boxes
+  return $best
 }
 
 proc ring_rail {net layer side} {
@@ -106,12 +114,15 @@ proc ring_rail {net layer side} {
   return $best
 }
 
-proc blocked {layer net x0 y0 x1 y1 space} {
-  foreach other [[ord::get_db_block] getNets] {
-    if {$other eq $net || ![$other isSpecial]} {
+# VSS shapes block a link too. A link on a VSS strap or ring side would put its
+# vias over the grid's own vias on the rail, and one beside it would miss the
+# spacing rule.
+proc blocked {layer x0 y0 x1 y1 space} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
       continue
     }
-    foreach swire [$other getSWires] {
+    foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} {
           continue
@@ -129,57 +140,65 @@ proc blocked {layer net x0 y0 x1 y1 space} {
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set links 0
+set unlinked {}
 foreach side {south north} pads [list $::env(IO_SOUTH_PINS) $::env(IO_NORTH_PINS)] {
   set vdd_rail [ring_rail $vdd $top2 $side]
   set vss_rail [ring_rail $vss $top2 $side]
   foreach name $pads {
     set inst [$block findInst $name]
-    foreach box [pin_boxes $inst vdd $top2] {
+    set master [[$inst getMaster] getName]
+
+    # vdd straight up on TopMetal2
+    set box [inner_pin_box $inst vdd $top2 $side]
+    if {$box ne ""} {
       lassign $box x0 y0 x1 y1
-      if {$x1 - $x0 < $link_width} {
-        continue
-      }
-      if {$side eq "south" && $y1 < [lindex $vdd_rail 1]} {
-        set swire [odb::dbSWire_create $vdd ROUTED]
-        odb::dbSBox_create $swire $top2 $x0 $y0 $x1 [lindex $vdd_rail 3] STRIPE
-        incr links
-      } elseif {$side eq "north" && $y0 > [lindex $vdd_rail 3]} {
-        set swire [odb::dbSWire_create $vdd ROUTED]
-        odb::dbSBox_create $swire $top2 $x0 [lindex $vdd_rail 1] $x1 $y1 STRIPE
-        incr links
-      }
-    }
-    foreach box [pin_boxes $inst vss $top1] {
-      lassign $box x0 y0 x1 y1
+      set swire [odb::dbSWire_create $vdd ROUTED]
       if {$side eq "south"} {
-        set link_y0 $y0
-        set link_y1 [lindex $vss_rail 3]
+        odb::dbSBox_create $swire $top2 $x0 $y0 $x1 [lindex $vdd_rail 3] STRIPE
       } else {
-        set link_y0 [lindex $vss_rail 1]
-        set link_y1 $y1
-      }
-      for {set x [expr {$x0 + $link_space}]} {$x + $link_width <= $x1 - $link_space} \
-          {incr x [expr {round(1.0 * $dbu)}]} {
-        if {![blocked $top1 $vss $x $link_y0 [expr {$x + $link_width}] $link_y1 $link_space]} {
-          break
-        }
-      }
-      if {$x + $link_width > $x1 - $link_space} {
-        continue
-      }
-      set swire [odb::dbSWire_create $vss ROUTED]
-      odb::dbSBox_create $swire $top1 $x $link_y0 [expr {$x + $link_width}] $link_y1 STRIPE
-      set pitch [expr {round(2.0 * $dbu)}]
-      for {set vx [expr {$x + $pitch / 2}]} {$vx < $x + $link_width} {incr vx $pitch} {
-        for {set vy [expr {[lindex $vss_rail 1] + $pitch / 2}]} {$vy < [lindex $vss_rail 3]} {incr vy $pitch} {
-          odb::dbSBox_create $swire $top_via $vx $vy STRIPE
-        }
+        odb::dbSBox_create $swire $top2 $x0 [lindex $vdd_rail 1] $x1 $y1 STRIPE
       }
       incr links
+    } elseif {$master eq "sg13g2_IOPadVdd"} {
+      lappend unlinked $name
     }
+
+    # vss under the outer rail on TopMetal1
+    lassign [inner_pin_box $inst vss $top1 $side] x0 y0 x1 y1
+    if {$side eq "south"} {
+      set link_y0 $y0
+      set link_y1 [lindex $vss_rail 3]
+    } else {
+      set link_y0 [lindex $vss_rail 1]
+      set link_y1 $y1
+    }
+    for {set x [expr {$x0 + $link_space}]} {$x + $link_width <= $x1 - $link_space} \
+        {incr x [expr {round(1.0 * $dbu)}]} {
+      if {![blocked $top1 $x $link_y0 [expr {$x + $link_width}] $link_y1 $link_space]} {
+        break
+      }
+    }
+    if {$x + $link_width > $x1 - $link_space} {
+      if {$master eq "sg13g2_IOPadVss"} {
+        lappend unlinked $name
+      }
+      continue
+    }
+    set swire [odb::dbSWire_create $vss ROUTED]
+    odb::dbSBox_create $swire $top1 $x $link_y0 [expr {$x + $link_width}] $link_y1 STRIPE
+    for {set via_x [expr {$x + $via_pitch / 2}]} {$via_x < $x + $link_width} {incr via_x $via_pitch} {
+      for {set via_y [expr {[lindex $vss_rail 1] + $via_pitch / 2}]} {$via_y < [lindex $vss_rail 3]} \
+          {incr via_y $via_pitch} {
+        odb::dbSBox_create $swire $top_via $via_x $via_y STRIPE
+      }
+    }
+    incr links
   }
 }
 puts "north and south pad links: $links"
+if {[llength $unlinked] > 0} {
+  error "supply pads without a link to the core ring: $unlinked"
+}
 
 # ------------------------------------------------------------------------------
 # Checks
