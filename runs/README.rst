@@ -46,6 +46,8 @@ figures before and after, and what was not checked. The runs are listed below.
                                   margins, 800 um wires                                                                                                 (55.8%)
    r18_eco_round.rst              own margins for the ECO round         ECO, routed         +0.387 ns (flow)  0     +0.102 ns       n/a          245    867,617 um2
                                                                                                                     (flow)                              (55.8%)
+   r19_grid_pad_links.rst         supply pads linked from their         routed, grid check  n/a               n/a   n/a             n/a          0      n/a
+                                  core-side pins only
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

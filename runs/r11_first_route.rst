@@ -50,7 +50,7 @@ TopMetal1 and TopMetal2), where the grid script draws the pad links:
 * the north side at x 518 and 1519
 * TopMetal2 spacing at x 1154 and 1225 near the VDD pads
 
-These are open. Sign-off's routing check allows no marker, and the VDD to VSS
+These stayed open until run r19. Sign-off's routing check allows no marker, and the VDD to VSS
 short would fail LVS. Sign-off's DRC, LVS, antenna, routing, IR drop and power
 checks were not run on this layout, nor was the equivalence of the routed
 netlist.
