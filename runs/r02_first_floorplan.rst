@@ -9,7 +9,7 @@ R02 First floorplan and placement
 The flow from synthesis to detailed placement was first run on the chip with
 the RTL of commit 5050405, in which the banks, interpolator and splat were
 filled in and the normalizer was not yet complete. The core was the
-specification's estimate of 1,882.56 um square. Synthesis gave 32,315 cells,
+specification's estimate, 1,882.56 x 1,882.44 um. Synthesis gave 32,315 cells,
 8,202 registers and 632,776 um2 of standard cells, without pads and SRAMs. Its
 worst slack estimate of -0.82 ns was on RST_N to the reset pins (fanout 8,200),
 which is left to layout.
@@ -31,6 +31,12 @@ The scripts also make a 180 x 180 um corner site, because the pad LEF has
 none, space the ring rails 5 um apart, because TopMetal2 wider than 5 um needs
 that over a 50 um run, and pin every signal port on Metal5 where its pad cell
 meets the bond pad, so that only supplies use the top metals.
+
+For scan, the scan enable is held by dont_touch from the scan swap to the
+stitch, where its tree is built by location. The stitch inserts the scan
+output muxes in front of the VOUT_RGB[7:0] pads (``u_core/u_scan_out_mux_<i>``)
+where synthesis has dropped them, and synthesis keeps every pad instance by
+dont_touch, because ``u_pad_SCAN_EN`` has no reader until stitching.
 
 The run stopped at global placement on one unconstrained endpoint, PCLK_OUT.
 This is the forwarded clock's own output port, and sign-off's constrained check
@@ -56,5 +62,5 @@ The figures before and after these fixes are listed below.
 
 After detailed placement the cells took 809,964 um2, a utilization of 59.9% by
 the specification's definition against its 56%. The core was too small for
-this RTL and was sized again from the measured area in run r03. Hold, routing
-estimate and equivalence were not run on this placement.
+this RTL and was sized again from the measured area in run r03. No hold,
+routing estimate or equivalence figure was taken on this placement.
