@@ -25,10 +25,10 @@ export TIMING_MODES = func constraints/func.sdc bist constraints/bist.sdc shift 
 
 # The kit's fanout limit of 8 holds on clock nets too. The spine trunk from the
 # CORE_CLK pad to the core centre gets one buffer every CTS_BUF_DISTANCE.
-export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 200
-export CTS_TRUNK_BUFFER    = sg13g2_buf_8
-export CTS_BUF_LIST        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_TRUNK_BUFFER = sg13g2_buf_8
+export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -50,8 +50,7 @@ export MAX_WIRE_LENGTH = 800
 # Routing
 # ------------------------------------------------------------------------------
 
-export DIODE_CELL = sg13g2_antennanp
-export DIODE_PIN  = A
+export DIODE_CELL           = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 
 # ------------------------------------------------------------------------------
@@ -62,11 +61,11 @@ export ANTENNA_RATIO_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
-export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-                   $(PLATFORM_DIR)/gds/sg13g2_io.gds \
-                   $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
-                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
-                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export GDS_FILES         = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                           $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                           $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                           $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+                           $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # ------------------------------------------------------------------------------
 # ECO
