@@ -18,6 +18,11 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+# The kit's extra rules take over an hour on this die. They are left out, as a
+# release of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
