@@ -51,7 +51,15 @@ settings are unchanged. The figures before and after are listed below.
    Grid check on VDD and VSS                 clean                 clean
    Sign-off routing check                    not run               pass, 5 of 5
    Sign-off grid check                       not run               pass, 11 of 11
+   Sign-off static IR drop, VDD              not run               0.169% (2.02 mV)
+   Sign-off static IR drop, VSS              not run               0.164% (1.97 mV)
    ========================================  ====================  ===========
+
+The IR drop is fed at the four VDD and four VSS pads, against the
+specification's 3% on each rail. Every link carries current in sign-off's
+solution. The VSS links carry 0.02 to 1.48 mA, most at the VSS pads (1.48 mA
+south and 1.39 mA north), and the VDD links 5.25 mA (south) and 4.59 mA
+(north).
 
 The markers before the fix were 133 cut spacing and 70 cut shorts on TopVia2,
 20 metal spacing and 2 shorts on TopMetal2, and 18 shorts and 2 metal spacing
