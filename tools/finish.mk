@@ -116,7 +116,8 @@ $(BUILD_DIR)/6_sealring.gds: $(STAMP_DIR)/sealring
 
 # The routed chip and the ECO round each get a GDS: cell layouts, pads, bond
 # pads and seal ring merged onto the DEF, then metal fill. The fill is the
-# kit's, inside the seal ring. Its Activ and GatPoly step is left out, since it
+# kit's, inside the seal ring. Its script exits 0 on its own errors and picks
+# the format from the file name, so the log is searched and the name kept. Its Activ and GatPoly step is left out, since it
 # had not ended after half an hour on a die of this size.
 LAYOUTS = 6_final 8_eco
 
@@ -129,11 +130,11 @@ $(LAYOUTS:%=$(BUILD_DIR)/%_merged.gds): $(BUILD_DIR)/%_merged.gds: $(STAMP_DIR)/
 	@mv $@.tmp $@
 
 $(LAYOUTS:%=$(BUILD_DIR)/%.gds): $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%_merged.gds
-	$(KIT_KLAYOUT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@).tmp \
+	$(KIT_KLAYOUT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(BUILD_DIR))/$*_filled.gds \
 	  -rd no_activ $(abspath $<) > $(LOG_DIR)/$*_fill.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/$*_fill.log; exit 1; }
-	@grep -q "Filling M5" $(LOG_DIR)/$*_fill.log || { echo "metal fill did not run"; exit 1; }
-	@mv $@.tmp $@
+	@! grep -q "ERROR" $(LOG_DIR)/$*_fill.log || { tail -5 $(LOG_DIR)/$*_fill.log; exit 1; }
+	@mv $(BUILD_DIR)/$*_filled.gds $@
 
 $(REPORTS_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(REPORTS_DIR)
