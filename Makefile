@@ -18,7 +18,7 @@ include tools/finish.mk
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: place model lint ci lock early bench-signoff signoff check-floorplan
+.PHONY: place model ci lock early bench-signoff signoff check-floorplan
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -45,6 +45,16 @@ lock:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
+
+# The whole sign-off from a clean checkout: layout to GDS with the ECO round, the
+# sign-off command, then the project's own checks. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+signoff: backend eco_gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/dolerite_wrp || status=1; \
+	$(MAKE) verify || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
