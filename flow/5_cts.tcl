@@ -122,6 +122,83 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
 foreach test_input $test_inputs {
   $test_input connect $root_net
 }
+
+# ------------------------------------------------------------------------------
+# SCK mux test input
+# ------------------------------------------------------------------------------
+
+# In shift the SCK mux carries CORE_CLK to the SPI registers. Taken from the
+# root, they were clocked 2 ns ahead of the core mean, so the test input moves
+# to the nearest leaf net that the tree reaches through buffers alone.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc buffered_from_root {net root_net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {$net eq $root_net} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set sck_test_input ""
+foreach test_input $test_inputs {
+  if {[string match "*u_sck_mux*" [[$test_input getInst] getName]]} {
+    set sck_test_input $test_input
+  }
+}
+if {$sck_test_input eq ""} {
+  error "the SCK mux test input was not found"
+}
+
+lassign [[$sck_test_input getInst] getLocation] mux_x mux_y
+set leaf_net ""
+set leaf_distance -1
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq $root_net} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+    continue
+  }
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
+      incr register_loads
+    }
+  }
+  if {$register_loads == 0 || ![buffered_from_root $net $root_net]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$leaf_distance < 0 || $distance < $leaf_distance} {
+    set leaf_net $net
+    set leaf_distance $distance
+  }
+}
+if {$leaf_net eq ""} {
+  error "no CORE_CLK leaf net found for the SCK mux"
+}
+$sck_test_input disconnect
+$sck_test_input connect $leaf_net
+puts "SCK mux test input on [$leaf_net getName], [expr {$leaf_distance / $dbu}] um from the mux"
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
