@@ -711,6 +711,7 @@ module dolerite_wrp_tb;
 
   task automatic run_bist(output logic [31:0] fail_bits, output logic [31:0] cycles);
     logic [31:0] status;
+    $display("FIGURE bist_start_ns %0d", longint'($realtime));
     write_register(REG_CTRL, 32'h4);
     read_register(REG_STATUS, status);
     if (status[BIST_BUSY] !== 1'b1 || status[READY] !== 1'b0 || status[BIST_DONE] !== 1'b0) begin
@@ -718,6 +719,7 @@ module dolerite_wrp_tb;
     end
     pause_video_clock();
     wait_status(BIST_DONE, 1'b1, 80, "BIST end");
+    $display("FIGURE bist_end_ns %0d", longint'($realtime));
     pclk_stopped = 1'b0;
     read_register(REG_STATUS, status);
     if (status[BIST_BUSY] !== 1'b0 || status[MESH_VALID] !== 1'b0) begin
