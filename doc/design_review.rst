@@ -87,17 +87,26 @@ R15  SPI reads were to be ignored during the       serious   frames are ignored 
      BIST then read zeros and took the run for a             answered, and only the listed
      pass                                                    writes are refused and flagged
 R16  The static drop was to be checked with video  serious   the BIST activity is recorded as    ir with both activities
-     activity only, while the BIST accesses the              well, and the drop is checked
+     activity only, while the BIST accesses the              well, and the drop is checked       (run r21)
      SRAMs about three times as often                        against 3% per rail with both.
-                                                             Open until the layout exists
+                                                             It is 0.372% in the March
 R17  Color sums saturated before the weight sum,   serious   a contribution is dropped when the  +test=compress
      so compressed areas, where many input pixels            weight sum is above 192, and no
      meet in one output pixel, turned dark                   lane can overflow
+R18  VIN_VSYNC rising at the first line start      serious   none yet. The VSYNC clear must win  open, reproduced in a
+     after row 479, with DE ending at the line               over the set of rows_done_q         scratch bench only
+     end, sets rows_done_q with the new frame,                                                   (run r23)
+     and its rows are misplaced
+R19  When the PCLK_IN side leaves reset between    minor     none yet. The specification does    open, workload run at a
+     the first line start and the first VSYNC                not say how such a VSYNC is         40 ns PCLK_IN period
+     rise, VOUT_VSYNC does not rise for that                 repeated
+     frame
 ===  ============================================  ========  ==================================  =========================
 
 3 Open items
 ============
 
-R16 stays open until a routed layout and its power runs exist. All other
-findings are fixed in the specification and are closed when their tests
-pass.
+R18 and R19 were found on the built design and are open. R18 breaks the
+rule that the frame after a frame error is correct, and R19 leaves the first
+frame after reset without its output VSYNC. All other findings are fixed and
+covered by the tests and runs listed.
