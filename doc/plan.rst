@@ -550,8 +550,10 @@ whole number of microns so that the pad rows fill without a gap, which leaves
 core margins of 370.08 to 370.56 um. A side of 22 pads keeps 276 um of filler,
 so the die is set by the core and not by the pads.
 
-The routed chip holds 0.8675 mm2 of standard cells (run r17). On 1.554 mm2 of
-core outside the macros this is a utilization of 55.8%.
+The routed chip of the freeze candidate holds 0.8576 mm2 of standard cells
+(run r22). On 1.554 mm2 of core outside the macros this is a utilization of
+55.2%. From this area the derivation above gives a side of 1,929 um, and so
+the same core of 1,935.36 um.
 
 9.2 Pads
 --------

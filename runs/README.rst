@@ -48,6 +48,12 @@ figures before and after, and what was not checked. The runs are listed below.
                                                                                                                     (flow)                              (55.8%)
    r19_grid_pad_links.rst         supply pads linked from their         routed, grid check  n/a               n/a   n/a             n/a          0      n/a
                                   core-side pins only
+   r20_whole_signoff.rst          first whole sign-off, misses listed   sign-off            +0.998 ns         0     +0.097 ns       n/a          0      867,532 um2
+                                                                                                                                                        (55.8%)
+   r21_bist_ir.rst                static drop in the March, 0.372%      power and IR        n/a               n/a   n/a             n/a          n/a    n/a
+   r22_sck_mux_leaf.rst           SCK mux test input on a CORE_CLK      sign-off            +0.483 ns         0     +0.099 ns       n/a          0      857,647 um2
+                                  leaf                                                                                                                  (55.2%)
+   r23_mutant_survivors.rst       survivors analysed, VSYNC case open   RTL mutants         n/a               n/a   n/a             n/a          n/a    n/a
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
