@@ -68,7 +68,6 @@ supply pads (four each of VDD, VSS, IOVDD and IOVSS) complete the 81 pads.
 --------------
 
 The port timing is specified at the pins at the slow corner, as listed below.
-Every output drives 10 pF.
 
 ==========  =========  =======================================================
 Interface   Reference  Timing at the pins
@@ -85,6 +84,21 @@ Shift       CORE_CLK   inputs and outputs at 20% of the 50 ns period
 RST_N       none       asynchronous, low for at least 100 ns
 FAULT_N     none       asynchronous, follows the fault bits within 3 core cycles
 ==========  =========  =======================================================
+
+Each output drives the board load below, in every mode. In shift the tester
+presents the same load.
+
+===========================  =====  ===================================================
+Outputs                      Load   Reason
+===========================  =====  ===================================================
+VOUT_HSYNC, VOUT_VSYNC,      10 pF  panel input and board trace
+VOUT_DE, VOUT_RGB[23:0],
+PCLK_OUT
+FAULT_N                      10 pF  board trace to the host's interrupt input
+SPI_MISO                     8 pF   the tri-state pad is characterized up to 10 pF,
+                                    and its bond pad adds about 0.25 pF, so the
+                                    board may present at most 8 pF with margin
+===========================  =====  ===================================================
 
 3 Video input
 =============

@@ -70,13 +70,19 @@ modes     = ["func", "bist"]
 output_ns = [-4.0, 8.0]
 load_ff   = 10000.0
 
+# SPI_MISO board load in every mode. The requirements give 10 pF for the video
+# outputs only, and every tri-state pad of the kit is characterized to 10 pF,
+# which the bond pad's own metal would push past.
+[[timing.port]]
+name    = ["SPI_MISO"]
+load_ff = 8000.0
+
 # SPI, in percent of the SCK period
 [[timing.port]]
 name       = ["SPI_*"]
 modes      = ["func", "bist"]
 input_pct  = [0.0, 45.0]
 output_pct = [0.0, 45.0]
-load_ff    = 10000.0
 
 # Fault output
 [[timing.port]]
@@ -109,3 +115,9 @@ max    = 3000
 [[goal]]
 figure = "bench_max_bist_cycles"
 max    = 24999
+
+# Outline at RTL freeze: 56% utilization of the core outside the SRAMs, with
+# the 370 um pad ring on each side, 2,676 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 7161000

@@ -75,9 +75,9 @@ model = ["tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[timing.macro_pin]]
 name = ["u_pad_VOUT_*/pad", "u_pad_PCLK_OUT/pad", "u_pad_FAULT_N/pad", "u_pad_SPI_MISO/pad"]
-reason = """The board load of 10 pF lies above the pads' Liberty limit (2.1 pF at the \
-slow corner) but inside their delay tables, which reach 15 pF for sg13g2_IOPadOut16mA \
-and 10 pF for sg13g2_IOPadTriOut16mA."""
+reason = """The board loads of 10 pF, and 8 pF on SPI_MISO, lie above the pads' Liberty \
+limit (2.1 pF at the slow corner) but inside their delay tables, which reach 15 pF for \
+sg13g2_IOPadOut16mA and 10 pF for sg13g2_IOPadTriOut16mA."""
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
