@@ -207,6 +207,177 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Scan chains along the tree
+# ------------------------------------------------------------------------------
+
+# Chains stitched by location hop between subtrees that part high up in the
+# tree, where the derate on the unshared clock path makes most hops miss hold
+# in shift. The same flops are stitched again in the order of a walk of the
+# test clock's tree, so that neighbours in a chain share a leaf or a near
+# branch, in chains of equal length.
+proc tree_loads {net} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match "sg13g2_sdf*" $master] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {([string match "sg13g2_buf*" $master] && $pin eq "A")
+              || ([string match "sg13g2_inv*" $master] && $pin eq "A")
+              || ([string match "sg13g2_mux2*" $master] && $pin eq "A1")
+              || ([string match "sg13g2_*lgcp*" $master] && $pin eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches [list $inst [$output getNet]]
+        }
+      }
+    }
+  }
+  return [list $flops $branches]
+}
+
+# Items of one net are visited nearest first from the last flop placed.
+proc walk_tree {net} {
+  global walk_order walk_x walk_y walk_seen
+  if {[dict exists $walk_seen [$net getName]]} {
+    return
+  }
+  dict set walk_seen [$net getName] 1
+  lassign [tree_loads $net] flops branches
+  set items {}
+  foreach flop $flops {
+    lappend items [list flop $flop {*}[$flop getLocation]]
+  }
+  foreach branch $branches {
+    lappend items [list branch [lindex $branch 1] {*}[[lindex $branch 0] getLocation]]
+  }
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] kind object x y
+      set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $items $best] kind object x y
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend walk_order $object
+      set walk_x $x
+      set walk_y $y
+    } else {
+      walk_tree $object
+    }
+  }
+}
+
+# The PCLK_IN and SCK subtrees behind the test muxes are walked on their own.
+# Each chain starts with a share of the PCLK_IN flops, as the scan input is a
+# video input pad, then takes its share of the CORE_CLK walk. The SCK flops
+# end chain 0, which leaves on the south-east VOUT_RGB pad.
+proc walk_from {net start_x start_y} {
+  global walk_order walk_x walk_y
+  set walk_order {}
+  set walk_x $start_x
+  set walk_y $start_y
+  walk_tree $net
+  return $walk_order
+}
+
+proc mux_output {pattern} {
+  set muxes [get_cells $pattern]
+  if {[llength $muxes] != 1} {
+    error "expected one cell for $pattern, found [llength $muxes]"
+  }
+  return [[[ord::get_db_block] findInst [get_full_name $muxes]] findITerm X]
+}
+
+set walk_seen [dict create]
+lassign [[[$block findInst u_pad_VIN_RGB_0] findITerm p2c] getAvgXY] found vin_x vin_y
+set pclk_flops [walk_from [[mux_output u_core/u_pclk_mux/*] getNet] $vin_x $vin_y]
+lassign [[mux_output u_core/u_sck_mux/*] getAvgXY] found sck_x sck_y
+set sck_flops [walk_from [[mux_output u_core/u_sck_mux/*] getNet] $sck_x $sck_y]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set core_flops [walk_from $pad_net $pad_x $pad_y]
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set walked [concat $pclk_flops $core_flops $sck_flops]
+if {[llength $walked] != $scan_flops || [llength [lsort -unique $walked]] != $scan_flops} {
+  error "the tree walk reaches [llength $walked] of $scan_flops scan flops"
+}
+
+# The chain's tail is found from the pad side: the VOUT_RGB scan mux's test
+# input carries the last flop's Q.
+proc scan_out_input {chain} {
+  set pad_input [[[ord::get_db_block] findInst u_pad_VOUT_RGB_$chain] findITerm c2p]
+  set driver [[$pad_input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match "sg13g2_mux2_*" [[[$driver getInst] getMaster] getName]]} {
+    error "VOUT_RGB\[$chain\] has no scan mux in front of its pad"
+  }
+  return [[$driver getInst] findITerm A1]
+}
+
+set chain_count $::env(SCAN_CHAINS)
+set report [open $::env(SCAN_CHAIN_REPORT) w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {($chain + 1) * $scan_flops / $chain_count - $chain * $scan_flops / $chain_count}]
+  set pclk_first [expr {$chain * [llength $pclk_flops] / $chain_count}]
+  set pclk_last [expr {($chain + 1) * [llength $pclk_flops] / $chain_count - 1}]
+  set order [lrange $pclk_flops $pclk_first $pclk_last]
+  set tail_flops [expr {$chain == 0 ? $sck_flops : {}}]
+  set core_count [expr {$length - [llength $order] - [llength $tail_flops]}]
+  lappend order {*}[lrange $core_flops 0 [expr {$core_count - 1}]]
+  set core_flops [lrange $core_flops $core_count end]
+  lappend order {*}$tail_flops
+
+  # A chain never ends on the first stage of a synchronizer.
+  set end [expr {[llength $order] - 1}]
+  for {set index $end} {$index >= 0 && [string match "*stage1_q*" [[lindex $order $index] getName]]} {incr index -1} {}
+  if {$index < 0} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $end} {
+    set swap [lindex $order $index]
+    lset order $index [lindex $order $end]
+    lset order $end $swap
+  }
+
+  set previous [[[$block findInst u_pad_VIN_RGB_$chain] findITerm p2c] getNet]
+  foreach inst $order {
+    set scan_in [$inst findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      error "[$inst getName] has no Q net"
+    }
+  }
+  set tail [scan_out_input $chain]
+  $tail disconnect
+  $tail connect $previous
+
+  puts $report "chain $chain length [llength $order] in u_pad_VIN_RGB_$chain out u_pad_VOUT_RGB_$chain"
+  foreach inst $order {
+    puts $report "  [string map {\\ {}} [$inst getName]]"
+  }
+}
+close $report
+puts "scan chains: $scan_flops flops in $chain_count chains along the tree"
+
 # Port budgets and crossings are read again with the tree in place.
 set ::clock_tree_built 1
 read_constraints
