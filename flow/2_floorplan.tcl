@@ -202,6 +202,67 @@ create_blockage -region [list [microns $mesh_x] [microns $band_bottom] \
   -max_density $::env(MESH_STRIP_DENSITY)
 
 # ------------------------------------------------------------------------------
+# SPI port
+# ------------------------------------------------------------------------------
+
+# The SCK registers and the SCK mux stand in a fence at the south end of the
+# spine, on its west side, which is the nearest core area to the SPI pads. SCK,
+# the SPI data and SPI_MISO then stay short, and only the request and read data
+# crossings run to the register file, which synchronizes them on CORE_CLK.
+lassign $::env(SPI_REGION_SIZE) spi_width spi_height
+set spi_x0 [expr {($west_x + $bank_width + round($halo_x * $dbu) + $site_width - 1) / $site_width * $site_width}]
+set spi_y0 [$core yMin]
+set spi_x1 [expr {$spi_x0 + round($spi_width * $dbu)}]
+set spi_y1 [expr {$spi_y0 + round($spi_height * $dbu)}]
+
+set spi_region [odb::dbRegion_create $block spi_port]
+$spi_region setRegionType EXCLUSIVE
+odb::dbBox_create $spi_region $spi_x0 $spi_y0 $spi_x1 $spi_y1
+set spi_group [odb::dbGroup_create $spi_region spi_port]
+set spi_area 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {u_core/u_spi/*} $name] || [string match {u_core/u_sck_mux/*} $name]} {
+    $spi_group addInst $inst
+    set master [$inst getMaster]
+    set spi_area [expr {$spi_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# SPI_MISO is enabled by SPI_CS_N through one inverter, on a path that keeps
+# only what the two port delays leave of the SCK period. The inverter also
+# starts the SCK logic's hold paths, whose delay cells would land on the enable.
+# The enable gets an inverter of its own in the fence, and both of its nets are
+# kept from repair.
+set miso_pad [$block findInst u_pad_SPI_MISO]
+set enable_pin [$miso_pad findITerm c2p_en]
+set shared_inverter [[[$enable_pin getNet] getFirstOutput] getInst]
+set select_net [[[$block findInst u_pad_SPI_CS_N] findITerm p2c] getNet]
+if {![string match "sg13g2_inv_*" [[$shared_inverter getMaster] getName]]
+    || [[$shared_inverter findITerm A] getNet] ne $select_net} {
+  error "the SPI_MISO enable is not SPI_CS_N through one inverter"
+}
+set enable_inverter [odb::dbInst_create $block [$shared_inverter getMaster] spi_miso_enable_inv]
+set enable_net [odb::dbNet_create $block spi_miso_enable]
+[$enable_inverter findITerm A] connect $select_net
+[$enable_inverter findITerm Y] connect $enable_net
+$enable_pin disconnect
+$enable_pin connect $enable_net
+foreach object [list $enable_inverter $enable_net $select_net] {
+  $object setDoNotTouch 1
+}
+$spi_group addInst $enable_inverter
+set master [$enable_inverter getMaster]
+set spi_area [expr {$spi_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+
+set spi_density [expr {$spi_area / ($spi_width * $spi_height)}]
+if {[llength [$spi_group getInsts]] == 0 || $spi_density > 0.6} {
+  error [format "SPI fence holds %d cells at %.0f%% of its area" [llength [$spi_group getInsts]] [expr {100 * $spi_density}]]
+}
+puts [format "SPI fence at (%s, %s) um, %s x %s um, %d cells at %.0f%%" [microns $spi_x0] [microns $spi_y0] \
+  $spi_width $spi_height [llength [$spi_group getInsts]] [expr {100 * $spi_density}]]
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
