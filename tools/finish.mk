@@ -20,7 +20,7 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # Repair on extracted wires after detailed routing uses the router's own command.
 export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route.tcl
 
-.PHONY: cts groute route finish gds eco eco_gds final_picture backend
+.PHONY: cts groute route finish gds eco eco_gds final_picture backend hold_cells spi_report
 
 cts:    $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
@@ -39,7 +39,7 @@ backend: gds final_picture
 CORNER_VARS = $(VIEW_VARS) CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               TIMING_MODES
 CTS_VARS    = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_TRUNK_BUFFER CTS_BUF_LIST \
-              CTS_EXTRA_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+              CTS_EXTRA_ARGS SCAN_CHAINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 GROUTE_VARS = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH ROUTING_LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN \
               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GROUTE_EXTRA_ARGS
 DROUTE_VARS = $(CORNER_VARS) DETAILED_ROUTE_ARGS POST_DETAILED_ROUTE_TCL
@@ -81,7 +81,8 @@ $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/8_eco.tc
 # ------------------------------------------------------------------------------
 
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
-	$(call run_layout,5_cts,INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb,$@)
+	$(call run_layout,5_cts,INPUT_DB=$(abspath $(BUILD_DIR))/4_dpl.odb \
+	  SCAN_CHAIN_REPORT=$(abspath $(BUILD_DIR))/5_scan_chains.txt,$@)
 
 $(BUILD_DIR)/6_groute.odb: $(STAMP_DIR)/groute
 	$(call run_layout,6_groute,CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/5_cts.odb \
@@ -100,6 +101,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	  OUTPUT_DEF=$(abspath $(BUILD_DIR))/6_final.def OUTPUT_NETLIST=$(abspath $(BUILD_DIR))/6_final.v \
 	  OUTPUT_SDC=$(abspath $(BUILD_DIR))/6_final.sdc,$@)
 
+$(BUILD_DIR)/5_scan_chains.txt: $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.v: $(BUILD_DIR)/8_eco.odb
 
@@ -141,6 +143,26 @@ $(REPORTS_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $(BUILD_DIR))/6_final.def PICTURE=$(abspath $@) \
 	$(OPEN_TOOL) $(FLOW_DIR)/final_picture.tcl > $(LOG_DIR)/6_final_picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_final_picture.log; exit 1; }
+
+# Hold cells of the routed chip by class, with the clock skew behind them
+hold_cells: $(REPORTS_DIR)/6_final_hold_cells.rpt
+
+$(REPORTS_DIR)/6_final_hold_cells.rpt: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/report_hold_cells.tcl
+	@echo "report_hold_cells: $(LAYOUT_TOOL) flow/report_hold_cells.tcl, log in $(LOG_DIR)/report_hold_cells.log"
+	@CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_final.odb \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_hold_cells.tcl > $(LOG_DIR)/report_hold_cells.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_hold_cells.log; exit 1; }
+	@grep -E "^(hold cells|class|cells|example)" $(LOG_DIR)/report_hold_cells.log | tee $@
+
+# SCK insertion delay and SPI port slack of the routed chip
+spi_report: $(REPORTS_DIR)/6_final_spi.rpt
+
+$(REPORTS_DIR)/6_final_spi.rpt: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/report_spi.tcl
+	@echo "report_spi: $(LAYOUT_TOOL) flow/report_spi.tcl, log in $(LOG_DIR)/report_spi.log"
+	@CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_final.odb \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_spi.tcl > $(LOG_DIR)/report_spi.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_spi.log; exit 1; }
+	@sed -n '/insertion/p; /^Startpoint/,/slack/p' $(LOG_DIR)/report_spi.log | tee $@
 
 # ------------------------------------------------------------------------------
 # ECO

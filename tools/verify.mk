@@ -176,23 +176,23 @@ reset-x-case:
 # ------------------------------------------------------------------------------
 
 SCAN_BENCH    = tests/scan/scan_shift_tb.sv
-SCAN_NETLIST  = $(BUILD_DIR)/4_dpl.v
-SCAN_CHAIN_FILE = $(BUILD_DIR)/4_scan_chains.txt
+SCAN_NETLIST  = $(BUILD_DIR)/6_final.v
+SCAN_CHAIN_FILE = $(BUILD_DIR)/5_scan_chains.txt
 SCAN_CASE     = tests/cases/scan/chain3_one_longer.awk
 
 scan-sim: scan-sim-run scan-sim-case
 
 scan-sim-run:
-	$(call need_file,$(SCAN_NETLIST),dpl)
-	$(call need_file,$(SCAN_CHAIN_FILE),stitch)
+	$(call need_file,$(SCAN_NETLIST),finish)
+	$(call need_file,$(SCAN_CHAIN_FILE),cts)
 	$(call run_sim,scan_shift,scan_shift_tb,$(SCAN_BENCH) $(SCAN_NETLIST) $(KIT_MODELS) \
 	  +chains=$(SCAN_CHAIN_FILE))
 	@grep -E "^chain" $(VERIFY_DIR)/scan_shift/sim.log
 
 # A report that gives chain 3 one flop more than the netlist has
 scan-sim-case:
-	$(call need_file,$(SCAN_NETLIST),dpl)
-	$(call need_file,$(SCAN_CHAIN_FILE),stitch)
+	$(call need_file,$(SCAN_NETLIST),finish)
+	$(call need_file,$(SCAN_CHAIN_FILE),cts)
 	@mkdir -p $(VERIFY_DIR)/scan_shift_case
 	@awk -f $(SCAN_CASE) $(SCAN_CHAIN_FILE) > $(VERIFY_DIR)/scan_shift_case/chains.txt
 	$(call run_sim_case,scan_shift_case,scan_shift_tb,$(SCAN_BENCH) $(SCAN_NETLIST) $(KIT_MODELS) \
