@@ -10,6 +10,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# The SPI fence has placed the SCK logic by the SPI pads. It is lifted before
+# the trees, because the tree builder strings its buffers round a fence that
+# they may not enter.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ------------------------------------------------------------------------------
 # CORE_CLK trunk
 # ------------------------------------------------------------------------------
