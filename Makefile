@@ -17,6 +17,7 @@ include tools/finish.mk
 
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: place model ci lock early bench-signoff signoff check-floorplan
 
@@ -51,7 +52,7 @@ bench-signoff:
 # earlier one fails, and the target fails if any did.
 signoff: backend eco_gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/dolerite_wrp || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp || status=1; \
 	$(MAKE) verify || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
