@@ -65,6 +65,7 @@
       "+test=guards",
       "+test=abort",
       "+test=spi",
+      "+test=first_frame +pclk_ns=40",
       "+test=scan_mode"
     ]
   },

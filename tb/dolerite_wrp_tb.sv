@@ -17,7 +17,6 @@ module dolerite_wrp_tb;
   localparam int LINE_CYCLES   = 864;
   localparam int HSYNC_CYCLES  = 8;
   localparam int VSYNC_CYCLES  = 432;
-  localparam int DE_OFFSET     = 40;
   localparam int BLANK_LINES   = 11;
   localparam int OUTPUT_DELAY  = 10;
   localparam int SYNC_DELAY    = 4;
@@ -397,6 +396,7 @@ module dolerite_wrp_tb;
   longint     sync_check_from;
   bit         frame_dropped;
   bit         frame_unchecked;
+  int         de_offset;
 
   initial begin
     for (int k = 0; k < HISTORY; k++) begin
@@ -412,6 +412,7 @@ module dolerite_wrp_tb;
     sync_check_from = 64'h7fff_ffff_ffff_ffff;
     frame_dropped   = 1'b0;
     frame_unchecked = 1'b0;
+    de_offset       = 40;
     VIN_HSYNC       = 1'b0;
     VIN_VSYNC       = 1'b0;
     VIN_DE          = 1'b0;
@@ -446,6 +447,13 @@ module dolerite_wrp_tb;
     end
   endfunction
 
+  // A VSYNC right after row 479 may or may not let rows 470 to 479 out.
+  function automatic void skip_output_rows(longint first_cycle);
+    for (longint cycle = first_cycle; cycle <= pclk_cycles; cycle++) begin
+      history[cycle % HISTORY].check_video = 1'b0;
+    end
+  endfunction
+
   // Inputs for edge n are driven half a period before it, at the falling edge.
   always @(negedge PCLK_IN) begin
     longint   next_cycle;
@@ -469,7 +477,9 @@ module dolerite_wrp_tb;
         LINE_ROW: begin
           if (line_index == frame.abort_after_row) begin
             frames_done++;
-            if (frame.check) begin
+            if (frame.check && line_index == HEIGHT - 1) begin
+              skip_output_rows(next_cycle - OUTPUT_DELAY * LINE_CYCLES);
+            end else if (frame.check) begin
               suppress_output_rows(next_cycle - OUTPUT_DELAY * LINE_CYCLES);
             end
             line_kind = LINE_VSYNC;
@@ -500,16 +510,16 @@ module dolerite_wrp_tb;
     entry        = '0;
     entry.hsync  = position < HSYNC_CYCLES;
     entry.vsync  = line_kind == LINE_VSYNC && position < VSYNC_CYCLES;
-    entry.de     = line_kind == LINE_ROW && position >= DE_OFFSET && position < DE_OFFSET + WIDTH;
+    entry.de     = line_kind == LINE_ROW && position >= de_offset && position < de_offset + WIDTH;
     entry.slot   = slot[0];
     entry.row    = 9'(line_index);
-    entry.column = 10'(position - DE_OFFSET);
+    entry.column = 10'(position - de_offset);
 
     VIN_HSYNC = entry.hsync;
     VIN_VSYNC = entry.vsync;
     VIN_DE    = entry.de;
     if (entry.de) begin
-      VIN_RGB = source_pixel(frame.picture, frame.seed, position - DE_OFFSET, line_index);
+      VIN_RGB = source_pixel(frame.picture, frame.seed, position - de_offset, line_index);
     end else begin
       VIN_RGB = 24'(mix(32'(next_cycle)));
     end
@@ -763,7 +773,32 @@ module dolerite_wrp_tb;
     load_mesh();
     start_warp();
     queue_frame(1'b1, 0, 1);
+
+    // Backlogged line in a checked frame
+    wait_line(1, 5);
+    #(pclk_period * 100);
+    hold_core(200.0);
+
+    // Output underflow in row 479, while no input row arrives. The row is left
+    // unchecked, and every row before it is compared.
+    wait_line(1, HEIGHT + 9);
+    #(pclk_period * 300);
+    leave_frame_unchecked();
+    hold_core(5000.0);
     wait_frames_done(1);
+    expect_status(OUT_UNDERFLOW, 1'b1, "output underflow flagged");
+    expect_status(IN_OVERFLOW, 1'b0, "no overflow from an output underflow");
+    expect_fault_pin(1'b0, "OUT_UNDERFLOW drives FAULT_N");
+    write_register(REG_FAULT_MASK, 32'h0000_0200);
+    expect_fault_pin(1'b1, "OUT_UNDERFLOW masked");
+    write_register(REG_FAULT_MASK, 32'h0000_1d00);
+    expect_fault_pin(1'b0, "OUT_UNDERFLOW unmasked alone");
+    write_register(REG_STATUS, 32'h0000_0200);
+    expect_fault_pin(1'b1, "OUT_UNDERFLOW cleared");
+    write_register(REG_FAULT_MASK, 32'h0);
+
+    // The underflow comes after the last input row, so LINE_LOAD holds every
+    // row, the backlogged one included.
     check_clean_status("after the workload");
     expect_register(REG_DROP_COUNT, 32'hffff, 32'h0, "no pixel dropped");
     report_line_load();
@@ -884,8 +919,12 @@ module dolerite_wrp_tb;
     mesh_typical();
     load_mesh();
     start_warp();
+
+    // DE ends with the line, so that a VSYNC at the line start after row 479
+    // is sampled together with the fall of DE.
+    de_offset = LINE_CYCLES - WIDTH;
     queue_frame(1'b1, 1, 41, 24);
-    queue_frame(1'b1, 0, 42);
+    queue_frame(1'b1, 0, 42, HEIGHT - 1);
     queue_frame(1'b1, 0, 43);
 
     // Input overflow while no output row is due. The core stands still from
@@ -893,7 +932,7 @@ module dolerite_wrp_tb;
     // when the start of row 6 arrives. The host then restarts the video, which
     // aborts the frame.
     wait_line(1, 5);
-    #(pclk_period * 820);
+    #(pclk_period * (de_offset + 780));
     leave_frame_unchecked();
     hold_core(4000.0);
     wait_line(1, 20);
@@ -914,27 +953,13 @@ module dolerite_wrp_tb;
     #(pclk_period * 100);
     hold_core(200.0);
 
-    // Output underflow while no input row arrives
-    wait_line(2, HEIGHT + 5);
-    #(pclk_period * 300);
-    leave_frame_unchecked();
-    hold_core(5000.0);
-    wait_line(2, HEIGHT + 9);
-    expect_status(OUT_UNDERFLOW, 1'b1, "output underflow flagged");
-    expect_status(IN_OVERFLOW, 1'b0, "no overflow from an output underflow");
-    expect_fault_pin(1'b0, "OUT_UNDERFLOW drives FAULT_N");
-    write_register(REG_FAULT_MASK, 32'h0000_0200);
-    expect_fault_pin(1'b1, "OUT_UNDERFLOW masked");
-    write_register(REG_FAULT_MASK, 32'h0000_1d00);
-    expect_fault_pin(1'b0, "OUT_UNDERFLOW unmasked alone");
-    write_register(REG_STATUS, 32'h0000_0200);
-    expect_fault_pin(1'b1, "OUT_UNDERFLOW cleared");
-    write_register(REG_FAULT_MASK, 32'h0);
-
-    // The underflow comes after the last input row, so the frame's LINE_LOAD
-    // holds every row, the backlogged one included.
-    wait_frames_done(2);
-    report_line_load();
+    // VSYNC at the first line start after row 479, with no blanking line.
+    // The next frame must be correct, and a frame cut this way does not
+    // update LINE_LOAD.
+    wait_line(3, 0);
+    expect_status(FRAME_ERROR, 1'b1, "VSYNC without blanking lines flagged");
+    write_register(REG_STATUS, 32'h0000_0400);
+    report_line_load(1'b0);
 
     // PCLK_IN stops for a moment every 13 output pixels, so that the output
     // FIFO refills to full from every read position in turn
@@ -1123,6 +1148,57 @@ module dolerite_wrp_tb;
     wait_output_rows(2, 25);
     check_clean_status("after the frame behind the abort");
     report_line_load(1'b0);
+  endtask
+
+  task automatic wait_position(int target);
+    while (position != target) begin
+      @(negedge PCLK_IN);
+    end
+  endtask
+
+  // Each reset here ends a few PCLK_IN cycles before a VSYNC line, so the
+  // first line start that the PCLK_IN side samples is also its VSYNC rise.
+  // Without a mesh both frames are bypassed and black.
+  task automatic run_first_frame();
+    logic [31:0] data;
+
+    TEST_MODE      = 1'b0;
+    SCAN_EN        = 1'b0;
+    RST_N          = 1'b0;
+    SPI_CS_N       = 1'b1;
+    SPI_MOSI       = 1'b0;
+    SCK            = 1'b0;
+    miso_pull      = 1'b0;
+    spi_check_miso = 1'b1;
+
+    // RST_N, with the frame queued in the first idle line
+    wait_position(LINE_CYCLES - 120);
+    queue_frame(1'b0, 0, 81, 14);
+    queue_frame(1'b0, 0, 82);
+    wait_position(LINE_CYCLES - 60);
+    if (FAULT_N !== 1'b1) begin
+      fail("FAULT_N is not high in reset");
+    end
+    RST_N = 1'b1;
+    sync_check_from = pclk_cycles + 16;
+    wait_status(READY, 1'b1, 20, "ready after reset");
+    wait_output_rows(1, 2);
+
+    // SOFT_RESET, landing in the last row line of frame 1
+    wait_line(1, 14);
+    wait_position(LINE_CYCLES - 200);
+    fork
+      write_register(REG_CTRL, 32'h2);
+      begin
+        #(sck_period * 48.1 - 1.0);
+        stop_checks();
+        #(300.0);
+        expect_no_output(20);
+      end
+    join
+    wait_status(READY, 1'b1, 10, "ready after SOFT_RESET");
+    wait_output_rows(2, 2);
+    check_clean_status_no_mesh("after the frame behind SOFT_RESET");
   endtask
 
   task automatic run_spi();
@@ -1326,14 +1402,14 @@ module dolerite_wrp_tb;
     end
 
     case (test_name)
-      "workload":   watchdog_us = 40000.0;
-      "band_edges": watchdog_us = 40000.0;
-      "compress":   watchdog_us = 40000.0;
-      "resets":     watchdog_us = 80000.0;
-      "fifo":       watchdog_us = 40000.0;
-      "abort":      watchdog_us = 40000.0;
-      "guards":     watchdog_us = 30000.0;
-      default:      watchdog_us = 10000.0;
+      "workload":    watchdog_us = 40000.0;
+      "band_edges":  watchdog_us = 40000.0;
+      "compress":    watchdog_us = 40000.0;
+      "resets":      watchdog_us = 80000.0;
+      "fifo":        watchdog_us = 40000.0;
+      "abort":       watchdog_us = 40000.0;
+      "guards":      watchdog_us = 30000.0;
+      default:       watchdog_us = 10000.0;
     endcase
     fork
       begin
@@ -1345,22 +1421,23 @@ module dolerite_wrp_tb;
 
     if (test_name == "scan_mode") begin
       run_scan_mode();
-    end else begin
+    end else if (test_name != "first_frame") begin
       start_chip();
     end
     case (test_name)
-      "workload":   run_workload();
-      "band_edges": run_band_edges();
-      "compress":   run_compress();
-      "resets":     run_resets();
-      "fifo":       run_fifo();
-      "bist":       run_bist_pass();
-      "bist_fault": run_bist_fault();
-      "guards":     run_guards();
-      "abort":      run_abort();
-      "spi":        run_spi();
-      "scan_mode":  ;
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    run_workload();
+      "band_edges":  run_band_edges();
+      "compress":    run_compress();
+      "resets":      run_resets();
+      "fifo":        run_fifo();
+      "bist":        run_bist_pass();
+      "bist_fault":  run_bist_fault();
+      "guards":      run_guards();
+      "abort":       run_abort();
+      "spi":         run_spi();
+      "first_frame": run_first_frame();
+      "scan_mode":   ;
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d core cycles, %0d output rows checked", test_name, core_cycles, output_rows_seen);
     finish_run();
