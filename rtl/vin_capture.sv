@@ -137,9 +137,11 @@ module vin_capture (
         pixel_count_q <= pixel_count_q + 10'd1;
       end
 
+      // Row 479 can end in the cycle in which VSYNC rises. The VSYNC clear wins
+      // then, or every line of the new frame would push a blanking marker.
       if (de_fall && line_taken_q) begin
         line_taken_q <= 1'b0;
-        if (row_count_q == FRAME_ROWS) begin
+        if ((row_count_q == FRAME_ROWS) && !vsync_rise) begin
           rows_done_q <= 1'b1;
         end
       end
