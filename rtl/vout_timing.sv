@@ -286,10 +286,12 @@ module vout_timing (
         edge_fall_q <= 1'b0;
       end
 
-      if (vsync_rise && line_known_q) begin
+      // An edge at the first line start after reset has position 0, so it is
+      // kept. Only an edge before that line start has no position and is dropped.
+      if (vsync_rise && (line_known_q || hsync_rise)) begin
         edge_rise_q <= 1'b1;
       end
-      if (vsync_fall && line_known_q) begin
+      if (vsync_fall && (line_known_q || hsync_rise)) begin
         edge_fall_q          <= 1'b1;
         edge_fall_position_q <= position;
       end
