@@ -773,15 +773,16 @@ module dolerite_wrp_tb;
     load_mesh();
     start_warp();
     queue_frame(1'b1, 0, 1);
+    queue_frame(1'b1, 0, 2);
 
     // Backlogged line in a checked frame
     wait_line(1, 5);
     #(pclk_period * 100);
     hold_core(200.0);
 
-    // Output underflow in row 479, while no input row arrives. The row is left
-    // unchecked, and every row before it is compared.
-    wait_line(1, HEIGHT + 9);
+    // Output underflow while no input row arrives. Output rows 0 to 474 are
+    // compared, and the rest of the frame is left unchecked.
+    wait_line(1, HEIGHT + 5);
     #(pclk_period * 300);
     leave_frame_unchecked();
     hold_core(5000.0);
@@ -797,8 +798,10 @@ module dolerite_wrp_tb;
     expect_fault_pin(1'b1, "OUT_UNDERFLOW cleared");
     write_register(REG_FAULT_MASK, 32'h0);
 
-    // The underflow comes after the last input row, so LINE_LOAD holds every
-    // row, the backlogged one included.
+    // The output side realigns on the first pixel of the next frame. The
+    // underflow came after the last input row, so LINE_LOAD holds every row of
+    // the first frame, the backlogged one included.
+    wait_output_rows(2, 4);
     check_clean_status("after the workload");
     expect_register(REG_DROP_COUNT, 32'hffff, 32'h0, "no pixel dropped");
     report_line_load();
