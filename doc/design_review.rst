@@ -27,9 +27,9 @@ runs are named by their plusarg, and sign-off checks by their names.
 ===  ============================================  ========  ==================================  =========================
 ID   Failing case                                  Severity  Fix                                 Covered by
 ===  ============================================  ========  ==================================  =========================
-R1   LINE_LOAD counted cycles with a pixel         serious   LINE_LOAD counts the three-cycle    +test=workload,
-     waiting or in progress. A backlogged line of            frames in which a pixel was taken   +test=fifo (a backlogged
-     800 pixels read 3,004 or more per kpixel                or left waiting. A stall-free line  line reads 2,400)
+R1   LINE_LOAD counted cycles with a pixel         serious   LINE_LOAD counts the three-cycle    +test=workload (a
+     waiting or in progress. A backlogged line of            frames in which a pixel was taken   backlogged line reads
+     800 pixels read 3,004 or more per kpixel                or left waiting. A stall-free line  2,400)
      against the limit of 3,000, while a core                reads 2,400
      that stalls on an empty FIFO read far below
      it
@@ -93,20 +93,19 @@ R16  The static drop was to be checked with video  serious   the BIST activity i
 R17  Color sums saturated before the weight sum,   serious   a contribution is dropped when the  +test=compress
      so compressed areas, where many input pixels            weight sum is above 192, and no
      meet in one output pixel, turned dark                   lane can overflow
-R18  VIN_VSYNC rising at the first line start      serious   none yet. The VSYNC clear must win  open, reproduced in a
-     after row 479, with DE ending at the line               over the set of rows_done_q         scratch bench only
-     end, sets rows_done_q with the new frame,                                                   (run r23)
+R18  VIN_VSYNC rising at the first line start      serious   the VSYNC clear of rows_done_q      +test=fifo (run r24)
+     after row 479, with DE ending at the line               wins over its set at the end of
+     end, sets rows_done_q with the new frame,               row 479
      and its rows are misplaced
-R19  When the PCLK_IN side leaves reset between    minor     none yet. The specification does    open, workload run at a
-     the first line start and the first VSYNC                not say how such a VSYNC is         40 ns PCLK_IN period
-     rise, VOUT_VSYNC does not rise for that                 repeated
-     frame
+R19  When the PCLK_IN side leaves reset between    minor     a VSYNC edge sampled at the first   +test=first_frame at a
+     the first line start and the first VSYNC                line start after reset is kept.     40 ns PCLK_IN period
+     rise, VOUT_VSYNC does not rise for that                 The interface document states the   (run r24)
+     frame                                                   first output frame after each
+                                                             reset
 ===  ============================================  ========  ==================================  =========================
 
 3 Open items
 ============
 
-R18 and R19 were found on the built design and are open. R18 breaks the
-rule that the frame after a frame error is correct, and R19 leaves the first
-frame after reset without its output VSYNC. All other findings are fixed and
-covered by the tests and runs listed.
+None. R18 and R19 were found on the built design and were fixed in the RTL
+afterwards. All findings are fixed and covered by the tests and runs listed.

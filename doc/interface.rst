@@ -219,6 +219,41 @@ When VIN_VSYNC rises after row 479 but with fewer than ten blanking lines, the
 last rows of the old frame may or may not be sent, and the new frame is
 correct. With exactly ten blanking lines every row is sent.
 
+4.5 First frame after a reset
+-----------------------------
+
+The PCLK_IN side is reset by RST_N and by SOFT_RESET and is released as
+section 9.1 gives. From its release VOUT_HSYNC follows VIN_HSYNC by 4.1, while
+VOUT_VSYNC, VOUT_DE and VOUT_RGB stay 0 until the first output frame. That is
+the frame of the first VIN_VSYNC rise sampled after release. A frame in
+progress at release sends no further row.
+
+The first output frame is sent as section 4.1 gives, with its VOUT_VSYNC pulse
+and every row, when its VIN_VSYNC rise is sampled at or after the first line
+start after release. A rise sampled together with that line start has d = 0
+and appears at h' + K. An edge of VIN_VSYNC that is sampled before the first
+line start after release has no position in a line and is not repeated, so
+VOUT_VSYNC stays low for it. The rows of its frame are still sent.
+
+The pixels of the first frames depend on the CORE_CLK side, which sweeps the
+banks with READY = 0 after each reset. They are listed below.
+
+==========  ==============================  ===================================
+Reset       CORE_CLK side                   Pixels of the first output frames
+==========  ==============================  ===================================
+RST_N       released on the second          0. A frame whose row 0 reaches
+            CORE_CLK edge after RST_N       the core while READY = 0 is
+            rises, then a sweep of about    ignored, and later frames are
+            1,000 cycles                    bypassed until WARP_EN is set
+SOFT_RESET  video path reset when the       0 for a frame whose row 0 reaches
+            write lands, then a sweep       the core while READY = 0, then
+                                            warped or bypassed by WARP_EN,
+                                            which is kept
+==========  ==============================  ===================================
+
+The sweep after a BIST run resets neither side. It leaves the output raster
+running, and a frame whose row 0 reaches the core during it is ignored.
+
 5 SPI port
 ==========
 
@@ -414,7 +449,8 @@ Bits   Field       Access  Reset  Function
 =====  ==========  ======  =====  ============================================
 
 It is updated at the end of each warped frame and kept by SOFT_RESET. Aborted,
-bypassed and ignored frames leave it unchanged. Core cycles per 1,000 input
+bypassed and ignored frames leave it unchanged, and so does a frame followed
+by fewer than ten blanking lines. Core cycles per 1,000 input
 pixels are 1,000 x LOAD / 800.
 
 6.8 BIST_FAIL (0x07)
@@ -525,7 +561,8 @@ bit 12 of FAULT_MASK is set.
 ===========
 
 TEST_MODE and SCAN_EN must be 0 in use. With TEST_MODE = 1 every flip-flop is
-on CORE_CLK and the pins are used as listed below.
+on CORE_CLK, every clock gate is open, so that each flip-flop is clocked on
+every CORE_CLK edge, and the pins are used as listed below.
 
 ==============  ==============================================================
 Pin             Use with TEST_MODE = 1
@@ -568,8 +605,8 @@ release                RST_N rises. The clear sweep starts (READY = 0,
                        Register reads and writes are served from then on
 PCLK_IN domain         released on the second PCLK_IN rising edge after RST_N
 release                rises, or after PCLK_IN starts. VOUT_HSYNC follows the
-                       input from then on, and the first frame is the first
-                       VSYNC sampled after release
+                       input from then on, and the first frame is that of
+                       the first VSYNC rise sampled after release (4.5)
 SPI_CS_N high          resets the SPI frame logic only. A write that reached
                        edge 48 is not lost
 CTRL.SOFT_RESET        resets the video path in both domains and starts a

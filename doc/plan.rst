@@ -505,9 +505,37 @@ VOUT_RGB[i]. The scan output muxes exist in wrp_core with their data inputs
 tied low until stitching.
 
 Under TEST_MODE the PCLK_IN and SCK trees take CORE_CLK through u_pclk_mux
-and u_sck_mux, the reset synchronizers are bypassed, and clock gates are
-enabled by their test input. Shift runs at 20 MHz with tester input and output
-delays of 20% of the period.
+and u_sck_mux, the reset synchronizers are bypassed, and every clock gate is
+open. Shift runs at 20 MHz with tester input and output delays of 20% of the
+period.
+
+Each clock gate is a clock_gate wrapper around sg13g2_slgcp_1 with TEST_MODE
+on its test enable (SCE). While TEST_MODE is 1 a gate passes every CORE_CLK
+edge whatever its enable, so that every flip-flop behind it shifts and
+captures. The 54 gates are listed below.
+
+===========  =============================  =================================
+Unit         Gates                          Registers behind them
+===========  =============================  =================================
+splat        u_pixel_gate, u_weight_gate,   pixel, weights and color products
+             u_red_gate, u_green_gate,
+             u_blue_gate
+acc_bank,    g_entry[0..6].u_entry_gate,    write-combining entries,
+each of 4    u_contrib_gate, u_evict_gate,  contribution, eviction and retire
+             u_retire_gate                  data
+normalizer   g_queue[0..7].u_entry_gate     output queue entries
+mbist_ctrl   u_clock_gate                   March sequencer
+===========  =============================  =================================
+
+Some of these registers keep a value for a later reader only while their gate
+is closed. A bank's retire data, for example, is read again in the next cycle
+for the odd pixel. Under TEST_MODE they load on every edge, so video under
+TEST_MODE is not that of functional mode and is not specified. The test
+enables are checked by the scan shift simulation of the stitched netlist, in
+which a gate that stays closed cuts its chain. The RTL testbench cannot show
+them at the pins, because under TEST_MODE the video input is sampled on
+CORE_CLK, three times as fast as the core takes pixels, so no frame within
+the raster rules can be sent.
 
 9 Floorplan
 ===========
