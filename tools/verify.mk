@@ -11,7 +11,7 @@ VERIFY_THREADS = 2
 
 .PHONY: verify tools-present equivalence equivalence-proof equivalence-case
 .PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-case
-.PHONY: scan-sim scan-sim-run scan-sim-case bist-netlist bist-netlist-rtl bist-netlist-synth
+.PHONY: scan-sim scan-sim-run scan-sim-case scan-sim-gate-case bist-netlist bist-netlist-rtl bist-netlist-synth
 .PHONY: bist-netlist-final bist-netlist-case
 
 # The project's own checks of the placed design, each with its bad case
@@ -179,8 +179,9 @@ SCAN_BENCH    = tests/scan/scan_shift_tb.sv
 SCAN_NETLIST  = $(BUILD_DIR)/6_final.v
 SCAN_CHAIN_FILE = $(BUILD_DIR)/5_scan_chains.txt
 SCAN_CASE     = tests/cases/scan/chain3_one_longer.awk
+SCAN_GATE_CASE = tests/cases/scan/bank3_retire_gate_test_low.awk
 
-scan-sim: scan-sim-run scan-sim-case
+scan-sim: scan-sim-run scan-sim-case scan-sim-gate-case
 
 scan-sim-run:
 	$(call need_file,$(SCAN_NETLIST),finish)
@@ -197,6 +198,16 @@ scan-sim-case:
 	@awk -f $(SCAN_CASE) $(SCAN_CHAIN_FILE) > $(VERIFY_DIR)/scan_shift_case/chains.txt
 	$(call run_sim_case,scan_shift_case,scan_shift_tb,$(SCAN_BENCH) $(SCAN_NETLIST) $(KIT_MODELS) \
 	  +chains=$(VERIFY_DIR)/scan_shift_case/chains.txt,chain 3 does not show its pattern)
+
+# A netlist whose bank 3 retire gate stays shut under TEST_MODE, as a clock
+# gate that TEST_MODE does not open. The registers behind it miss shift edges.
+scan-sim-gate-case:
+	$(call need_file,$(SCAN_NETLIST),finish)
+	$(call need_file,$(SCAN_CHAIN_FILE),cts)
+	@mkdir -p $(VERIFY_DIR)/scan_shift_gate_case
+	@awk -f $(SCAN_GATE_CASE) $(SCAN_NETLIST) > $(VERIFY_DIR)/scan_shift_gate_case/netlist.v
+	$(call run_sim_case,scan_shift_gate_case,scan_shift_tb,$(SCAN_BENCH) \
+	  $(VERIFY_DIR)/scan_shift_gate_case/netlist.v $(KIT_MODELS) +chains=$(SCAN_CHAIN_FILE),does not show its pattern)
 
 # ------------------------------------------------------------------------------
 # BIST on the netlist
