@@ -499,8 +499,13 @@ broadcast addresses of 512 and above.
 
 Every flip-flop is a scan flip-flop. The cells are swapped after the
 floorplan, and eight chains are stitched by location after the first global
-placement, with lengths within 5% of each other. No chain ends on the first
-stage of a synchronizer. Chain i enters on VIN_RGB[i] and leaves on
+placement, with lengths within 5% of each other. Once the clock tree is
+built the same flip-flops are stitched again in the order of a walk of the
+test clock's tree, so that neighbours in a chain share a leaf or a near
+branch and a hop needs no hold delay (run r27). Each chain starts with its
+share of the PCLK_IN registers and goes on with its share of the CORE_CLK
+registers, and chain 0 ends with the SCK registers, so a chain changes domain
+at most twice. No chain ends on the first stage of a synchronizer. Chain i enters on VIN_RGB[i] and leaves on
 VOUT_RGB[i]. The scan output muxes exist in wrp_core with their data inputs
 tied low until stitching.
 
@@ -718,10 +723,20 @@ North band  249.48 um, full width         video capture and input FIFO (north-we
                                           mesh SRAM with the interpolator beside and
                                           below it, output FIFO and vout_timing
                                           (north-east)
+SPI fence   126.72 x 83.16 um at          SCK registers, SCK mux and the SPI_MISO
+            (792.48, 0) um                enable inverter, by the SPI pads
 Ring gap    outside the core              video-in wiring up the west side and
                                           video-out wiring down the east side, on
                                           Metal2 to Metal4 under the core ring
 ==========  ============================  ==========================================
+
+The SPI pads stand under the bank 0 macro, so the nearest core area is the
+south-west corner of the spine. The SCK logic is fenced there during
+placement, and the fence is lifted before the clock trees are built. The
+request and read data crossings run from the fence to the register file,
+which synchronizes them on CORE_CLK. The SPI_MISO enable has an inverter of
+its own, kept from repair, because the SPI_CS_N to SPI_MISO path has only
+what the two 45 ns port delays leave of the SCK period (run r28).
 
 The floorplan, pin placement, power grid and clock scripts find macros and
 cells by query.
