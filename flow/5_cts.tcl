@@ -136,7 +136,8 @@ foreach test_input $test_inputs {
 
 # In shift the SCK mux carries CORE_CLK to the SPI registers. Taken from the
 # root, they were clocked 2 ns ahead of the core mean, so the test input moves
-# to the nearest leaf net that the tree reaches through buffers alone.
+# to the nearest leaf net that the tree reaches through buffers alone, among
+# those with room for one more load under the kit's fanout limit.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -185,12 +186,16 @@ foreach net [$block getNets] {
     continue
   }
   set register_loads 0
+  set loads 0
   foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
       incr register_loads
     }
   }
-  if {$register_loads == 0 || ![buffered_from_root $net $root_net]} {
+  if {$register_loads == 0 || $loads >= $::env(CTS_CLUSTER_SIZE) || ![buffered_from_root $net $root_net]} {
     continue
   }
   lassign [$driver getLocation] x y
