@@ -20,7 +20,7 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # Repair on extracted wires after detailed routing uses the router's own command.
 export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route.tcl
 
-.PHONY: cts groute route finish gds eco eco_gds final_picture backend
+.PHONY: cts groute route finish gds eco eco_gds final_picture backend fill_frontend_case
 
 cts:    $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
@@ -115,10 +115,12 @@ $(BUILD_DIR)/6_sealring.gds: $(STAMP_DIR)/sealring
 	  || { tail -20 $(LOG_DIR)/6_sealring.log; exit 1; }
 
 # The routed chip and the ECO round each get a GDS: cell layouts, pads, bond
-# pads and seal ring merged onto the DEF, then metal fill. The fill is the
-# kit's, inside the seal ring. Its script exits 0 on its own errors and picks
-# the format from the file name, so the log is searched and the name kept. Its Activ and GatPoly step is left out, since it
-# had not ended after half an hour on a die of this size.
+# pads and seal ring merged onto the DEF, then metal fill, then Activ and
+# GatPoly fill. The metal fill is the kit's, inside the seal ring. Its script
+# exits 0 on its own errors and picks the format from the file name, so the log
+# is searched and the name kept. Its Activ and GatPoly step is left out, since
+# it had not ended after half an hour on a die of this size, and
+# flow/fill_frontend.py places those tiles instead.
 LAYOUTS = 6_final 8_eco
 
 $(LAYOUTS:%=$(BUILD_DIR)/%_merged.gds): $(BUILD_DIR)/%_merged.gds: $(STAMP_DIR)/%_gds $(BUILD_DIR)/6_sealring.gds
@@ -129,12 +131,35 @@ $(LAYOUTS:%=$(BUILD_DIR)/%_merged.gds): $(BUILD_DIR)/%_merged.gds: $(STAMP_DIR)/
 	  || { tail -20 $(LOG_DIR)/$*_gds.log; exit 1; }
 	@mv $@.tmp $@
 
-$(LAYOUTS:%=$(BUILD_DIR)/%.gds): $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%_merged.gds
+$(LAYOUTS:%=$(BUILD_DIR)/%_metal.gds): $(BUILD_DIR)/%_metal.gds: $(BUILD_DIR)/%_merged.gds
 	$(KIT_KLAYOUT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(BUILD_DIR))/$*_filled.gds \
 	  -rd no_activ $(abspath $<) > $(LOG_DIR)/$*_fill.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/$*_fill.log; exit 1; }
 	@! grep -q "ERROR" $(LOG_DIR)/$*_fill.log || { tail -5 $(LOG_DIR)/$*_fill.log; exit 1; }
 	@mv $(BUILD_DIR)/$*_filled.gds $@
+
+$(LAYOUTS:%=$(BUILD_DIR)/%.gds): $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%_metal.gds $(FLOW_DIR)/fill_frontend.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/fill_frontend.py -rd input=$(abspath $<) -rd output=$(abspath $@).tmp \
+	  > $(LOG_DIR)/$*_fill_frontend.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$*_fill_frontend.log; exit 1; }
+	@mv $@.tmp $@
+
+# The fill stage must stop on each bad layout kept among the test cases, with
+# the message of the check that the case breaks.
+FILL_CASES = tests/cases/fill_frontend
+
+fill_frontend_case:
+	@mkdir -p $(LOG_DIR)
+	@for case in two_tops.txt:"one top cell" no_seal_ring.cif:"one seal ring" no_room.cif:"no tile fits" \
+	  activ_short.cif:"Activ density" activ_over.cif:"Activ density" gatpoly_short.cif:"GatPoly density"; do \
+	  file=$${case%%:*}; message=$${case#*:}; log=$(LOG_DIR)/fill_frontend_case_$${file%.*}.log; \
+	  if $(KLAYOUT) -zz -r $(FLOW_DIR)/fill_frontend.py -rd input=$(CURDIR)/$(FILL_CASES)/$$file \
+	    -rd output=$(abspath $(BUILD_DIR))/fill_frontend_case.gds > $$log 2>&1; then \
+	    echo "fill_frontend_case: $$file passed the fill stage"; exit 1; \
+	  fi; \
+	  grep "ERROR.*$$message" $$log || { echo "fill_frontend_case: $$file failed without '$$message'"; \
+	    tail -5 $$log; exit 1; }; \
+	done
 
 $(REPORTS_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(REPORTS_DIR)

@@ -15,7 +15,7 @@ VERIFY_THREADS = 2
 .PHONY: bist-netlist-final bist-netlist-case
 
 # The project's own checks of the placed design, each with its bad case
-verify: tools-present equivalence reset-x scan-sim bist-netlist
+verify: tools-present equivalence reset-x scan-sim bist-netlist fill_frontend_case
 
 # ------------------------------------------------------------------------------
 # Tools
