@@ -54,6 +54,8 @@ figures before and after, and what was not checked. The runs are listed below.
    r22_sck_mux_leaf.rst           SCK mux test input on a CORE_CLK      sign-off            +0.483 ns         0     +0.099 ns       n/a          0      857,647 um2
                                   leaf                                                                                                                  (55.2%)
    r23_mutant_survivors.rst       survivors analysed, VSYNC case open   RTL mutants         n/a               n/a   n/a             n/a          n/a    n/a
+   r26_frontend_fill.rst          Activ and GatPoly tiles, 39.17% and   GDS, sign-off DRC   n/a               n/a   n/a             n/a          0      n/a
+                                  20.13%, pending density rows stale
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
