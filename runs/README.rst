@@ -56,6 +56,8 @@ figures before and after, and what was not checked. The runs are listed below.
    r23_mutant_survivors.rst       survivors analysed, VSYNC case open   RTL mutants         n/a               n/a   n/a             n/a          n/a    n/a
    r24_vsync_faults.rst           VSYNC clear wins over rows_done_q,    RTL bench,          n/a               n/a   n/a             n/a          n/a    n/a
                                   edge at the first line start kept     mutants
+   r26_frontend_fill.rst          Activ and GatPoly tiles, 39.17% and   GDS, sign-off DRC   n/a               n/a   n/a             n/a          0      n/a
+                                  20.13%, pending density rows stale
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
