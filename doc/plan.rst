@@ -751,9 +751,8 @@ tiles of GatPoly filler over Activ filler on one 5.6 um lattice wherever a tile
 fits inside the seal ring and clear of every placed cell, macro and pad: the
 band between the core and the pad ring, the gaps between bond pads, the die
 corners, the strip under the mesh SRAM and those macro halos where the lattice
-fits. The standard-cell rows, filler cells included, stay empty. The keep-outs follow the kit's filler
-spacings, and the stage stops if the global Activ or GatPoly density misses
-the kit's limits. On the freeze candidate the fill raises Activ from 31.65% to
+fits. The standard-cell rows, filler cells included, stay empty. The
+keep-outs follow the kit's filler spacings. On the freeze candidate the fill raises Activ from 31.65% to
 39.17% and GatPoly from 11.18% to 20.13% (run r26).
 
 10 Power grid

@@ -25,16 +25,11 @@ def um(value):
 # ------------------------------------------------------------------------------
 
 # Layer numbers of the kit's layer map
-ACTIV          = (1, 0)
-ACTIV_MASK     = (1, 20)
 ACTIV_FILLER   = (1, 22)
 ACTIV_NOFILL   = (1, 23)
-GATPOLY        = (5, 0)
 GATPOLY_FILLER = (5, 22)
 GATPOLY_NOFILL = (5, 23)
 EDGE_SEAL      = (39, 0)
-EDGE_SEAL_BND  = (39, 4)
-PR_BOUNDARY    = (189, 0)
 
 # The tile is a GatPoly filler square over a smaller Activ filler square.
 GATPOLY_SIDE = 4.8     # GFil.a at most 5.0, GFil.b at least 0.7
@@ -66,11 +61,6 @@ SEAL_KEEP_OUT = 4.9
 
 # Layers of wiring, vias, pins and labels. A cell with nothing else is ignored.
 WIRING_LAYERS = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133, 63, 189, 235}
-
-# Global density limits, AFil.g, AFil.g1 and GFil.g
-ACTIV_MIN   = 0.35
-ACTIV_MAX   = 0.55
-GATPOLY_MIN = 0.15
 
 # ------------------------------------------------------------------------------
 # Read
@@ -178,41 +168,6 @@ tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_ind
 if tiles == 0:
     fail("no tile fits the free area")
 print(f"fill_frontend: {tiles} tiles of {PITCH:.2f} um, {time.time() - start:.1f} s")
-
-# ------------------------------------------------------------------------------
-# Density
-# ------------------------------------------------------------------------------
-
-# Chip area as the kit's density deck takes it: the placement boundary, else the
-# seal ring boundary, else the layout extent.
-chip = flat_region(PR_BOUNDARY)
-if chip.is_empty():
-    chip = flat_region(EDGE_SEAL_BND)
-if chip.is_empty():
-    chip = pya.Region(top.bbox())
-chip_area = chip.area()
-
-store = pya.DeepShapeStore()
-
-
-def density(specs):
-    region = pya.Region(pya.RecursiveShapeIterator(layout, top, []), store)
-    for spec in specs:
-        index = layer_index(spec)
-        if index is not None:
-            region += pya.Region(pya.RecursiveShapeIterator(layout, top, index), store)
-    return region.area() / chip_area
-
-
-activ_density = density([ACTIV, ACTIV_MASK, ACTIV_FILLER])
-gatpoly_density = density([GATPOLY, GATPOLY_FILLER])
-print(f"fill_frontend: Activ density {100 * activ_density:.2f}%, GatPoly density "
-      f"{100 * gatpoly_density:.2f}%, {time.time() - start:.1f} s")
-if activ_density < ACTIV_MIN or activ_density > ACTIV_MAX:
-    fail(f"Activ density {100 * activ_density:.2f}% outside {100 * ACTIV_MIN:.0f}% "
-         f"to {100 * ACTIV_MAX:.0f}%")
-if gatpoly_density < GATPOLY_MIN:
-    fail(f"GatPoly density {100 * gatpoly_density:.2f}% below {100 * GATPOLY_MIN:.0f}%")
 
 # ------------------------------------------------------------------------------
 # Write

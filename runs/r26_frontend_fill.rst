@@ -17,9 +17,11 @@ routed chip and on the ECO round alike. It takes the inside of the seal ring,
 removes every placed cell, macro and pad by its outline grown by the kit's
 filler spacing, and places one tile at every site of a 5.6 um lattice from the
 die origin that fits in what is left. Every tile lies on the one lattice, so
-the spacing between tiles and the 5 nm grid hold by construction. The stage
-then measures the global densities as the kit's deck does and stops if Activ
-lies outside 35% to 55% or GatPoly below 15%. It was run on the routed layout
+the spacing between tiles and the 5 nm grid hold by construction. In this run
+the stage also measured the global densities and stopped if they missed the
+kit's limits. That guard repeated the sign-off DRC's density rules and was
+taken out afterwards, with its three bad layouts, so the stage now ends in
+about 5 s and sign-off alone judges density. It was run on the routed layout
 that the main build held when this branch left commit 80560c6, with the GDS
 merge and metal fill taken from that build.
 
@@ -157,9 +159,10 @@ copy of the GDS that holds only the tiles found no marker in any of its 272
 rules. A layout of two tiles with a 0.1 um end cap and 0.5 um apart gave two
 GFil.j markers and one GFil.c marker there, so these rules do run.
 
-The stage stops on each of the six bad layouts in ``tests/cases/fill_frontend/``
-(``make fill_frontend_case``): two top cells, no seal ring, no room for a tile,
-Activ at 16.22% and at 55.97%, and GatPoly at 10.37%.
+The stage stopped on each of the six bad layouts of this run: two top cells,
+no seal ring, no room for a tile, Activ at 16.22% and at 55.97%, and GatPoly
+at 10.37%. The first three stay in ``tests/cases/fill_frontend/`` (``make
+fill_frontend_case``), and the density cases went with the guard.
 
 Not checked
 -----------
