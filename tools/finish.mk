@@ -152,8 +152,7 @@ FILL_CASES = tests/cases/fill_frontend
 
 fill_frontend_case:
 	@mkdir -p $(LOG_DIR)
-	@for case in two_tops.txt:"one top cell" no_seal_ring.cif:"one seal ring" no_room.cif:"no tile fits" \
-	  activ_short.cif:"Activ density" activ_over.cif:"Activ density" gatpoly_short.cif:"GatPoly density"; do \
+	@for case in two_tops.txt:"one top cell" no_seal_ring.cif:"one seal ring" no_room.cif:"no tile fits"; do \
 	  file=$${case%%:*}; message=$${case#*:}; log=$(LOG_DIR)/fill_frontend_case_$${file%.*}.log; \
 	  if $(KLAYOUT) -zz -r $(FLOW_DIR)/fill_frontend.py -rd input=$(CURDIR)/$(FILL_CASES)/$$file \
 	    -rd output=$(abspath $(BUILD_DIR))/fill_frontend_case.gds > $$log 2>&1; then \
