@@ -15,6 +15,9 @@ include tools/verify.mk
 # Clock tree, routing, fill and GDS
 include tools/finish.mk
 
+# Equivalence proofs of surviving mutants, outside CI
+include tools/mutants.mk
+
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 
