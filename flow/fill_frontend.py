@@ -1,6 +1,6 @@
 # ==============================================================================
 # fill_frontend.py
-# Activ and GatPoly fill tiles inside the seal ring
+# Activ, GatPoly and core Metal2 fill tiles
 # ==============================================================================
 
 import sys
@@ -168,6 +168,55 @@ tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_ind
 if tiles == 0:
     fail("no tile fits the free area")
 print(f"fill_frontend: {tiles} tiles of {PITCH:.2f} um, {time.time() - start:.1f} s")
+
+# ------------------------------------------------------------------------------
+# Metal2
+# ------------------------------------------------------------------------------
+
+# The kit's metal fill keeps 1.5 um between its squares on a fixed lattice, so
+# it finds almost no room between the routes of the core, and an 800 um window
+# over the west macro column and the spine held 24.9% of Metal2 against at
+# least 25% (M2Fil.h). Squares of 1.0 um at the deck's least spacing of
+# 0.42 um to Metal2 and to other filler fill the core on one lattice.
+METAL2 = (10, 0)
+METAL2_FILLER = (10, 22)
+METAL2_NOFILL = (10, 23)
+METAL2_SLIT = (10, 24)
+TRANS = (26, 0)
+NO_METAL_FILLER = (160, 0)
+METAL2_SIDE = 1.0              # M2Fil.a1 at least 1.0
+METAL2_SPACE = 0.42            # M2Fil.b, M2Fil.c
+METAL2_TRANS_SPACE = 1.0       # M2Fil.d
+METAL2_PITCH = METAL2_SIDE + METAL2_SPACE
+ROW_HEIGHT = 3.78
+
+# Macros, pads and bond pads are left alone. Standard cells, one or two rows
+# high, hold no Metal2. The seal ring bounds the area already.
+metal2_keep_out = pya.Region()
+for instance in top.each_inst():
+    if not instance.cell.bbox_per_layer(seal_index).empty():
+        continue
+    if instance.cell.bbox().height() > um(2 * ROW_HEIGHT):
+        for trans in instance.cell_inst.each_cplx_trans():
+            metal2_keep_out.insert(instance.cell.bbox().transformed(trans))
+metal2_keep_out.insert(flat_region(METAL2).sized(um(METAL2_SPACE)))
+metal2_keep_out.insert(flat_region(METAL2_FILLER).sized(um(METAL2_SPACE)))
+metal2_keep_out.insert(flat_region(TRANS).sized(um(METAL2_TRANS_SPACE)))
+for spec in (METAL2_NOFILL, METAL2_SLIT, NO_METAL_FILLER):
+    metal2_keep_out.insert(flat_region(spec))
+metal2_keep_out.merge()
+metal2_free = area - metal2_keep_out
+
+metal2_tile = layout.create_cell(f"{top.name}_metal2_fill")
+metal2_box = pya.Box(0, 0, um(METAL2_SIDE), um(METAL2_SIDE))
+metal2_tile.shapes(layout.layer(*METAL2_FILLER)).insert(metal2_box)
+top.fill_region(metal2_free, metal2_tile.cell_index(), metal2_box, pya.Vector(um(METAL2_PITCH), 0),
+                pya.Vector(0, um(METAL2_PITCH)), pya.Point(0, 0))
+metal2_tiles = sum(instance.size() for instance in top.each_inst()
+                   if instance.cell_index == metal2_tile.cell_index())
+if metal2_tiles == 0:
+    fail("no Metal2 tile fits the free area")
+print(f"fill_frontend: {metal2_tiles} Metal2 tiles of {METAL2_PITCH:.2f} um, {time.time() - start:.1f} s")
 
 # ------------------------------------------------------------------------------
 # Write
