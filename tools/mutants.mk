@@ -43,6 +43,13 @@ LIBS_core  = $(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
 FLAGS_core =
 JOB_core   = tools/mutant_core.yaml
 
+# The video input capture on PCLK_IN alone
+TOP_vin   = vin_capture
+FILES_vin = rtl/vin_capture.sv
+LIBS_vin  = $(STDCELL_LIB_SLOW)
+FLAGS_vin =
+JOB_vin   = tools/mutant_vin.yaml
+
 # The core around an interpolator of any behaviour
 TOP_boxed   = wrp_core
 FILES_boxed = $(FILES_core)
@@ -60,8 +67,11 @@ JOB_boxed   = tools/mutant_core.yaml
 # without line_end), so m94 is proved at the core pins. m02 is left undecided
 # there after 2400 s, so it is proved in two steps: the interpolator equal with
 # the index shown only under line_end, and the core equal whatever the index
-# holds without line_end. The last line is the bad case, a mutant that the
-# bench catches, which must be found unequal at frame_abort.
+# holds without line_end. m35 changes only when carry_kind_q loads, which
+# matters only while carry_valid_q is set. The interp bad case is a mutant that
+# the bench catches, which must be found unequal at frame_abort. The vin bad
+# case moves the same inverted compare into the clear of carry_valid_q too,
+# which must be found unequal at fifo_word.
 MUTANT_PROOFS = \
   interp_original:interp:none:0:none \
   m24_fetch_idle_sent:interp:m24_fetch_idle_sent.patch:0:none \
@@ -73,10 +83,13 @@ MUTANT_PROOFS = \
   m02_token_row_match:observed:m02_token_row_match.patch:0:none \
   boxed_original:boxed:none:0:none \
   core_index_masked:boxed:core_index_masked.patch:0:none \
-  m101_abort_dropped:interp:m101_abort_dropped.patch:1:frame_abort
+  vin_original:vin:none:0:none \
+  m35_carry_kind_marker:vin:m35_carry_kind_marker.patch:0:none \
+  m101_abort_dropped:interp:m101_abort_dropped.patch:1:frame_abort \
+  carry_clear_on_marker:vin:carry_clear_on_marker.patch:1:fifo_word
 
 MUTANT_NAMES  = $(foreach proof,$(MUTANT_PROOFS),$(firstword $(subst :, ,$(proof))))
-MUTANT_SCOPES = interp core observed boxed
+MUTANT_SCOPES = interp core observed boxed vin
 
 # Every proof runs even when one before it fails, and the target fails if any
 # did. results.txt keeps one line for each.
