@@ -1,6 +1,6 @@
 .. ==============================================================================
 .. r25_mutant_proofs.rst
-.. Equivalence proofs of the mesh_interp survivors
+.. Equivalence proofs of surviving mutants
 .. ==============================================================================
 
 R25 Proofs of the surviving mutants
@@ -94,6 +94,66 @@ that result. An undecided proof fails the target, which was seen with the proof
 of mutant 94 cut to a budget of 20 s. The checker's own lines are kept in
 ``tools/logs/mutant_proofs.txt``.
 
+Survivor 35
+-----------
+
+After the fix of review finding R18 (run r24), the sign-off check lists
+survivor 35 at line 210 of ``vin_capture.sv``: the compare
+``word_kind != KIND_MARKER`` inverted in the logic of ``carry_kind_q`` alone.
+The patch ``m35_carry_kind_marker.patch`` therefore keeps the clear of
+``carry_valid_q`` as written and gives ``carry_kind_q`` its own load condition
+with the compare inverted. The check's bounded proof of it was undecided after
+eight time frames.
+
+The mutant changes only when ``carry_kind_q`` loads on a line start lost to a
+full FIFO. With a pixel, frame or row word in the same cycle the mutant loads
+it and the original does not, but ``carry_valid_q`` is cleared in both, and the
+kind is not read again before its next load. With a blanking marker in the
+same cycle the original loads it and the mutant does not. That case cannot be
+reached from reset, because a marker needs ``rows_done_q``, and in the cycle
+before it either DE falls or ``rows_done_q`` is already set, so no frame or
+row word is pending to be lost.
+
+The argument needs only the registers of the capture, so the proof runs at the
+``vin_capture`` pins (scope ``vin``), from an RST_N reset of the PCLK_IN
+domain, with every input free. Free ``fifo_ready`` and ``fifo_full`` cover any
+behaviour of the input FIFO. Both the mutant and the unmutated capture were
+proved equal to one synthesized netlist of ``vin_capture`` under the job
+``mutant_vin.yaml``.
+
+.. table:: Proof of survivor 35 (run r25)
+
+   ======  ========================================  ===========================  =======  =====
+   Number  Change                                    Pins compared                Verdict  Time
+   ======  ========================================  ===========================  =======  =====
+   35      marker compare inverted for               ``vin_capture``              equal    1 s
+           ``carry_kind_q``
+   ======  ========================================  ===========================  =======  =====
+
+The unmutated capture took under 1 s against the same netlist. The bad case of
+this scope, ``carry_clear_on_marker.patch``, applies the same inverted compare
+to the clear of ``carry_valid_q`` as well. A carried kind is then kept after
+the pixel that takes it, so the next pixel word of the line repeats the frame
+or row kind. The checker found it unequal at ``fifo_word[24]`` in frame 10 of
+its trace, in 1 s, and the target passes only on that result.
+
+The whole target was run again with the scope added, on CPUs 12 to 14, and
+ended with exit 0. Its figures before and after are listed below.
+
+.. table:: Target ``make mutant-proofs`` before and after the vin scope
+
+   ============================  ==========  ==========
+   Figure                        Before      After
+   ============================  ==========  ==========
+   Proofs run                    11          14
+   Bad cases found unequal       1 of 1      2 of 2
+   Wall time                     515 s       535 s
+   Survivors not yet proved      15, 35      15
+   ============================  ==========  ==========
+
+The checker's verdict lines for survivor 35 and its bad case, and the results
+of this run, are kept in ``tools/logs/mutant_proofs.txt``.
+
 Not proved
 ----------
 
@@ -102,7 +162,11 @@ mutant 94 stayed undecided after 900 s. Under TEST_MODE the splat's input
 registers load in every cycle, and the video pins are not specified in that
 mode. Glitches on clocks and resets and the clock domain crossings are not
 checked by these proofs. The differences found at the ``mesh_interp`` pins
-were not replayed in simulation. Survivors 15 and 35 were not part of this
-work. The sign-off check still lists all seven as survivors, because its own
-proof is limited to about a minute on the whole chip, and its bars are met
-either way.
+were not replayed in simulation. Survivor 35 is proved at the ``vin_capture``
+pins only. The rest of the chip sees the capture through those pins alone, so
+it is equal at the chip pins too, but that step is an argument and not a
+checker run. The difference of the bad case ``carry_clear_on_marker`` was not
+replayed in simulation either. Survivor 15 was not part of this work. The
+sign-off check was not run again and still lists all seven as survivors,
+because its own proof is limited to about a minute on the whole chip, and its
+bars are met either way.
