@@ -56,8 +56,18 @@ figures before and after, and what was not checked. The runs are listed below.
    r23_mutant_survivors.rst       survivors analysed, VSYNC case open   RTL mutants         n/a               n/a   n/a             n/a          n/a    n/a
    r24_vsync_faults.rst           VSYNC clear wins over rows_done_q,    RTL bench,          n/a               n/a   n/a             n/a          n/a    n/a
                                   edge at the first line start kept     mutants
+   r25_mutant_proofs.rst          survivors 2, 24, 35, 93, 94 and 103   RTL proofs          n/a               n/a   n/a             n/a          n/a    n/a
+                                  proved equivalent
    r26_frontend_fill.rst          Activ and GatPoly tiles, 39.17% and   GDS, sign-off DRC   n/a               n/a   n/a             n/a          0      n/a
                                   20.13%, pending density rows stale
+   r27_scan_order_hold.rst        chains along the clock tree, hold     routed              +0.502 ns (flow)  0     +0.123 ns       n/a          0      n/a
+                                  cells 4,026 to 2,221                                                              (flow)
+   r28_spi_fence.rst              SCK logic fenced by the SPI pads,     routed              +0.502 ns (flow)  0     +0.123 ns       n/a          0      n/a
+                                  own SPI_MISO enable inverter                                                      (flow)
+   r29_metal2_fill.rst            Metal2 fill in the core, window       sign-off            +0.691 ns         0     +0.098 ns       n/a          0      837,024 um2
+                                  24.89% to 27.0%                                                                                                       (53.9%)
+   r30_closing_run.rst            closing run, SIGNOFF PASS             sign-off            +0.691 ns         0     +0.098 ns       n/a          0      837,024 um2
+                                                                                                                                                        (53.9%)
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
@@ -65,7 +75,8 @@ WNS is the worst setup slack at the slow corner, with ideal clocks before the
 clock tree and from sign-off after routing, unless marked as the flow's own
 figure. Hold is the worst hold slack. Overflow is that of the global routing
 estimate or global route against the adjusted capacity. The DRC count is the
-markers left by detailed routing, because sign-off's DRC has not been run yet.
+markers left by detailed routing, and from run r26 on the markers of
+sign-off's DRC outside the black boxes.
 The standard-cell area excludes pads, SRAMs, fill and decap, and the
 utilization beside it follows the specification's definition. A figure that a
 run did not produce or report is marked n/a.
