@@ -108,4 +108,5 @@ R19  When the PCLK_IN side leaves reset between    minor     a VSYNC edge sample
 ============
 
 None. R18 and R19 were found on the built design and were fixed in the RTL
-afterwards. All findings are fixed and covered by the tests and runs listed.
+afterwards, and the chip was laid out again and signed off from the fixed RTL
+(run r30). All findings are fixed and covered by the tests and runs listed.

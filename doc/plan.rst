@@ -586,7 +586,10 @@ so the die is set by the core and not by the pads.
 The routed chip of the freeze candidate holds 0.8576 mm2 of standard cells
 (run r22). On 1.554 mm2 of core outside the macros this is a utilization of
 55.2%. From this area the derivation above gives a side of 1,929 um, and so
-the same core of 1,935.36 um.
+the same core of 1,935.36 um. The outline is frozen there, at a die of
+7,160,976 um2 against the specification's 7,161,000 um2. The signed-off chip
+holds 0.8370 mm2 of standard cells, a utilization of 53.9%, since the chains
+stitched along the tree need fewer hold cells (run r30).
 
 9.2 Pads
 --------
@@ -752,8 +755,16 @@ fits inside the seal ring and clear of every placed cell, macro and pad: the
 band between the core and the pad ring, the gaps between bond pads, the die
 corners, the strip under the mesh SRAM and those macro halos where the lattice
 fits. The standard-cell rows, filler cells included, stay empty. The
-keep-outs follow the kit's filler spacings. On the freeze candidate the fill raises Activ from 31.65% to
-39.17% and GatPoly from 11.18% to 20.13% (run r26).
+keep-outs follow the kit's filler spacings. On the freeze candidate the fill
+raises Activ from 31.65% to 39.17% and GatPoly from 11.18% to 20.13% (run
+r26).
+
+The kit's metal fill keeps 1.5 um between its squares and finds little room
+between the routes of the core. The same stage therefore fills Metal2 outside
+the macros and pads with 1.0 um squares on one 1.42 um lattice, 0.42 um from
+any wire, so that every 800 um window holds at least 25% of Metal2. The
+lowest window, over the west macro column and the spine, rises from 24.9% to
+27.0% (run r29).
 
 10 Power grid
 =============
