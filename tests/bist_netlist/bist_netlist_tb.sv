@@ -127,9 +127,26 @@ module bist_netlist_tb;
   logic [31:0] fail_bits;
   logic [31:0] cycles;
   realtime     start_time;
+  int          stuck_macro;
+  logic [8:0]  expected_bits;
+
+  function automatic string macro_name(int index);
+    if (index == 8) begin
+      return "mesh macro";
+    end
+    return $sformatf("bank %0d macro %0d", index / 2, index % 2);
+  endfunction
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
+    stuck_macro   = -1;
+    expected_bits = '0;
+    if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+      if (stuck_macro < 0 || stuck_macro > 8) begin
+        $fatal(1, "FAIL +stuck_macro=%0d names no macro", stuck_macro);
+      end
+      expected_bits[stuck_macro] = 1'b1;
+    end
     rst_n    = 1'b0;
     sck      = 1'b0;
     spi_cs_n = 1'b1;
@@ -173,20 +190,14 @@ module bist_netlist_tb;
     if ($isunknown(fail_bits) || fail_bits[31:9] !== '0) begin
       fail($sformatf("BIST_FAIL reads %b", fail_bits));
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int macro = 0; macro < 2; macro++) begin
-        if (fail_bits[2 * bank + macro] === 1'b0) begin
-          $display("bank %0d macro %0d: pass", bank, macro);
-        end else begin
-          fail($sformatf("bank %0d macro %0d failed (BIST_FAIL bit %0d)", bank, macro,
-                         2 * bank + macro));
-        end
+    for (int index = 0; index < 9; index++) begin
+      if (fail_bits[index] === expected_bits[index]) begin
+        $display("%s: %s", macro_name(index), expected_bits[index] ? "failed, as expected" : "pass");
+      end else if (expected_bits[index]) begin
+        fail($sformatf("%s passed with a stuck bit (BIST_FAIL bit %0d)", macro_name(index), index));
+      end else begin
+        fail($sformatf("%s failed (BIST_FAIL bit %0d)", macro_name(index), index));
       end
-    end
-    if (fail_bits[8] === 1'b0) begin
-      $display("mesh: pass");
-    end else begin
-      fail("mesh macro failed (BIST_FAIL bit 8)");
     end
 
     $display("BIST_CYCLES %0d", cycles[15:0]);
@@ -206,7 +217,11 @@ module bist_netlist_tb;
       fail($sformatf("FAULT_N is %b with BIST_ERROR %b", FAULT_N, status[BIST_ERROR]));
     end
 
-    if (errors == 0) begin
+    if (errors == 0 && stuck_macro >= 0) begin
+      $display("%s stuck: BIST_FAIL 0x%03h, bit %0d alone, %0d cycles", macro_name(stuck_macro),
+               fail_bits[8:0], stuck_macro, cycles[15:0]);
+      $display("PASS BIST with the %s stuck", macro_name(stuck_macro));
+    end else if (errors == 0) begin
       $display("PASS BIST on every macro in %0d cycles", cycles[15:0]);
     end else begin
       $error("FAIL BIST: %0d errors", errors);
