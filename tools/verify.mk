@@ -12,7 +12,7 @@ VERIFY_THREADS = 2
 .PHONY: verify tools-present equivalence equivalence-proof equivalence-case
 .PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-case
 .PHONY: scan-sim scan-sim-run scan-sim-case scan-sim-gate-case bist-netlist bist-netlist-rtl bist-netlist-synth
-.PHONY: bist-netlist-final bist-netlist-case
+.PHONY: bist-netlist-final bist-netlist-stuck bist-netlist-case bist-netlist-stuck-case
 
 # The project's own checks of the placed design, each with its bad case
 verify: tools-present equivalence reset-x scan-sim bist-netlist fill_frontend_case
@@ -214,10 +214,13 @@ scan-sim-gate-case:
 # ------------------------------------------------------------------------------
 
 BIST_BENCH   = tests/bist_netlist/bist_netlist_tb.sv
+BIST_STUCK   = tests/bist_netlist/bist_stuck.sv
 BIST_CASE    = tests/cases/bist_netlist/bank2_macro1_stuck.sv
+BIST_STUCK_CASE = tests/cases/bist_netlist/bank1_macro1_stuck.sv
 BIST_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.v) $(PLACED_NETLIST))
 
-bist-netlist: bist-netlist-rtl bist-netlist-synth bist-netlist-final bist-netlist-case
+bist-netlist: bist-netlist-rtl bist-netlist-synth bist-netlist-final bist-netlist-stuck \
+              bist-netlist-case bist-netlist-stuck-case
 
 bist-netlist-rtl:
 	$(call run_sim,bist_rtl,bist_netlist_tb,$(BIST_BENCH) $(VERILOG_FILES) $(KIT_MODELS))
@@ -235,8 +238,48 @@ bist-netlist-final:
 	$(call run_sim,bist_final,bist_netlist_tb,$(BIST_BENCH) $(BIST_NETLIST) $(KIT_MODELS))
 	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_final/sim.log
 
+# One run per macro with one of its read data bits stuck
+BIST_STUCK_MACROS = 0 1 2 3 4 5 6 7 8
+BIST_STUCK_JOBS   = 4
+
+# Four runs of two threads at a time. Each run leaves its exit code beside its
+# log, so that every run is judged after the last one ends.
+bist-netlist-stuck:
+	$(call need_file,$(BIST_NETLIST),place)
+	@echo "BIST with one macro stuck, $(BIST_STUCK_JOBS) runs at a time, on $(BIST_NETLIST)"
+	@for macro in $(BIST_STUCK_MACROS); do \
+	  dir=$(VERIFY_DIR)/bist_stuck_$$macro; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  while [ $$(jobs -rp | wc -l) -ge $(BIST_STUCK_JOBS) ]; do wait -n; done; \
+	  { $(SIM) --top bist_netlist_tb $(BIST_BENCH) $(BIST_STUCK) $(BIST_NETLIST) $(KIT_MODELS) \
+	      +stuck_macro=$$macro > $$dir/sim.log 2>&1; \
+	    echo $$? > $$dir/exit; } & \
+	done; \
+	wait
+	@status=0; \
+	for macro in $(BIST_STUCK_MACROS); do \
+	  dir=$(VERIFY_DIR)/bist_stuck_$$macro; \
+	  if [ "$$(cat $$dir/exit 2>/dev/null)" = 0 ] && grep -q "^PASS" $$dir/sim.log \
+	     && grep -E " stuck: BIST_FAIL " $$dir/sim.log; then \
+	    continue; \
+	  fi; \
+	  grep -E "ERROR|FAIL|rror" $$dir/sim.log | head -10; \
+	  echo "bist_stuck_$$macro: failed, log in $$dir/sim.log"; \
+	  status=1; \
+	done; \
+	exit $$status
+
 # The synthesized netlist with one macro's read data bit stuck low
 bist-netlist-case:
 	$(call need_file,$(SYNTH_NETLIST),synth)
 	$(call run_sim_case,bist_case,bist_netlist_tb,$(BIST_BENCH) $(BIST_CASE) \
 	  $(SYNTH_NETLIST) $(KIT_MODELS),bank 2 macro 1 failed)
+
+# A stuck bit in bank 1 macro 1 where the run expects bank 2 macro 0
+bist-netlist-stuck-case:
+	$(call need_file,$(BIST_NETLIST),place)
+	$(call run_sim_case,bist_stuck_case,bist_netlist_tb,$(BIST_BENCH) $(BIST_STUCK_CASE) \
+	  $(BIST_NETLIST) $(KIT_MODELS) +stuck_macro=4,bank 2 macro 0 passed with a stuck bit)
+	@grep -E "bank 1 macro 1 failed" $(VERIFY_DIR)/bist_stuck_case/sim.log \
+	  || { echo "bist_stuck_case: bank 1 macro 1 not reported, log in $(VERIFY_DIR)/bist_stuck_case/sim.log"; exit 1; }
