@@ -83,9 +83,9 @@ R14  A frame cut short by an early VSYNC left its  serious   output FIFO words c
      and sent at the wrong rows                              the banks are cleared during lines
                                                              0 and 1 of the new frame
 R15  SPI reads were to be ignored during the       serious   frames are ignored only while       +test=bist_fault,
-     clear sweep. A host polling after a failed              RST_N is low. Reads are always      +test=guards
-     BIST then read zeros and took the run for a             answered, and only the listed
-     pass                                                    writes are refused and flagged
+     clear sweep. A host polling after a failed              RST_N is low. Reads are always      +test=guards, netlist
+     BIST then read zeros and took the run for a             answered, and only the listed       BIST with each macro
+     pass                                                    writes are refused and flagged      stuck
 R16  The static drop was to be checked with video  serious   the BIST activity is recorded as    ir with both activities
      activity only, while the BIST accesses the              well, and the drop is checked       (run r21)
      SRAMs about three times as often                        against 3% per rail with both.

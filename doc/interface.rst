@@ -480,16 +480,35 @@ Bits   Field       Access  Reset  Function
 31:9   (none)      RO      0
 =====  ==========  ======  =====  ============================================
 
+The macro behind each bit is listed below, by its instance name in the
+netlist.
+
+===  ==================================  ================
+Bit  Instance                            SRAM
+===  ==================================  ================
+0    u_core/u_bank0/u_ram0/u_macro       bank 0, macro 0
+1    u_core/u_bank0/u_ram1/u_macro       bank 0, macro 1
+2    u_core/u_bank1/u_ram0/u_macro       bank 1, macro 0
+3    u_core/u_bank1/u_ram1/u_macro       bank 1, macro 1
+4    u_core/u_bank2/u_ram0/u_macro       bank 2, macro 0
+5    u_core/u_bank2/u_ram1/u_macro       bank 2, macro 1
+6    u_core/u_bank3/u_ram0/u_macro       bank 3, macro 0
+7    u_core/u_bank3/u_ram1/u_macro       bank 3, macro 1
+8    u_core/u_interp/u_mesh_ram/u_macro  mesh
+===  ==================================  ================
+
 6.9 BIST_CYCLES (0x08)
 ----------------------
 
 BIST_CYCLES holds the core cycles of the last March run, from its start to its
-last compare.
+last compare. The count does not depend on the data, so every run reads
+20,484: the start cycle, 2 x 10 x 1,024 operations and the three cycles to the
+compare of the last read. The specification's limit is 25,000.
 
 =====  ==========  ======  =====  ============================================
 Bits   Field       Access  Reset  Function
 =====  ==========  ======  =====  ============================================
-15:0   CYCLES      RO      0      about 20,600 for a run, always below 25,000
+15:0   CYCLES      RO      0      20,484 after every run
 31:16  (none)      RO      0
 =====  ==========  ======  =====  ============================================
 
@@ -549,7 +568,7 @@ broadcast addresses), once with a solid background and once with a
 checkerboard background. Data bit k at address a of the pattern is the
 element's polarity XOR (checkerboard AND (k[0] XOR a[0])). The mesh SRAM has
 512 words and is enabled only for broadcast addresses below 512. A run takes
-about 20,600 core cycles (206 us).
+the cycles of BIST_CYCLES (section 6.9), about 205 us at 100 MHz.
 
 The sequence seen over SPI is listed below.
 
@@ -565,11 +584,49 @@ Step  Event
 4     the clear sweep ends (about 1,000 cycles). SWEEP_BUSY = 0, READY = 1
 ====  ==========================================================================
 
+The host starts a run and reads its result with the SPI accesses listed below.
+At 10 MHz an SPI frame takes about 5 us, so STATUS is read about 40 times before
+BIST_DONE is set. READY returns about 215 us after the BIST_START write.
+
+====  ===================================  =====================================
+Step  Access                               Expected
+====  ===================================  =====================================
+1     write STATUS = 0x0001_1000           clears REFUSED and the BIST_ERROR of
+                                           an earlier run
+2     write CTRL = 0x0000_0004             BIST_START with WARP_EN = 0
+3     read STATUS                          REFUSED = 0, BIST_BUSY = 1. With
+                                           REFUSED = 1 nothing has started
+4     read STATUS until BIST_DONE = 1      BIST_BUSY = 0
+5     read BIST_FAIL and BIST_CYCLES       0 on a pass, else the bits of the
+                                           failing macros (section 6.8)
+6     read STATUS until READY = 1          BIST_ERROR = 1 if any fail bit is set
+7     write STATUS = 0x0000_1000           after a fail, clears BIST_ERROR and
+                                           releases FAULT_N
+8     MESH_ADDR = 0, 416 MESH_DATA         MESH_VALID = 1, then WARP_EN = 1 is
+      writes                               accepted
+====  ===================================  =====================================
+
+WARP_EN is taken at each frame start, so after clearing it the host must wait
+until the warped frame in progress has been sent, ten lines after its last
+input line, before it writes BIST_START. A refused start changes nothing but
+REFUSED, and the host can clear it and write BIST_START again.
+
 A BIST run destroys the mesh, so the host must load a complete mesh before
-WARP_EN can be set again. Frames that arrive during the run are ignored or
+WARP_EN can be set again. The March also overwrites the eight bank SRAMs, and
+the clear sweep after it writes zero to every entry, so the first frame after
+the run finds empty banks. Frames that arrive during the run are ignored or
 bypassed, and the output raster keeps running with black pixels. A macro that
 fails sets its bit in BIST_FAIL, sets BIST_ERROR and pulls FAULT_N low unless
-bit 12 of FAULT_MASK is set.
+bit 12 of FAULT_MASK is set. BIST_DONE, BIST_FAIL and BIST_CYCLES keep their
+values until the next accepted start or RST_N.
+
+The RTL testbench runs this sequence in +test=bist, and in +test=bist_fault
+with a fault in each macro in turn. The netlist BIST simulation runs it on
+the synthesized and the routed netlist with good macros, where every fail bit
+must read 0, and on the routed netlist once for each macro with one of its read
+data bits held at 0 or 1. Each of those nine runs passes only if BIST_FAIL
+reads that macro's bit alone, BIST_ERROR is set, FAULT_N is low and
+BIST_CYCLES is within the limit of section 6.9.
 
 8 Scan mode
 ===========
