@@ -485,9 +485,9 @@ cycle after it is registered, and keeps a sticky fail bit, read as BIST_FAIL
 bit 2b + m for the banks and bit 8 for the mesh. BIST_EN changes only with one
 idle cycle before and after it.
 
-A run takes 2 x 10 x 1,024 = 20,480 operation cycles, plus the idle cycles
-around BIST_EN and the compare latency, about 20,600 cycles. The
-specification's limit is 24,999.
+A run takes 2 x 10 x 1,024 = 20,480 operation cycles, plus the start cycle
+and three compare cycles, so BIST_CYCLES reads 20,484. The specification's
+limit is 24,999.
 
 The mesh macro decodes nine address bits, so broadcast addresses 512 to 1,023
 would alias onto words 0 to 511. In the descending elements they would write
