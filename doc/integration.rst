@@ -1,0 +1,251 @@
+.. ==============================================================================
+.. integration.rst
+.. Board and package integration notes of Dolerite-WRP
+.. ==============================================================================
+
+==============================
+Dolerite-WRP integration notes
+==============================
+
+1 Design
+========
+
+Dolerite-WRP is a head-up display warp controller in IHP SG13G2. It sits
+between the parallel RGB output of an instrument-cluster SoC and an 800x480
+TFT panel, and sends each frame out pre-distorted by a correction mesh that
+the host loads over SPI. The die is 2,676 um square with 81 pads for an
+88-lead QFN. The pad and lead list is given in the pad list and pinout
+document, and the pins and registers in the pin and register interface
+document. This document gives what the board and the package must provide.
+
+Unless a run is named, the figures come from run RELEASE_RUN, the sign-off run
+of release 1.0 at the corners of section 2.1.
+
+2 Supplies
+==========
+
+2.1 Supply pads
+---------------
+
+The chip has a core supply and an I/O supply, each with four supply and four
+ground pads, as listed below. Every pad of a net must be bonded, because the
+static drop was computed with current entering at all four pads of each rail.
+
+=======  ============  ====================  ===================================
+Net      Use           Voltage (slow, typ,   Pads
+                       fast corner)
+=======  ============  ====================  ===================================
+VDD      core supply   1.08, 1.20, 1.32 V    one on each side
+VSS      core ground   0 V                   one on each side
+IOVDD    I/O supply    3.0, 3.3, 3.6 V       west, north, two on the south
+IOVSS    I/O ground    0 V                   north, east, two on the south
+=======  ============  ====================  ===================================
+
+The core ring on TopMetal1 and TopMetal2 joins the four VDD and the four VSS
+pads, and the grid over the core is fed from it. The I/O supplies run in the
+pad ring only. No power sequence between VDD and IOVDD was analysed, and the
+kit's pads have no stated order.
+
+2.2 Power
+---------
+
+The power is computed at the typical corner (1.20 V, 25 C) from the activity
+of two simulations of the routed chip, as listed below. The SRAM figures come
+from the macros' Liberty views, and the activity from a simulation without
+cell delays, which leaves out glitches. All figures are therefore estimates.
+
+============================  ==============  ==============  ================
+Part                          Video workload  March window    Runs
+============================  ==============  ==============  ================
+Total                         42.23 mW        MARCH_TOTAL     RELEASE_RUN
+Clock network                 9.55 mW         MARCH_CLOCK
+SRAMs                         5.12 mW         MARCH_MACRO
+Pad cells                     6.84 mW         MARCH_PAD
+Leakage                       0.02 mW         MARCH_LEAK
+============================  ==============  ==============  ================
+
+The video workload sends 800x480 frames at the full input rate, 15.5 ms of
+simulated time. The March window counts the memory BIST alone, from the start
+write to BIST_DONE, in which every SRAM is accessed in every cycle. It lasts
+about 205 us, so a board supply must carry the March power for that long
+whenever the host starts a BIST run.
+
+2.3 Static drop
+---------------
+
+The static drop of each core rail, with ideal supplies at the pads, is listed
+below. The limit is 3% of the supply.
+
+========  ==============  ==============
+Rail      Video workload  March window
+========  ==============  ==============
+VDD       0.169%          MARCH_VDD
+VSS       0.165%          MARCH_VSS
+========  ==============  ==============
+
+The pads' own current, the IOVDD and IOVSS rails, the package and bond wire
+resistance and the dynamic drop were not analysed.
+
+3 Clocks
+========
+
+The three clocks are asynchronous to each other and may start in any order.
+Only rising edges clock the logic. PCLK_OUT is PCLK_IN inverted, so the video
+output window of section 5 assumes the 50% duty cycle of PCLK_IN at which it
+was timed. The requirements are listed below.
+
+========  ================  ============================================
+Clock     Frequency         Requirement
+========  ================  ============================================
+CORE_CLK  100 MHz           period at least 10 ns, 50% duty cycle. In
+                            scan test 20 MHz
+PCLK_IN   33 MHz at most    free running while video is sent, 50% duty
+                            cycle. It may stop, as section 9.1 of the
+                            pin and register interface describes
+SCK       10 MHz at most    SPI mode 0, may stop between frames
+========  ================  ============================================
+
+The timing allows 0.3 ns of setup and 0.05 ns of hold uncertainty on every
+clock, which must cover the board clocks' jitter.
+
+4 Reset
+=======
+
+4.1 Power-on sequence
+---------------------
+
+The sequence after power-on is listed below. The clocks may run during reset
+but need not.
+
+====  =========================================================================
+Step  Action
+====  =========================================================================
+1     Hold RST_N low for at least 100 ns with both supplies up.
+2     Start CORE_CLK. Raise RST_N. The core is released on the second CORE_CLK
+      rising edge and starts the clear sweep of the banks.
+3     The first SPI frame may start 55 ns after RST_N rises. Poll STATUS until
+      READY = 1, about 1,000 core cycles (10 us).
+4     Load the mesh over SPI, then set CTRL.WARP_EN. Video may be sent at any
+      time and is taken from the first frame whose VIN_VSYNC is sampled after
+      the PCLK_IN side is released.
+====  =========================================================================
+
+4.2 Resets of one domain
+------------------------
+
+Each reset source can act alone. Their effects are listed below and given in
+full in section 9 of the pin and register interface.
+
+=================  ============================================================
+Reset              Effect alone
+=================  ============================================================
+RST_N              resets every domain. Video outputs are 0, FAULT_N is 1, a
+                   BIST run stops, and SPI frames are ignored while it is low.
+                   PCLK_OUT keeps following PCLK_IN
+CTRL.SOFT_RESET    resets the video path in both clock domains and clears the
+                   banks. Registers, the mesh and sticky bits are kept, and
+                   output resumes with the next frame
+SPI_CS_N high      resets the SPI frame logic only. A write that reached its
+                   last bit is kept
+PCLK_IN stopped    no reset. The core, registers, SPI and BIST run on, and a
+                   frame in progress continues when PCLK_IN restarts
+=================  ============================================================
+
+5 Pin timing and loads
+======================
+
+The timing at the pins is listed below by interface. It holds at the slow
+corner with the loads in the last column, and was signed off at all three
+corners.
+
+==========  =========  ================================================  =======
+Interface   Reference  Timing at the pins                                Load
+==========  =========  ================================================  =======
+Video in    PCLK_IN    VIN_* change 2 ns to 11 ns after PCLK_IN rises    none
+Video out   PCLK_OUT   VOUT_* valid from 8 ns before to 4 ns after       10 pF
+                       PCLK_OUT rises
+PCLK_OUT    PCLK_IN    PCLK_IN inverted                                  10 pF
+SPI in      SCK        SPI_CS_N and SPI_MOSI change 0 ns to 45 ns after  none
+                       SCK rises
+SPI_MISO    SCK        valid within 55 ns after SCK rises at 10 MHz,     8 pF
+                       driven only while SPI_CS_N is low
+FAULT_N     none       follows the fault bits within 3 core cycles       10 pF
+RST_N       none       asynchronous, low for at least 100 ns             none
+==========  =========  ================================================  =======
+
+SPI_MISO uses the kit's tri-state pad, whose delay tables end at 10 pF. Its
+bond pad adds about 0.25 pF, so the board must keep its load at 8 pF or less.
+The other outputs use the 16 mA output pad, characterized up to 15 pF. The
+board loads exceed the pads' Liberty limit of 2.1 pF at the slow corner, and
+the timing rests on the delay tables, which reach them. Each input is
+driven in the timing by the equivalent of a strong buffer (sg13g2_buf_4).
+
+6 Modes
+=======
+
+The board holds the test pins as listed below. The memory BIST runs in
+functional mode and is started over SPI, so the board sees no mode of its own
+for it.
+
+==========  =========  =======  ======  ==========================================
+Mode        TEST_MODE  SCAN_EN  RST_N   Clocks
+==========  =========  =======  ======  ==========================================
+Functional  0          0        high    CORE_CLK 100 MHz, PCLK_IN, SCK
+BIST        0          0        high    as functional, started by CTRL.BIST_START
+Scan shift  1          1        high    CORE_CLK 20 MHz, PCLK_IN and SCK unused
+Capture     1          0        high    CORE_CLK 20 MHz
+==========  =========  =======  ======  ==========================================
+
+TEST_MODE and SCAN_EN should be tied to VSS on the application board. Under
+TEST_MODE the pins below change function, and the other pins are not
+specified.
+
+=============  ===================================================
+Pin            Function under TEST_MODE
+=============  ===================================================
+VIN_RGB[7:0]   scan inputs of chains 7 to 0
+VOUT_RGB[7:0]  scan outputs of chains 7 to 0
+SCAN_EN        1 shifts, 0 captures
+CORE_CLK       clock of every flip-flop, 20 MHz
+PCLK_IN, SCK   unused, CORE_CLK replaces them inside the chip
+PCLK_OUT       CORE_CLK inverted
+RST_N          asynchronous reset of every flip-flop, without a
+               synchronizer
+=============  ===================================================
+
+7 Scan test
+===========
+
+Eight chains hold the 7,871 flip-flops, as listed below. The leads of the
+scan pins are given in the pad list and pinout.
+
+=====  ===========  ============  ==========
+Chain  Scan in      Scan out      Flip-flops
+=====  ===========  ============  ==========
+0      VIN_RGB[0]   VOUT_RGB[0]   983
+1-7    VIN_RGB[i]   VOUT_RGB[i]   984 each
+=====  ===========  ============  ==========
+
+The tester shifts at 20 MHz. It drives the inputs 0 ns to 10 ns after
+CORE_CLK rises and strobes the outputs 10 ns before the next rising edge,
+with the loads of section 5. A chain loads in 984 cycles (49.2 us). RST_N
+must stay high while the chains shift. The chain order is written by the
+layout into its chain report, and the scan shift simulation of the final
+netlist checks every chain.
+
+8 Not checked
+=============
+
+The items below were not checked, and the board or package must allow for
+them.
+
+* The kit's extra DRC rules were not run. DRC and LVS see the SRAMs and the
+  pads as black boxes.
+* The coupling of the Metal2 fill is not in the sign-off timing, which
+  extracts the layout before the fill.
+* The IOVDD and IOVSS rails, the pads' own current, the dynamic drop and
+  simultaneous switching of the 29 output pads were not analysed.
+* Package and bond wire parasitics are not in the timing. The board loads are
+  lumped capacitances at the pins.
+* ESD, latch-up, power sequencing and thermal behaviour were not analysed.
+* The timing model of the hand-off views covers functional mode only.
