@@ -22,6 +22,9 @@ SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
+# Power and static drop again with the activity of the March run
+MARCH_CONFIG = signoff/dolerite_wrp_bist_power.toml
+
 .PHONY: place model ci lock early bench-signoff signoff check-floorplan
 
 # ------------------------------------------------------------------------------
@@ -51,11 +54,12 @@ bench-signoff:
 	  --out build/signoff/bench
 
 # The whole sign-off from a clean checkout: layout to GDS with the ECO round, the
-# sign-off command, then the project's own checks. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# sign-off command, power and drop in the March, then the project's own checks.
+# Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: backend eco_gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp || status=1; \
+	signoff run $(MARCH_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march || status=1; \
 	$(MAKE) verify || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
