@@ -18,8 +18,8 @@ the host loads over SPI. The die is 2,676 um square with 81 pads for an
 document, and the pins and registers in the pin and register interface
 document. This document gives what the board and the package must provide.
 
-Unless a run is named, the figures come from run RELEASE_RUN, the sign-off run
-of release 1.0 at the corners of section 2.1.
+The figures come from the sign-off run of the routed chip (run r30) and, for
+the memory BIST, from a second run on the same layout (run r31).
 
 2 Supplies
 ==========
@@ -54,20 +54,20 @@ of two simulations of the routed chip, as listed below. The SRAM figures come
 from the macros' Liberty views, and the activity from a simulation without
 cell delays, which leaves out glitches. All figures are therefore estimates.
 
-============================  ==============  ==============  ================
-Part                          Video workload  March window    Runs
-============================  ==============  ==============  ================
-Total                         42.23 mW        MARCH_TOTAL     RELEASE_RUN
-Clock network                 9.55 mW         MARCH_CLOCK
-SRAMs                         5.12 mW         MARCH_MACRO
-Pad cells                     6.84 mW         MARCH_PAD
-Leakage                       0.02 mW         MARCH_LEAK
-============================  ==============  ==============  ================
+==============  ==============  ==============
+Part            Video workload  March window
+==============  ==============  ==============
+Total           42.23 mW        93.60 mW
+Clock network   9.55 mW         7.78 mW
+SRAMs           5.12 mW         65.63 mW
+Pad cells       6.84 mW         0.22 mW
+Leakage         0.02 mW         0.02 mW
+==============  ==============  ==============
 
 The video workload sends 800x480 frames at the full input rate, 15.5 ms of
 simulated time. The March window counts the memory BIST alone, from the start
 write to BIST_DONE, in which every SRAM is accessed in every cycle. It lasts
-about 205 us, so a board supply must carry the March power for that long
+about 217 us, so a board supply must carry the March power for that long
 whenever the host starts a BIST run.
 
 2.3 Static drop
@@ -79,8 +79,8 @@ below. The limit is 3% of the supply.
 ========  ==============  ==============
 Rail      Video workload  March window
 ========  ==============  ==============
-VDD       0.169%          MARCH_VDD
-VSS       0.165%          MARCH_VSS
+VDD       0.169%          0.371%
+VSS       0.165%          0.294%
 ========  ==============  ==============
 
 The pads' own current, the IOVDD and IOVSS rails, the package and bond wire

@@ -68,6 +68,8 @@ figures before and after, and what was not checked. The runs are listed below.
                                   24.89% to 27.0%                                                                                                       (53.9%)
    r30_closing_run.rst            closing run, SIGNOFF PASS             sign-off            +0.691 ns         0     +0.098 ns       n/a          0      837,024 um2
                                                                                                                                                         (53.9%)
+   r31_march_power.rst            March power and drop on the signed-   power and IR        n/a               n/a   n/a             n/a          n/a    n/a
+                                  off layout, 0.371% and 0.294%
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
