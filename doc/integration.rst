@@ -43,8 +43,7 @@ IOVSS    I/O ground    0 V                   north, east, two on the south
 
 The core ring on TopMetal1 and TopMetal2 joins the four VDD and the four VSS
 pads, and the grid over the core is fed from it. The I/O supplies run in the
-pad ring only. No power sequence between VDD and IOVDD was analysed, and the
-kit's pads have no stated order.
+pad ring only. No power sequence between VDD and IOVDD was analysed.
 
 2.2 Power
 ---------
@@ -196,7 +195,7 @@ Scan shift  1          1        high    CORE_CLK 20 MHz, PCLK_IN and SCK unused
 Capture     1          0        high    CORE_CLK 20 MHz
 ==========  =========  =======  ======  ==========================================
 
-TEST_MODE and SCAN_EN should be tied to VSS on the application board. Under
+TEST_MODE and SCAN_EN must be tied low on the application board. Under
 TEST_MODE the pins below change function, and the other pins are not
 specified.
 
