@@ -23,6 +23,7 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: place model ci lock early bench-signoff signoff check-floorplan
+.PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -31,6 +32,64 @@ SIGNOFF_FLAGS ?=
 place: place_def place_timing
 
 check-floorplan: check_floorplan check_floorplan_case
+
+# ------------------------------------------------------------------------------
+# Pinout
+# ------------------------------------------------------------------------------
+
+PINOUT_SCRIPT    = scripts/pinout.tcl
+PINOUT_DOC       = doc/pinout.rst
+PINOUT_DIR       = $(BUILD_DIR)/pinout
+PINOUT_CASE_DIR  = tests/cases/pinout
+PINOUT_DEF_CASES = def_no_pad def_no_bond_pad def_no_pin def_pad_in_core def_shared_lead
+
+# run_pinout(def, chain report, output, log name)
+define run_pinout
+	@mkdir -p $(dir $(3)) $(LOG_DIR)
+	@INPUT_DEF=$(abspath $(1)) SCAN_CHAIN_REPORT=$(abspath $(2)) PINOUT_RST=$(abspath $(3)).tmp \
+	$(OPEN_TOOL) $(PINOUT_SCRIPT) > $(LOG_DIR)/$(4).log 2>&1 \
+	  || { grep "^pinout:" $(LOG_DIR)/$(4).log || tail -20 $(LOG_DIR)/$(4).log; exit 1; }
+	@mv $(3).tmp $(3)
+	@grep "^pinout:" $(LOG_DIR)/$(4).log
+endef
+
+pinout_compare = diff -u $(1) $(PINOUT_DIR)/pinout.rst \
+  || { echo "pinout-check: $(1) differs from the pinout of the placed chip"; exit 1; }
+
+pinout: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/5_scan_chains.txt
+	$(call run_pinout,$(BUILD_DIR)/6_final.def,$(BUILD_DIR)/5_scan_chains.txt,$(PINOUT_DOC),pinout)
+
+# The pads are fixed from the floorplan on and the chain lengths do not change
+# when the chains are stitched again along the tree, so the placed chip must
+# give the committed document exactly.
+pinout-check: $(BUILD_DIR)/4_dpl.def $(BUILD_DIR)/4_scan_chains.txt
+	$(call run_pinout,$(BUILD_DIR)/4_dpl.def,$(BUILD_DIR)/4_scan_chains.txt,$(PINOUT_DIR)/pinout.rst,pinout_check)
+	@$(call pinout_compare,$(PINOUT_DOC))
+	@echo "pinout-check: $(PINOUT_DOC) matches the placed chip"
+
+# A copy of the document with two pads swapped must fail the comparison, and
+# each bad DEF must stop the script with its own message.
+pinout-check-case: $(BUILD_DIR)/4_dpl.def $(BUILD_DIR)/4_scan_chains.txt
+	$(call run_pinout,$(BUILD_DIR)/4_dpl.def,$(BUILD_DIR)/4_scan_chains.txt,$(PINOUT_DIR)/pinout.rst,pinout_check)
+	@sed -f $(PINOUT_CASE_DIR)/swapped_pads.sed $(PINOUT_DOC) > $(PINOUT_DIR)/swapped_pads.rst
+	@! cmp -s $(PINOUT_DOC) $(PINOUT_DIR)/swapped_pads.rst \
+	  || { echo "pinout-check-case: swapped_pads.sed changes nothing"; exit 1; }
+	@! ( $(call pinout_compare,$(PINOUT_DIR)/swapped_pads.rst) ) > $(LOG_DIR)/pinout_check_case.log 2>&1
+	@grep "^pinout-check: .* differs" $(LOG_DIR)/pinout_check_case.log
+	@for name in $(PINOUT_DEF_CASES); do \
+	  message=$$(sed -n 's/^# Message: //p' $(PINOUT_CASE_DIR)/$$name.sed); \
+	  test -n "$$message" || { echo "pinout-check-case: $$name.sed gives no message"; exit 1; }; \
+	  sed -f $(PINOUT_CASE_DIR)/$$name.sed $(BUILD_DIR)/4_dpl.def > $(PINOUT_DIR)/$$name.def; \
+	  ! cmp -s $(BUILD_DIR)/4_dpl.def $(PINOUT_DIR)/$$name.def \
+	    || { echo "pinout-check-case: $$name.sed changes nothing"; exit 1; }; \
+	  INPUT_DEF=$(abspath $(PINOUT_DIR))/$$name.def SCAN_CHAIN_REPORT=$(abspath $(BUILD_DIR))/4_scan_chains.txt \
+	  PINOUT_RST=$(abspath $(PINOUT_DIR))/$$name.rst \
+	    $(OPEN_TOOL) $(PINOUT_SCRIPT) > $(LOG_DIR)/pinout_$$name.log 2>&1 \
+	    && { echo "pinout-check-case: $$name passed"; exit 1; }; \
+	  rm -f $(PINOUT_DIR)/$$name.def; \
+	  grep -xF "$$message" $(LOG_DIR)/pinout_$$name.log \
+	    || { echo "pinout-check-case: $$name failed without \"$$message\""; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -61,6 +61,8 @@ step flow        make place
 step equivalence make equivalence
 step early       signoff_only early --early build/dolerite_wrp/4_dpl.def
 step floorplan   make check-floorplan
+step pinout      make pinout-check
+step pinout_case make pinout-check-case
 step fill        make fill_frontend_case
 
 # ------------------------------------------------------------------------------
