@@ -31,15 +31,19 @@ The chip has a core supply and an I/O supply, each with four supply and four
 ground pads, as listed below. Every pad of a net must be bonded, because the
 static drop was computed with current entering at all four pads of each rail.
 
-=======  ============  ====================  ===================================
-Net      Use           Voltage (slow, typ,   Pads
+=======  ============  ====================  ====================================
+Net      Use           Voltage (slow, typ,   Leads
                        fast corner)
-=======  ============  ====================  ===================================
-VDD      core supply   1.08, 1.20, 1.32 V    one on each side
-VSS      core ground   0 V                   one on each side
-IOVDD    I/O supply    3.0, 3.3, 3.6 V       west, north, two on the south
-IOVSS    I/O ground    0 V                   north, east, two on the south
-=======  ============  ====================  ===================================
+=======  ============  ====================  ====================================
+VDD      core supply   1.08, 1.20, 1.32 V    16 (west), 32 (south), 51 (east),
+                                             79 (north)
+VSS      core ground   0 V                   10 (west), 35 (south), 57 (east),
+                                             76 (north)
+IOVDD    I/O supply    3.0, 3.3, 3.6 V       5 (west), 26 and 40 (south),
+                                             78 (north)
+IOVSS    I/O ground    0 V                   27 and 41 (south), 62 (east),
+                                             77 (north)
+=======  ============  ====================  ====================================
 
 The core ring on TopMetal1 and TopMetal2 joins the four VDD and the four VSS
 pads, and the grid over the core is fed from it. The I/O supplies run in the
