@@ -76,3 +76,22 @@ export GDS_FILES         = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # that sign-off already passes.
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN  = 0.02
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Timing models and parasitics are written at the sign-off corners, slowest
+# first, each with the cell, pad and SRAM views of its own conditions. The kit's
+# fast SRAM views are at -55 C, the nearest to -40 C.
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ_1p20V_25C   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                            $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+                            $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+# Mode of the timing models
+MODEL_MODE = func
