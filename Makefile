@@ -18,6 +18,9 @@ include tools/finish.mk
 # Equivalence proofs of surviving mutants, outside CI
 include tools/mutants.mk
 
+# Hand-off views of the final layout and their read-backs
+include tools/views.mk
+
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
@@ -51,13 +54,17 @@ bench-signoff:
 	  --out build/signoff/bench
 
 # The whole sign-off from a clean checkout: layout to GDS with the ECO round, the
-# sign-off command, then the project's own checks. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# sign-off command, the project's own checks, then the hand-off views with their
+# read-backs. Every part runs even when an earlier one fails, and the target
+# fails if any did.
 signoff: backend eco_gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp || status=1; \
 	$(MAKE) verify || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-case || status=1; \
 	exit $$status
 
 early: $(BUILD_DIR)/4_dpl.def
