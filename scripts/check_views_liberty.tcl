@@ -15,6 +15,10 @@ set arc_to           PCLK_OUT
 set input_transition 0.1
 set board_load       10.0
 
+# A model pin sees only its pad cell, at most 0.25 pF. Wire put on a port net,
+# as by an extraction that counts the bond pad metal, shows above this.
+set max_pin_cap      1.0
+
 source [file join [file dirname [info script]] check_views_common.tcl]
 
 # ------------------------------------------------------------------------------
@@ -57,6 +61,26 @@ foreach corner $corners {
     }
   }
   set pins [lsort $pins]
+
+  set heavy 0
+  set largest 0.0
+  foreach pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cap [get_property $pin capacitance]
+    set largest [expr {max($largest, $cap)}]
+    if {$cap >= $max_pin_cap} {
+      fail [format "input %s of the %s model has %.3f pF, limit %.1f pF" [get_name $pin] $corner \
+        $cap $max_pin_cap]
+      incr heavy
+    }
+  }
+  if {$heavy == 0} {
+    pass [format "every input of the %s model is below %.1f pF, the largest %.3f pF" $corner \
+      $max_pin_cap $largest]
+  }
+
   if {[llength $pins] != $signal_pins} {
     fail "the $corner model has [llength $pins] signal pins, expected $signal_pins"
   } else {

@@ -20,6 +20,9 @@ set link_log [capture {link_design $::env(DESIGN_NAME)}]
 foreach line [problems $link_log $physical_only] {
   fail "linking the netlist: $line"
 }
+if {$::env(PAD_LIBERTY) ni $::env(LIB_FILES)} {
+  fail "the pad Liberty $::env(PAD_LIBERTY) is not among the Liberty files read"
+}
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -34,8 +37,47 @@ if {[llength $spef_problems] == 0} {
   pass "SPEF read onto the netlist with no warning"
 }
 
-# A driver is left without parasitics only where its net has no load, and so
-# no wire. Repair leaves a few such buffers behind.
+# ------------------------------------------------------------------------------
+# Nets without wire
+# ------------------------------------------------------------------------------
+
+# A port reaches its pad cell through the bond pad, which the netlist leaves
+# out, so a net of a port and pad cell pins alone has no wire and no parasitics.
+# The pad cells are those of the pad Liberty.
+proc is_pad_pin {pin} {
+  set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+  return [expr {[llength $cell] == 1 && [get_property $cell filename] eq $::env(PAD_LIBERTY)}]
+}
+
+# The net of a port carries the port's name in the netlist.
+set pad_nets {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} {
+    continue
+  }
+  set net_ports {}
+  foreach net_port [get_ports -quiet -of_objects $net] {
+    lappend net_ports [get_full_name $net_port]
+  }
+  if {$name ni $net_ports} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  set pad_only [expr {[llength $pins] > 0}]
+  foreach pin $pins {
+    if {![is_pad_pin $pin]} {
+      set pad_only 0
+    }
+  }
+  if {$pad_only} {
+    lappend pad_nets [get_full_name $net]
+  }
+}
+
+# Otherwise a driver is left without parasitics only where its net has no load,
+# and so no wire. Repair leaves a few such buffers behind.
 set annotation_log [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation_log -> partial]} {
@@ -44,10 +86,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
 }
 
 set listed 0
+set pad_drivers 0
+set unloaded 0
 set loaded {}
 set section none
 foreach line [split $annotation_log "\n"] {
-  if {[string match "Found * unannotated drivers*" $line]} {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
     set section unannotated
     continue
   }
@@ -68,6 +112,10 @@ foreach line [split $annotation_log "\n"] {
     fail "unannotated driver $name is neither a pin nor a port"
     continue
   }
+  if {[llength $net] > 0 && [get_full_name $net] in $pad_nets} {
+    incr pad_drivers
+    continue
+  }
   set loads 0
   if {[llength $net] > 0} {
     set loads [expr {[llength [get_pins -quiet -of_objects $net]] \
@@ -75,6 +123,8 @@ foreach line [split $annotation_log "\n"] {
   }
   if {$loads > 0} {
     lappend loaded $name
+  } else {
+    incr unloaded
   }
 }
 
@@ -88,7 +138,8 @@ foreach name $loaded {
   fail "driver $name has loads but no parasitics"
 }
 if {$listed == $unannotated && $partial == 0 && [llength $loaded] == 0} {
-  pass "every driver with a load is annotated, $unannotated drivers without a load have no wire"
+  pass "every other driver is annotated: $pad_drivers drivers on the [llength $pad_nets] nets from a\
+    port to its pad cell and $unloaded drivers without a load have no wire"
 }
 
 verdict check_views_spef
