@@ -65,6 +65,8 @@ set top2 [$tech findLayer TopMetal2]
 set top_via [$tech findVia TopVia2EWNS]
 set link_width [expr {round(10.0 * $dbu)}]
 set link_space [expr {round(5.0 * $dbu)}]
+set strip_width [expr {round(20.0 * $dbu)}]
+set grid [$tech getManufacturingGrid]
 set via_pitch [expr {round(2.0 * $dbu)}]
 
 # Only the pin shape on the core side of the pad is linked. The vdd and vss pins
@@ -148,15 +150,25 @@ foreach side {south north} pads [list $::env(IO_SOUTH_PINS) $::env(IO_NORTH_PINS
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
 
-    # vdd straight up on TopMetal2
+    # vdd straight up on TopMetal2, in strips. The supply pad's pin is 65 um
+    # wide, and TopMetal2 wider than 30 um needs slits (Slt.c.TM2).
     set box [inner_pin_box $inst vdd $top2 $side]
     if {$box ne ""} {
       lassign $box x0 y0 x1 y1
-      set swire [odb::dbSWire_create $vdd ROUTED]
       if {$side eq "south"} {
-        odb::dbSBox_create $swire $top2 $x0 $y0 $x1 [lindex $vdd_rail 3] STRIPE
+        set link_y0 $y0
+        set link_y1 [lindex $vdd_rail 3]
       } else {
-        odb::dbSBox_create $swire $top2 $x0 [lindex $vdd_rail 1] $x1 $y1 STRIPE
+        set link_y0 [lindex $vdd_rail 1]
+        set link_y1 $y1
+      }
+      set strips [expr {int(ceil(double($x1 - $x0 + $link_space) / ($strip_width + $link_space)))}]
+      set pitch [expr {($x1 - $x0 + $link_space) / $strips / $grid * $grid}]
+      set swire [odb::dbSWire_create $vdd ROUTED]
+      for {set strip 0} {$strip < $strips} {incr strip} {
+        set strip_x0 [expr {$x0 + $strip * $pitch}]
+        set strip_x1 [expr {$strip == $strips - 1 ? $x1 : $strip_x0 + $pitch - $link_space}]
+        odb::dbSBox_create $swire $top2 $strip_x0 $link_y0 $strip_x1 $link_y1 STRIPE
       }
       incr links
     } elseif {$master eq "sg13g2_IOPadVdd"} {
