@@ -70,6 +70,8 @@ figures before and after, and what was not checked. The runs are listed below.
                                                                                                                                                         (53.9%)
    r31_march_power.rst            March power and drop on the signed-   power and IR        n/a               n/a   n/a             n/a          n/a    n/a
                                   off layout, 0.371% and 0.294%
+   r32_extra_drc.rst              VDD pad links in strips for the       DRC, extra rules    n/a               n/a   n/a             n/a          2      n/a
+                                  kit's slit rule
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
