@@ -109,4 +109,4 @@ R19  When the PCLK_IN side leaves reset between    minor     a VSYNC edge sample
 
 None. R18 and R19 were found on the built design and were fixed in the RTL
 afterwards, and the chip was laid out again and signed off from the fixed RTL
-(run r30). All findings are fixed and covered by the tests and runs listed.
+(runs r30 and r33). All findings are fixed and covered by the tests and runs listed.

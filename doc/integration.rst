@@ -18,8 +18,7 @@ the host loads over SPI. The die is 2,676 um square with 81 pads for an
 document, and the pins and registers in the pin and register interface
 document. This document gives what the board and the package must provide.
 
-The figures come from the sign-off run of the routed chip (run r30) and, for
-the memory BIST, from a second run on the same layout (run r31).
+The figures come from the sign-off run of release 1.0 (run r33).
 
 2 Supplies
 ==========
@@ -60,7 +59,7 @@ cell delays, which leaves out glitches. All figures are therefore estimates.
 ==============  ==============  ==============
 Part            Video workload  March window
 ==============  ==============  ==============
-Total           42.23 mW        93.60 mW
+Total           42.24 mW        93.60 mW
 Clock network   9.55 mW         7.78 mW
 SRAMs           5.12 mW         65.63 mW
 Pad cells       6.84 mW         0.22 mW
@@ -82,7 +81,7 @@ below. The limit is 3% of the supply.
 ========  ==============  ==============
 Rail      Video workload  March window
 ========  ==============  ==============
-VDD       0.169%          0.371%
+VDD       0.170%          0.378%
 VSS       0.165%          0.294%
 ========  ==============  ==============
 

@@ -72,6 +72,8 @@ figures before and after, and what was not checked. The runs are listed below.
                                   off layout, 0.371% and 0.294%
    r32_extra_drc.rst              VDD pad links in strips for the       DRC, extra rules    n/a               n/a   n/a             n/a          2      n/a
                                   kit's slit rule
+   r33_release_1_0.rst            release 1.0, SIGNOFF PASS, extra      sign-off, release   +1.401 ns         0     +0.098 ns       n/a          0      838,991 um2
+                                  DRC rules clean                                                                                                       (54.0%)
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

@@ -3,16 +3,16 @@ dolerite_wrp,bench_bist_cycles,20484
 dolerite_wrp,bench_bist_end_ns,2.34391e+06
 dolerite_wrp,bench_bist_start_ns,2.12719e+06
 dolerite_wrp,bench_cycles_per_kpixel,3000
-dolerite_wrp,cell_area_um2,837024
+dolerite_wrp,cell_area_um2,838991
 dolerite_wrp,core_area_um2,3.74562e+06
 dolerite_wrp,die_area_um2,7.16098e+06
 dolerite_wrp,excepted_endpoints,17894
 dolerite_wrp,exceptions,18
-dolerite_wrp,hold_slack_ns,0.098286
+dolerite_wrp,hold_slack_ns,0.097969
 dolerite_wrp,max_delays_ns,10
 dolerite_wrp,period_ns,10
-dolerite_wrp,power_mw,42.229
-dolerite_wrp,setup_slack_ns,0.69143
+dolerite_wrp,power_mw,42.2405
+dolerite_wrp,setup_slack_ns,1.40095
 dolerite_wrp,synth_cells,31662
 dolerite_wrp,timed_endpoints,81873
-dolerite_wrp,wire_length_um,2.92834e+06
+dolerite_wrp,wire_length_um,2.92467e+06
