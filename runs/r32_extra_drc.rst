@@ -33,7 +33,7 @@ at (1171.5, 1194.83, 1218.16) um on the south side.
    ===========================  =================  =================
    Run r30, one 65 um link      2                  0
    Strips off the grid          0                  16
-   Strips on the 5 nm grid      see the release    see the release
+   Strips on the grid, r33      0                  0              
    ===========================  =================  =================
 
 The strips change the supply that the layout tool's repair reads near the
