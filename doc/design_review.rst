@@ -104,7 +104,72 @@ R19  When the PCLK_IN side leaves reset between    minor     a VSYNC edge sample
                                                              reset
 ===  ============================================  ========  ==================================  =========================
 
-3 Open items
+3 Frame counter change
+======================
+
+The change of release 1.1 (FRAME_COUNT at 0x0A and a new ID, made as an ECO
+on the signed-off database of 1.0) was reviewed the same way before its RTL
+patch was written. R20 to R24 were found on the plan of the change. R25 to
+R31 were found by a review of the changed interface document alone, by a
+reviewer who had no part in the change. That review also found the case of
+R22 again, with four more failing sequences. The findings are listed below.
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R20  The netlist BIST bench and the four-state     serious   patched copies of both benches in   both checks on the ECO
+     reset bench stop unless ID reads                        eco/frame_count/, the reset bench   netlist, and their bad
+     0x5752_0001, so both fail on the ECO                    reading 0x0A too, and its bad case  cases failing there
+     netlist. The reset bench reads only 0x00 to             applied to the patched RTL
+     0x09
+R21  The pinout lists the chain lengths (983 and   serious   the 1.0 pinout keeps its check on   eco-pinout-check in
+     984), which the new flip-flops change, and              the 1.0 layout. A 1.1 pinout is     make signoff
+     its check reads the 1.0 placement                       generated from the ECO layout
+R22  With the toggle and its synchronizer on the   serious   the toggle takes RST_N alone        SOFT_RESET checks of
+     video reset, a SOFT_RESET two or three core             through u_rst_frame, and the count  the bench (within the
+     cycles after a VOUT_VSYNC rise loses the                and its receiver take the core      crossing latency, and
+     pulse. With only the receiver kept, a                   reset of RST_N                      after an odd count)
+     SOFT_RESET after an odd number of frames
+     counts a pulse that never came
+R23  A binary PCLK_IN count read into the          serious   the count lives in the CORE_CLK     sign-off crossings
+     register file under an unverified scheme                domain, fed by the toggle through
+     reads 0x0100 while it steps from 0x0101 to              sync_2ff, with a synchronizer
+     0x0102                                                  entry
+R24  Output frames come at most once per input     serious   a write loads the count             bench checks of a write
+     line, so bit 10 takes 22 s of simulation                                                    of 65,535 and one frame,
+     and the wrap 1,400 s, and mutants there                                                     and of each upper bit
+     cannot be killed
+R25  An asynchronous reset just after the edge     medium    the counted event is the PCLK_IN    SOFT_RESET check within
+     that sets VOUT_VSYNC leaves a runt pulse at             edge that sets VOUT_VSYNC. A pulse  the crossing latency
+     the pin, and "started at the pin" cannot be             cut short by a reset still counts
+     decided
+R26  "Every rise counts once" contradicts a        minor     the count is the value written      read and write checks
+     write that lands with an increment, which               plus the increments that land       that meet an increment
+     wins                                                    after the write
+R27  A read in the first core cycle after RST_N    minor     the first SPI read served after     first read after each
+     cannot come from the pins, since SPI_CS_N               RST_N returns 0                     reset in the bench
+     falls at least 55 ns later
+R28  Section 1 of the interface document said      minor     the text names the scan chains as   document
+     only registers differ, and took the chain               a difference, from the stitched
+     lengths from a pinout that holds none                   netlist of 1.1
+R29  A write or read exactly 100 ns before a rise  minor     the lower latency bound is 10 ns,   read and write checks
+     met an increment at 0 ns in one cycle, which            and the windows are stated from it  that meet an increment
+     the windows did not allow for
+R30  Two equal reads do not mean a frozen picture  minor     the rule holds only with no RST_N,  document (a limit of
+     across an RST_N, a write or 65,536 frames               no write and fewer than 65,536      use)
+                                                             frames between the reads
+R31  A register between the edge detect and the    minor     the design specification fixes the  latency check of the
+     count would make the latest increment 45 ns             enable path and derives 15 to 36    bench (a read 40 ns
+     after the pin, past the stated 40 ns                    ns (section 12)                     after a rise)
+===  ============================================  ========  ==================================  =========================
+
+The review of the changed text also noted older statements outside the
+change: section 10 of the interface document gives lines 0 and 1 for the
+bank clear after an abort where section 4.4 gives line 0, and it does not
+state whether a VIN_VSYNC that is already high when the PCLK_IN side is
+released starts a frame. They are listed in section 4.
+
+4 Open items
 ============
 
 None. R18 and R19 were found on the built design and were fixed in the RTL

@@ -21,6 +21,22 @@ The pixel arithmetic, the mesh rule and the internal timing are given in the
 design specification. This document gives what is seen at the pins and
 registers, with the outcome wherever two requests meet.
 
+This document describes release 1.1. Release 1.0 differs in two registers
+and in the scan chain lengths, as listed below. Its pins, pin timing and all
+other behaviour are those of release 1.1.
+
+=========================  ==========================  ======================
+Item                       Release 1.0                 Release 1.1
+=========================  ==========================  ======================
+ID (0x00)                  0x5752_0001                 0x5752_0101
+FRAME_COUNT (0x0A)         unmapped, reads 0           output frame count
+                                                       (section 6.11)
+Unmapped addresses         0x0A to 0x7F                0x0B to 0x7F
+Scan chain lengths         983 and 984                 from the stitched
+                                                       netlist of release
+                                                       1.1 (section 8)
+=========================  ==========================  ======================
+
 2 Pins
 ======
 
@@ -328,7 +344,7 @@ SPI_CS_N falls at least 55 ns after RST_N rises is served in full.
 ----------------
 
 Addresses are 7-bit word addresses and data are 32 bits. Unused bits read 0.
-Unmapped addresses (0x0A to 0x7F) read 0 and ignore writes. The map is listed
+Unmapped addresses (0x0B to 0x7F) read 0 and ignore writes. The map is listed
 below, and reset values apply after RST_N. Access is RO (read only), RW (read
 and write), WO (write only, reads 0), W1C (write 1 to clear), WC (any write
 clears) or W1 (a written 1 acts, reads 0).
@@ -336,7 +352,7 @@ clears) or W1 (a written 1 acts, reads 0).
 =======  ============  =======  ==================================================
 Address  Name          Access   Contents
 =======  ============  =======  ==================================================
-0x00     ID            RO       chip identifier, 0x5752_0001
+0x00     ID            RO       chip identifier, 0x5752_0101
 0x01     CTRL          RW       WARP_EN, SOFT_RESET, BIST_START
 0x02     STATUS        RO, W1C  state and sticky fault bits
 0x03     FAULT_MASK    RW       fault mask for FAULT_N
@@ -346,7 +362,19 @@ Address  Name          Access   Contents
 0x07     BIST_FAIL     RO       per-macro BIST fail bits
 0x08     BIST_CYCLES   RO       duration of the last March run
 0x09     DROP_COUNT    RO, WC   pixels dropped while the core was not ready
+0x0A     FRAME_COUNT   RW       output frames sent, for frozen-picture detection
 =======  ============  =======  ==================================================
+
+ID identifies the part and its revision, so that software can tell the
+releases apart. Its fields are listed below.
+
+=====  ==========  ======  ===========  ======================================
+Bits   Field       Access  Value        Function
+=====  ==========  ======  ===========  ======================================
+7:0    DESIGN      RO      0x01         design number
+15:8   REVISION    RO      0x01         0x00 in release 1.0, 0x01 in 1.1
+31:16  PART        RO      0x5752       part code ("WR" in ASCII)
+=====  ==========  ======  ===========  ======================================
 
 6.2 CTRL (0x01)
 ---------------
@@ -363,7 +391,7 @@ Bits   Field       Access  Reset  Function
 =====  ==========  ======  =====  ===========================================
 
 A CTRL write is checked as a whole against the state before the write, by the
-rules of section 6.12. Each refused action sets STATUS.REFUSED, and accepted
+rules of section 6.13. Each refused action sets STATUS.REFUSED, and accepted
 actions of the same write take effect.
 
 6.3 STATUS (0x02)
@@ -530,13 +558,81 @@ Bits   Field       Access  Reset  Function
 The exact count depends on where the reset and sweep edges fall against the
 raster. A run that sends no pixel while READY is 0 reads 0.
 
-6.11 FAULT_N
+6.11 FRAME_COUNT (0x0A)
+-----------------------
+
+FRAME_COUNT counts the output frames, so that the host can tell a running
+picture from a frozen one. The host reads it twice, at least two frame periods
+apart, and an unchanged value means that no output frame started in between,
+provided that no RST_N, no FRAME_COUNT write and fewer than 65,536 frames fall
+between the two reads.
+
+=====  ==========  ======  =====  ============================================
+Bits   Field       Access  Reset  Function
+=====  ==========  ======  =====  ============================================
+15:0   COUNT       RW      0      VOUT_VSYNC pulses started at the pins,
+                                  wraps from 65,535 to 0
+31:16  (none)      RO      0      writes are ignored
+=====  ==========  ======  =====  ============================================
+
+An output frame is counted when its VOUT_VSYNC pulse starts, that is, when
+the core sets VOUT_VSYNC at a PCLK_IN rising edge. A pulse that a reset cuts
+short after that edge is still counted, although the pin may show only a
+short pulse. The frame kind does not matter, so warped, bypassed, ignored and
+aborted frames each count once, since each of them starts with a VOUT_VSYNC
+pulse (section 4.1). An abort neither cuts nor drops a VOUT_VSYNC pulse, and
+the count follows VOUT_VSYNC after a frame error too. The cases that send no
+pulse, and so do not count, are these:
+
+* a VIN_VSYNC rise sampled before the first line start after the PCLK_IN side
+  is released (section 4.5). The rows of its frame are sent, without a pulse
+* a VIN_VSYNC rise sampled while the PCLK_IN side is in reset
+* a VIN_VSYNC rise whose output pulse was still queued when RST_N or
+  SOFT_RESET reset the PCLK_IN side. The queue is cleared and the pulse is
+  never sent
+* a VIN_VSYNC rise whose output pulse would start while VOUT_VSYNC is still
+  high from the pulse before, which only a raster outside section 3.1 can
+  cause. VOUT_VSYNC does not rise again, so there is no new pulse
+
+After RST_N or a write, COUNT is the value written (0 after RST_N) plus the
+pulses whose increment lands after that write, modulo 65,536. The first pulse
+after RST_N therefore reads 1, and the first pulse after a write of 65,535
+reads 0. A write loads data bits 15:0, so that software can start the count at
+any value.
+
+RST_N clears the count. SOFT_RESET, a BIST run and the sweeps keep it, so a
+pulse that started just before a SOFT_RESET is still counted, and a SOFT_RESET
+adds no count of its own. The logic that detects the pulses and carries them
+to the count is not part of the video path, and only RST_N resets it.
+
+The count lives in the CORE_CLK domain. Each pulse start is passed to it from
+PCLK_IN through a two-stage synchronizer and increments COUNT between 10 ns
+and 40 ns after VOUT_VSYNC rises at the pin. A read returns the count as it
+was in one core cycle (section 5.2). A read whose SCK edge 8 comes 40 ns or
+more after a VOUT_VSYNC rise includes that frame, and a read whose edge 8
+comes 100 ns or more before the rise does not. A read in between returns the
+count before or after the frame, and never any other value. The first SPI
+read served after RST_N (section 9.2) returns 0, since no pulse can start
+until ten lines after the PCLK_IN side is released.
+
+A write and an increment that land in the same core cycle give the written
+value, and that frame is not added. A write whose edge 48 comes 40 ns or more
+after a VOUT_VSYNC rise therefore leaves the written value, and one whose
+edge 48 comes 100 ns or more before the rise leaves the written value plus 1.
+In between, either value is read.
+
+While PCLK_IN is stopped no pulse is sent, and the count holds. It goes on
+with the first VOUT_VSYNC rise after PCLK_IN restarts. Reads and writes are
+served as usual meanwhile, and RST_N clears the count with PCLK_IN stopped
+too.
+
+6.12 FAULT_N
 ------------
 
 FAULT_N is low while any of STATUS[12:8] is set and its FAULT_MASK bit is 0.
 REFUSED never drives it. FAULT_N is high while RST_N is low and after reset.
 
-6.12 Refusal rules
+6.13 Refusal rules
 ------------------
 
 The SRAMs have one owner at a time: video, a clear sweep or the BIST. Writes
@@ -575,7 +671,7 @@ The sequence seen over SPI is listed below.
 ====  ==========================================================================
 Step  Event
 ====  ==========================================================================
-1     CTRL.BIST_START is accepted (section 6.12). BIST_BUSY = 1, READY = 0,
+1     CTRL.BIST_START is accepted (section 6.13). BIST_BUSY = 1, READY = 0,
       BIST_DONE = 0, BIST_FAIL = 0
 2     March C- with the solid background, then with the checkerboard
 3     BIST_FAIL and BIST_CYCLES are final. BIST_DONE = 1, BIST_BUSY = 0,
@@ -684,13 +780,15 @@ CTRL.SOFT_RESET        resets the video path in both domains and starts a
                        clear sweep. The frame in progress is dropped, the
                        video outputs are 0 while the PCLK_IN side is in reset,
                        and output resumes with the first frame whose VSYNC is
-                       sampled after it. Registers, mesh, MESH_VALID, WARP_EN
-                       and sticky bits are kept. VOUT_HSYNC follows the input
-                       again within 16 PCLK_IN cycles after the write lands
+                       sampled after it. Registers, mesh, MESH_VALID, WARP_EN,
+                       sticky bits and FRAME_COUNT are kept. VOUT_HSYNC
+                       follows the input again within 16 PCLK_IN cycles after
+                       the write lands
 PCLK_IN stopped        the core, the registers, SPI and BIST run on. The
                        output raster stops with the input, nothing is lost,
                        and a frame in progress continues when PCLK_IN
-                       restarts. No underflow or overflow is flagged
+                       restarts. No underflow or overflow is flagged, and
+                       FRAME_COUNT holds
 =====================  ========================================================
 
 With PCLK_IN stopped, a SOFT_RESET resets the core side at once and the
@@ -751,4 +849,14 @@ CTRL write                   write. BIST_START with WARP_EN or SOFT_RESET set
                              in the same write is refused
 RST_N during BIST            the run stops, results are reset, and the sweep
                              after reset follows
+FRAME_COUNT read during a    the count before or after the frame (section
+VOUT_VSYNC rise              6.11), never a mix of the two
+FRAME_COUNT write and an     the write wins, and that frame is not added
+increment in one cycle
+SOFT_RESET just after a      the frame is counted once. SOFT_RESET adds no
+VOUT_VSYNC rise              count and clears nothing of FRAME_COUNT
+SOFT_RESET before a queued   the pulse is not sent and not counted
+VOUT_VSYNC pulse starts
+RST_N within 40 ns after a   FRAME_COUNT reads 0 after the reset, and the
+VOUT_VSYNC rise              frame is not counted
 ===========================  ==================================================

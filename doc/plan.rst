@@ -18,6 +18,11 @@ holds the pad ring and one instance ``u_core`` of ``wrp_core``. It has about
 31,000 cells, nine SRAMs and 81 pads, and the core runs at 100 MHz. The pins
 and registers are specified in the interface document.
 
+This specification describes release 1.1. It adds the output frame counter
+(FRAME_COUNT) and a new ID to release 1.0, as a functional ECO on the routed
+database of 1.0. The rest of the chip, its floorplan and its budgets are those
+of 1.0, and section 14 gives the change.
+
 1.1 Data flow
 -------------
 
@@ -58,7 +63,11 @@ Video output       vout_timing    u_vout              PCLK_IN      syncs ten lin
                                                                    registers, PCLK_OUT
 SPI port           spi_slave      u_spi               SCK          mode 0 framing, request crossing
 Registers          reg_file       u_regs              CORE_CLK     control, status, mesh load,
-                                                                   BIST control and results
+                                                                   BIST control and results,
+                                                                   frame count
+Frame toggle       wrp_core       u_core              PCLK_IN to   flips at each VOUT_VSYNC start,
+                                  (frame_toggle_q,    CORE_CLK     through u_frame_sync to u_regs
+                                  u_frame_sync)
 BIST               mbist_ctrl     u_bist              CORE_CLK     March sequencer for the collars
 Wrappers           sram_1024x64,                                   SRAM macros, clock gate, clock
                    sram_512x32,                                    mux, two-stage synchronizer,
@@ -137,7 +146,15 @@ SCK request  RST_N only                   with RST_N, so that a write survives
 Video path   rst_video_n and its PCLK_IN  end of the SOFT_RESET pulse, then a
              copy, from RST_N or          clear sweep
              CTRL.SOFT_RESET
+Frame        rst_frame_n from             second PCLK_IN edge after RST_N
+toggle       u_rst_frame, RST_N only      rises
 ===========  ===========================  =====================================
+
+The frame toggle and its path to FRAME_COUNT are kept out of the video path.
+SOFT_RESET clears the output registers, so a toggle on the video reset would
+lose a pulse that had already started, or add one when an odd count of
+flips is cleared. The toggle takes RST_N alone through u_rst_frame, and its
+synchronizer, edge register and count take rst_core_n.
 
 The SCK domain has no synchronizer, because SCK stops between frames and a
 synchronizer would release only after the second SCK edge of the first frame,
@@ -854,7 +871,13 @@ registers must stay below the 2 ns minimum plus the data pad delay, so the
 capture registers are placed in the north-west beside the PCLK_IN pad.
 
 The set_max_delay on the crossings keeps the skew between the Gray pointer
-bits, and between a request and its data, below one core cycle. It is the
+bits, and between a request and its data, below one core cycle. The frame
+toggle flips on the PCLK_IN edge that sets VOUT_VSYNC. Its synchronized level
+and the edge register feed the enable of the 16-bit count with no register in
+between, so the count changes on the second or third CORE_CLK edge after the
+toggle reaches u_frame_sync. With the pad 2 to 5 ns behind the toggle, that is
+about 15 to 36 ns after VOUT_VSYNC rises at the pin, inside the 10 to 40 ns of
+the interface document. It is the
 only exception on these paths, and no SRAM path carries one.
 
 The output pads' Liberty limits (2.1 pF at the slow corner and 6.5 pF at the
@@ -875,4 +898,25 @@ cycles_per_kpixel  LINE_LOAD at the end of each video run  3,000 at most
 bist_cycles        BIST_CYCLES after a run                 24,999 at most
 =================  ======================================  ==============
 
+14 Frame counter ECO
+====================
+
+Release 1.1 adds FRAME_COUNT at address 0x0A and reads ID as 0x5752_0101. The
+change is made as an ECO on the signed-off database of release 1.0, so the
+RTL, bench, constraints and scripts of 1.0 stay as they are and still rebuild
+that database. The RTL and test changes are patches in eco/frame_count/,
+which the build applies to a copy, and the copy is synthesized with the
+unchanged synthesis script.
+
+The ECO script copies the fan-in cones of the new registers and of the read
+data register, whose read mux gains an address, from that netlist into the
+routed database of 1.0. It removes the gates that then drive nothing, places
+the new cells on free sites beside the logic that they join while every other
+cell stays locked, hangs the new flip-flops on leaves of their own clock tree
+and adds them to the scan chains. It then routes incrementally, repairs
+antennas and timing, and places fill again. Its sign-off configuration holds
+the limits of 1.0, a frozen table against the routed 1.0 database and goals on
+the size of the change.
+
 .. include:: bank_models.rst
+
