@@ -21,6 +21,10 @@ include tools/mutants.mk
 # Hand-off views of the final layout and their read-backs
 include tools/views.mk
 
+# Functional ECO of release 1.1 on the routed database of release 1.0
+include flow/eco.mk
+include tools/eco.mk
+
 SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
