@@ -27,8 +27,12 @@ ECO_MAKE     = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) \
                VERILOG_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.sv))' \
                -o $(ECO_DIR)/1_synth.v $(foreach file,$(ECO_FINAL),-o $(file))
 
+# The ECO's rules stand only in the top make. Inside ECO_MAKE the ECO folder
+# is the build folder, and the final layout's rules serve it.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
 .PHONY: eco-src eco-synth eco-layout eco-gds eco eco-verify eco-views eco-views-check eco-views-check-case
-.PHONY: eco-pinout eco-pinout-check eco-signoff-config
+.PHONY: eco-pinout eco-pinout-check eco-pinout-check-case
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -72,11 +76,11 @@ $(ECO_DIR)/1_synth.v: eco-synth
 
 ECO_SCRIPTS = $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_frame_count.tcl
 ECO_VARS    = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH FILL_CELLS \
-              DETAILED_ROUTE_ARGS DIODE_CELL ECO_CHANGED_REGISTERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-              SCAN_CHAINS IO_BONDPAD_NAME
+              DETAILED_ROUTE_ARGS DIODE_CELL ANTENNA_RATIO_MARGIN ECO_NEW_CELLS ECO_CHANGED_REGISTERS \
+              FRAME_COUNT_SETUP_MARGIN FRAME_COUNT_HOLD_MARGIN SCAN_CHAINS IO_BONDPAD_NAME
 
 $(ECO_STAMPS)/cones: $(ECO_DIR)/1_synth.v $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco_cones.tcl $(SDC_FILE) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(VIEW_VARS) ECO_CHANGED_REGISTERS)
+	$(call stamp,$(filter-out FORCE,$^),$(VIEW_VARS) ECO_NEW_CELLS ECO_CHANGED_REGISTERS)
 
 $(ECO_STAMPS)/layout: $(ECO_START_DB) $(BUILD_DIR)/5_scan_chains.txt $(ECO_DIR)/eco_cones.tcl \
   $(FINISH_COMMON) $(FLOW_DIR)/eco_frame_count.tcl FORCE
@@ -170,3 +174,15 @@ eco-pinout-check: eco-layout
 	@diff -u $(ECO_PINOUT_DOC) $(ECO_PINOUT_DIR)/pinout_1_1.rst \
 	  || { echo "eco-pinout-check: $(ECO_PINOUT_DOC) differs from the pinout of the ECO layout"; exit 1; }
 	@echo "eco-pinout-check: $(ECO_PINOUT_DOC) matches the ECO layout"
+
+# A copy of the 1.1 pinout with two pads swapped must fail the comparison.
+eco-pinout-check-case: eco-layout
+	$(call eco_pinout_write,$(ECO_PINOUT_DIR)/pinout_1_1.rst)
+	@sed -f $(PINOUT_CASE_DIR)/swapped_pads.sed $(ECO_PINOUT_DOC) > $(ECO_PINOUT_DIR)/swapped_pads.rst
+	@! cmp -s $(ECO_PINOUT_DOC) $(ECO_PINOUT_DIR)/swapped_pads.rst \
+	  || { echo "eco-pinout-check-case: swapped_pads.sed changes nothing"; exit 1; }
+	@! diff -q $(ECO_PINOUT_DIR)/swapped_pads.rst $(ECO_PINOUT_DIR)/pinout_1_1.rst > /dev/null \
+	  || { echo "eco-pinout-check-case: the swapped copy matches the ECO layout"; exit 1; }
+	@echo "eco-pinout-check-case: the swapped copy differs from the ECO layout"
+
+endif
