@@ -25,14 +25,21 @@ include tools/views.mk
 include flow/eco.mk
 include tools/eco.mk
 
-SIGNOFF_CONFIG = signoff/dolerite_wrp.toml
+# Sign-off configurations and the databases that they read: release 1.0 is
+# the routed chip, release 1.1 the frame_count ECO on it. The timing ECO round
+# of 1.0 (make eco_gds) is read by no check or view, so sign-off leaves it out.
+SIGNOFF_CONFIG     = signoff/dolerite_wrp.toml
+SIGNOFF_DEF        = $(BUILD_DIR)/6_final.def
+ECO_SIGNOFF_CONFIG = signoff/dolerite_wrp_frame_count.toml
+ECO_SIGNOFF_DEF    = $(ECO_DIR)/6_final.def
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# Power and static drop again with the activity of the March run
-MARCH_CONFIG = signoff/dolerite_wrp_bist_power.toml
+# Power and static drop again with the activity of the March run, on each release
+MARCH_CONFIG     = signoff/dolerite_wrp_bist_power.toml
+ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 
-.PHONY: place model ci lock early bench-signoff signoff check-floorplan
+.PHONY: place model ci lock early bench-signoff signoff release check-floorplan
 .PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
@@ -119,20 +126,39 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off from a clean checkout: layout to GDS with the ECO round, the
-# sign-off command, power and drop in the March, the project's own checks, then
-# the hand-off views with their read-backs. Every part runs even when an earlier
-# one fails, and the target fails if any did.
-signoff: backend eco_gds
+# The whole sign-off from a clean checkout: the 1.0 layout to GDS, the ECO on
+# it, the sign-off command on both releases side by side, power and drop in the
+# March, the project's own checks on both layouts, the 1.1 pinout, then the
+# hand-off views of 1.1 with their read-backs. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+signoff: backend eco
+	@echo "sign-off dolerite_wrp (release 1.0) reads $(SIGNOFF_DEF) and its GDS"
+	@echo "sign-off dolerite_wrp-frame_count (release 1.1) reads $(ECO_SIGNOFF_DEF) and its GDS"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp \
+	  > build/signoff_dolerite_wrp.log 2>&1 & release_1_0=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp-frame_count \
+	  > build/signoff_dolerite_wrp-frame_count.log 2>&1 & release_1_1=$$!; \
+	wait $$release_1_0 || status=1; \
+	wait $$release_1_1 || status=1; \
+	tail -3 build/signoff_dolerite_wrp.log build/signoff_dolerite_wrp-frame_count.log; \
 	signoff run $(MARCH_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march || status=1; \
+	signoff run $(ECO_MARCH_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-frame_count || status=1; \
 	$(MAKE) verify || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) views-check-case || status=1; \
+	$(MAKE) eco-verify || status=1; \
+	$(MAKE) eco-pinout-check eco-pinout-check-case || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) eco-views-check || status=1; \
+	$(MAKE) eco-views-check-case || status=1; \
 	exit $$status
+
+# Release bars on both configurations, once make signoff has passed with an
+# empty pending list
+release:
+	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp-frame_count
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
