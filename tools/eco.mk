@@ -32,7 +32,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) \
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco eco-verify eco-views eco-views-check eco-views-check-case
-.PHONY: eco-pinout eco-pinout-check eco-pinout-check-case
+.PHONY: eco-pinout eco-pinout-check eco-pinout-check-case eco-except eco-except-check eco-except-check-case eco-picture
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -123,7 +123,7 @@ eco-layout: $(ECO_DIR)/6_final.odb
 eco-gds: eco-layout
 	@$(ECO_MAKE) $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/6_final.png
 
-eco: eco-gds
+eco: eco-gds eco-picture
 
 # ------------------------------------------------------------------------------
 # Project checks, views and pinout of the ECO layout
@@ -184,5 +184,62 @@ eco-pinout-check-case: eco-layout
 	@! diff -q $(ECO_PINOUT_DIR)/swapped_pads.rst $(ECO_PINOUT_DIR)/pinout_1_1.rst > /dev/null \
 	  || { echo "eco-pinout-check-case: the swapped copy matches the ECO layout"; exit 1; }
 	@echo "eco-pinout-check-case: the swapped copy differs from the ECO layout"
+
+endif
+
+# ------------------------------------------------------------------------------
+# Frozen exceptions
+# ------------------------------------------------------------------------------
+
+# Sign-off's frozen check names each removed gate, so the exceptions are
+# written from the ECO's change report into a file that the configuration
+# includes. make signoff checks that the committed file matches the layout.
+ECO_EXCEPT_TOML = signoff/dolerite_wrp_frame_count.except.toml
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+define eco_except_write
+	@mkdir -p $(ECO_DIR)
+	@awk -v new="$(ECO_NEW_CELLS)" -v file=$(notdir $(ECO_EXCEPT_TOML)) -f scripts/eco_except.awk \
+	  $(ECO_DIR)/reports/eco_changes.txt > $(1)
+endef
+
+eco-except: eco-layout
+	$(call eco_except_write,$(ECO_EXCEPT_TOML))
+
+eco-except-check: eco-layout
+	$(call eco_except_write,$(ECO_DIR)/except.toml)
+	@diff -u $(ECO_EXCEPT_TOML) $(ECO_DIR)/except.toml \
+	  || { echo "eco-except-check: $(ECO_EXCEPT_TOML) differs from the ECO's change report"; exit 1; }
+	@echo "eco-except-check: $(ECO_EXCEPT_TOML) matches the ECO's change report"
+
+endif
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+# A copy of the exceptions without one removed gate must fail the comparison.
+eco-except-check-case: eco-layout
+	$(call eco_except_write,$(ECO_DIR)/except.toml)
+	@awk '/^  "_[0-9]+_",$$/ && !done { done = 1; next } { print }' $(ECO_EXCEPT_TOML) > $(ECO_DIR)/except_short.toml
+	@! cmp -s $(ECO_EXCEPT_TOML) $(ECO_DIR)/except_short.toml \
+	  || { echo "eco-except-check-case: the copy lost no gate"; exit 1; }
+	@! diff -q $(ECO_DIR)/except_short.toml $(ECO_DIR)/except.toml > /dev/null \
+	  || { echo "eco-except-check-case: the short copy matches the change report"; exit 1; }
+	@echo "eco-except-check-case: the copy without one gate differs from the change report"
+
+endif
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+# Picture of the layout around the new cells, which are highlighted
+eco-picture: $(ECO_DIR)/reports/eco_cells.png
+
+$(ECO_DIR)/reports/eco_cells.png: $(ECO_DIR)/6_final.odb $(FLOW_DIR)/eco_picture.tcl
+	@mkdir -p $(@D) $(ECO_LOG_DIR)
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $(ECO_DIR))/6_final.def \
+	ECO_CHANGES=$(abspath $(ECO_DIR))/reports/eco_changes.txt PICTURE=$(abspath $@) \
+	openroad -gui -exit -no_splash -no_init $(FLOW_DIR)/eco_picture.tcl > $(ECO_LOG_DIR)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/eco_picture.log; exit 1; }
+	@grep "^eco_picture:" $(ECO_LOG_DIR)/eco_picture.log
 
 endif
