@@ -147,7 +147,7 @@ signoff: backend eco
 	$(MAKE) verify || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) eco-verify || status=1; \
-	$(MAKE) eco-pinout-check eco-pinout-check-case || status=1; \
+	$(MAKE) eco-pinout-check eco-pinout-check-case eco-except-check eco-except-check-case || status=1; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-views-check || status=1; \
 	$(MAKE) eco-views-check-case || status=1; \

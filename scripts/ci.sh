@@ -37,9 +37,19 @@ verdict() {
 }
 
 signoff_only() {
-  local name=$1
-  shift
-  signoff run signoff/dolerite_wrp.toml -j 8 "$@" --out "build/signoff/ci_$name" \
+  signoff_config signoff/dolerite_wrp.toml "$@"
+}
+
+# The same on the patched copy of the frame_count ECO (release 1.1)
+signoff_eco() {
+  make eco-src && signoff_config signoff/dolerite_wrp_frame_count.toml "$@"
+}
+
+signoff_config() {
+  local config=$1
+  local name=$2
+  shift 2
+  signoff run "$config" -j 8 "$@" --out "build/signoff/ci_$name" \
     > "$LOG_DIR/signoff_$name.out" 2>&1
   local status=$?
   cat "$LOG_DIR/signoff_$name.out"
@@ -52,6 +62,7 @@ signoff_only() {
 
 step lock        signoff lock
 step function    signoff_only function --only lock,design,bench,coverage,mutants
+step eco_function signoff_eco eco_function --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
 # Layout through placement
