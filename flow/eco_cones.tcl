@@ -76,8 +76,9 @@ foreach pattern [concat $new_patterns $changed_patterns] {
 # ------------------------------------------------------------------------------
 
 # From every input of a target, the walk goes back through synthesized gates.
-# It stops at a port, at a target, or at a named cell outside the targets,
-# whose output pin is then a leaf. A flop's clock pin is not walked, since the
+# It stops at a port, at a target, or at a named cell outside the targets. The
+# net there is a leaf, and the second session takes it from 1.0 unless a new
+# cell drives it. A flop's clock pin is not walked, since the
 # second session hangs new flops on leaves of the clock tree.
 set is_target [dict create]
 foreach inst $targets {
@@ -130,6 +131,7 @@ proc walk_net {net} {
   }
   set inst [$driver getInst]
   if {[dict exists $is_target [$inst getName]]} {
+    dict set leaves $name [list target [$inst getName] [[$driver getMTerm] getName]]
     return
   }
   if {[is_named $inst]} {
@@ -207,5 +209,6 @@ puts $output [list set cone_leaves $leaves]
 puts $output [list set cone_clocks $clocks]
 close $output
 
+set leaf_count [llength [lmap leaf [dict values $leaves] {expr {[lindex $leaf 0] eq "target" ? [continue] : 1}}]]
 puts "eco_cones: [llength $new_cells] new cells, [llength $changed] changed registers,\
-  [dict size $cone_gates] gates in their cones, [dict size $leaves] leaf nets"
+  [dict size $cone_gates] gates in their cones, $leaf_count leaf nets from 1.0"

@@ -242,32 +242,95 @@ foreach record $records {
     dict set places [lindex $record 0] $core_center
   }
 }
-for {set round 0} {$round < 30} {incr round} {
-  foreach name [dict keys $places] {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach {pin net} [lindex [dict get $record_of $name] 2] {
-      if {[dict exists $fixed_places $net]} {
-        lassign [dict get $fixed_places $net] x y
-        set sum_x [expr {$sum_x + 2 * $x}]
-        set sum_y [expr {$sum_y + 2 * $y}]
-        incr count 2
+proc spread_places {rounds} {
+  global places record_of fixed_places net_members
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach name [dict keys $places] {
+      if {[dict exists $fixed_places "cell $name"]} {
+        continue
       }
-      foreach member [dict get $net_members $net] {
-        if {$member ne $name && [dict exists $places $member]} {
-          lassign [dict get $places $member] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach {pin net} [lindex [dict get $record_of $name] 2] {
+        if {[dict exists $fixed_places $net]} {
+          lassign [dict get $fixed_places $net] x y
+          set sum_x [expr {$sum_x + 2 * $x}]
+          set sum_y [expr {$sum_y + 2 * $y}]
+          incr count 2
+        }
+        foreach member [dict get $net_members $net] {
+          if {$member ne $name && [dict exists $places $member]} {
+            lassign [dict get $places $member] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+          }
         }
       }
-    }
-    if {$count > 0} {
-      dict set places $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      if {$count > 0} {
+        dict set places $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      }
     }
   }
 }
+spread_places 30
+
+# A new flip-flop hangs on the nearest leaf of its own clock's tree that has
+# room below the fanout limit. The tree is followed from the clock's named
+# driver through buffers only, so that no leaf behind a clock gate is taken.
+proc clock_leaves {root} {
+  set leaves {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each new flip-flop takes the leaf with room nearest to its place, and then
+# moves beside that leaf's flip-flops, so that the leaf's wire stays short. The
+# other new cells are spread again around the flip-flops in their new places.
+set flop_leaf [dict create]
+set leaf_added [dict create]
+foreach record $cone_targets {
+  lassign $record name master pins
+  if {[dict exists $is_changed $name] || ![dict exists $cone_clocks $name]} {
+    continue
+  }
+  set candidates {}
+  foreach leaf [clock_leaves [leaf_root [dict get $cone_clocks $name]]] {
+    set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+    if {[load_count $leaf] + $added < $fanout_limit} {
+      lappend candidates [list $leaf [distance [net_place $leaf] [dict get $places $name]]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "no leaf of the clock of [plain_name $name] has room for another flip-flop"
+  }
+  set leaf [lindex [lsort -integer -index 1 $candidates] 0 0]
+  dict incr leaf_added [$leaf getName]
+  dict set flop_leaf $name $leaf
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  dict set places $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+  dict set fixed_places "cell $name" 1
+}
+spread_places 30
 
 # ------------------------------------------------------------------------------
 # New cells and nets
@@ -457,38 +520,49 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $removed] cells removed"
 
 # ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The fill of 1.0 is taken out so that the new cells find free sites. Every
+# cell of 1.0 is locked while the new cells are legalized, and keeps its
+# status afterwards. Fill cells that no new cell overlaps are put back as they
+# were, and the gaps are filled anew.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+
+proc legalize_new {} {
+  global block start_status
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $start_status [$inst getName]]
+    }
+  }
+}
+
+legalize_new
+
+# ------------------------------------------------------------------------------
 # Clock leaves
 # ------------------------------------------------------------------------------
 
-# A new flip-flop hangs on the nearest leaf of its own clock's tree that has
-# room below the fanout limit. The tree is followed from the clock's named
-# driver through buffers only, so that no leaf behind a clock gate is taken.
-proc clock_leaves {root} {
-  set leaves {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-          && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $net
-        break
-      }
-    }
-  }
-  return $leaves
-}
-
-set clock_roots [dict create]
+# Each new flip-flop joins the leaf chosen with its place.
 foreach item $clock_pins {
   lassign $item inst source
-  set root [leaf_root $source]
-  set leaves [clock_leaves $root]
-  if {[llength $leaves] == 0} {
-    error "clock of [plain_name [$inst getName]] has no leaf below [$root getName]"
-  }
-  set leaf [nearest_net $leaves [center $inst] 1]
+  set leaf [dict get $flop_leaf [$inst getName]]
   connect_pin $inst CLK $leaf
-  dict set clock_roots [$inst getName] [$root getName]
-  puts "eco: [plain_name [$inst getName]] on clock leaf [plain_name [$leaf getName]]"
+  set gap [expr {[distance [net_place $leaf] [center $inst]] / double($dbu)}]
+  puts [format "eco: %s on clock leaf %s, %.1f um from its buffer" [plain_name [$inst getName]] [plain_name [$leaf getName]] $gap]
 }
 
 # ------------------------------------------------------------------------------
@@ -555,8 +629,19 @@ foreach flop $new_flops {
   }
   lassign $best chain index previous
   set next [dict get $by_plain [lindex [lindex $chains $chain] [expr {$index + 1}]]]
-  set link [[$previous findITerm Q] getNet]
-  if {[[$next findITerm SCD] getNet] ne $link} {
+  # Hold cells of 1.0 may stand on the hop, so the new flop takes the net at
+  # the next flop's scan input and keeps them in front of itself.
+  set link [[$next findITerm SCD] getNet]
+  set net $link
+  for {set step 0} {$step < 20 && $net ne [[$previous findITerm Q] getNet]} {incr step} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]
+        && ![string match "sg13g2_dlygate*" [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne [[$previous findITerm Q] getNet]} {
     error "chain $chain: [plain_name [$next getName]] does not follow [plain_name [$previous getName]]"
   }
   set output [[$flop findITerm Q] getNet]
@@ -582,42 +667,21 @@ if {$longest > 1.05 * $shortest} {
 puts "eco: chain lengths $lengths"
 
 # ------------------------------------------------------------------------------
-# Placement
+
+# Repair before routing
 # ------------------------------------------------------------------------------
 
-# The fill of 1.0 is taken out so that the new cells find free sites. Every
-# cell of 1.0 is locked while the new cells are legalized, and keeps its
-# status afterwards. Fill cells that no new cell overlaps are put back as they
-# were, and the gaps are filled anew.
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
-
-proc legalize_new {} {
-  global block start_status
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus [dict get $start_status [$inst getName]]
-    }
-  }
-}
-
 # Repair sees only the new cells and the nets that the change touched, so
-# that no cell or net of 1.0 elsewhere is resized or buffered.
+# that no cell or net of 1.0 elsewhere is resized or buffered, and every cell
+# of 1.0 is locked, since repair legalizes its own cells.
 proc hold_old_cells {hold} {
   global block start_status touched_nets eco_prefix
   foreach inst [$block getInsts] {
-    $inst setDoNotTouch [expr {$hold && [dict exists $start_status [$inst getName]]}]
+    set old [dict exists $start_status [$inst getName]]
+    $inst setDoNotTouch [expr {$hold && $old}]
+    if {$old} {
+      $inst setPlacementStatus [expr {$hold ? "LOCKED" : [dict get $start_status [$inst getName]]}]
+    }
   }
   foreach net [$block getNets] {
     $net setDoNotTouch [expr {$hold && ![dict exists $touched_nets [$net getName]]
@@ -625,7 +689,6 @@ proc hold_old_cells {hold} {
   }
 }
 
-legalize_new
 estimate_parasitics -placement
 hold_old_cells 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
@@ -756,7 +819,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_place $name]} {
     if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_place $name]} {
-      lappend moved [plain_name $name]
+      lappend moved "[plain_name $name] from [dict get $start_place $name] to [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
     }
   }
 }
