@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The added cells come from the ECO's change report. The picture shows the box
-# around the cells of the copied cones, which sit beside the register file.
+# around the copied gates, which sit beside the register file.
 set names {}
 set report [open $::env(ECO_CHANGES) r]
 while {[gets $report line] >= 0} {
@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
     continue
   }
   incr found
-  select -type Inst -name [$inst getName] -highlight 0
-  if {[string match "eco_frame_count_*" $name] || [string match "u_core/u_regs/*" $name]} {
+  select -type Inst -name [$inst getName] -highlight 3
+  if {[string match "eco_frame_count_*" $name]} {
     set box [$inst getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
@@ -44,11 +44,11 @@ if {$found != [llength $names] || [llength $xs] == 0} {
   error "found $found of [llength $names] added cells in the DEF"
 }
 
-# The middle nine tenths of the cone cells, and 30 um around them. Wires are
+# The middle four fifths of the copied gates, and 30 um around them. Wires are
 # hidden, so that the new cells stand out among the cells of 1.0.
 set xs [lsort -integer $xs]
 set ys [lsort -integer $ys]
-set cut [expr {[llength $xs] / 20}]
+set cut [expr {[llength $xs] / 10}]
 set margin [expr {30 * $dbu}]
 set x0 [expr {double([lindex $xs $cut] - $margin) / $dbu}]
 set x1 [expr {double([lindex $xs end-$cut] + $margin) / $dbu}]
