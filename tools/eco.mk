@@ -12,7 +12,7 @@ ECO_NAME     = frame_count
 ECO_DIR      = build/eco/$(ECO_NAME)
 ECO_SRC      = $(ECO_DIR)/src
 ECO_PATCHES  = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES  = $(shell find rtl tb tests -type f | LC_ALL=C sort) design.json
+ECO_SOURCES  = $(shell find rtl tb tests scripts -type f | LC_ALL=C sort) design.json
 ECO_STAMPS   = $(ECO_DIR)/stamps
 ECO_LOG_DIR  = $(ECO_DIR)/logs
 ECO_START_DB = $(BUILD_DIR)/6_final.odb
@@ -31,7 +31,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) \
 # is the build folder, and the final layout's rules serve it.
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco eco-verify eco-views eco-views-check eco-views-check-case
+.PHONY: eco-src eco-synth eco-layout eco-gds eco eco-verify eco-check-floorplan eco-check-floorplan-case eco-views eco-views-check eco-views-check-case
 .PHONY: eco-pinout eco-pinout-check eco-pinout-check-case eco-except eco-except-check eco-except-check-case eco-picture
 
 # ------------------------------------------------------------------------------
@@ -41,13 +41,13 @@ ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_STAMPS)/src: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),ECO_NAME)
 
-# The copy holds the RTL, the benches and the tests, each patch applied in
+# The copy holds the RTL, the benches, the tests and the check scripts, each patch applied in
 # name order. Its design file names the copy, so that sign-off reads the
 # patched RTL and bench.
 $(ECO_DIR)/design.json: $(ECO_STAMPS)/src
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/$(ECO_NAME)"; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb tests design.json $(ECO_SRC)/
+	@cp -r rtl tb tests scripts design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch \
@@ -140,8 +140,22 @@ ECO_CHECK_VARS = VERIFY_DIR=$(ECO_DIR)/verify PLACED_NETLIST=$(ECO_DIR)/6_final.
                  BIST_CASE=$(ECO_SRC)/tests/cases/bist_netlist/bank2_macro1_stuck.sv \
                  BIST_STUCK_CASE=$(ECO_SRC)/tests/cases/bist_netlist/bank1_macro1_stuck.sv
 
-eco-verify: eco-gds
-	@$(ECO_MAKE) $(ECO_CHECK_VARS) verify check_floorplan check_floorplan_case
+eco-verify: eco-gds eco-check-floorplan eco-check-floorplan-case
+	@$(ECO_MAKE) $(ECO_CHECK_VARS) verify
+
+# The floorplan check reads the routed ECO layout, where the hold cells of 1.0
+# stand on scan hops and on the scan enable tree, so its patched copy follows
+# delay cells as it follows buffers.
+ECO_FLOORPLAN_CHECK = $(ECO_SRC)/scripts/check_floorplan.tcl
+
+eco-check-floorplan: eco-layout
+	INPUT_DEF=$(abspath $(ECO_DIR))/6_final.def $(OPEN_TOOL) $(ECO_FLOORPLAN_CHECK)
+
+eco-check-floorplan-case: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_LOG_DIR)
+	! INPUT_DEF=$(CURDIR)/tests/cases/check_floorplan/bad_floorplan.def \
+	  $(OPEN_TOOL) $(ECO_FLOORPLAN_CHECK) > $(ECO_LOG_DIR)/check_floorplan_case.log 2>&1
+	@grep -c "^FAIL" $(ECO_LOG_DIR)/check_floorplan_case.log
 
 eco-views: eco-gds
 	@$(ECO_MAKE) views
