@@ -153,12 +153,19 @@ signoff: backend eco
 	$(MAKE) eco-views-check-case || status=1; \
 	exit $$status
 
-# Release bars on both configurations, once make signoff has passed with an
-# empty pending list
+# Release bars on both configurations side by side, once make signoff has
+# passed with an empty pending list
 release:
 	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp-frame_count
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp \
+	  > build/release_dolerite_wrp.log 2>&1 & release_1_0=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp-frame_count \
+	  > build/release_dolerite_wrp-frame_count.log 2>&1 & release_1_1=$$!; \
+	wait $$release_1_0 || status=1; \
+	wait $$release_1_1 || status=1; \
+	tail -3 build/release_dolerite_wrp.log build/release_dolerite_wrp-frame_count.log; \
+	exit $$status
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
