@@ -372,6 +372,7 @@ foreach record $records {
 # Nets inside the cones are new. A leaf net is the net of 1.0 behind the same
 # named pin, and the output of a changed register is its own net of 1.0.
 set touched_nets [dict create]
+set lost_loads [dict create]
 set net_map [dict create]
 set net_count 0
 proc cone_net {net_name} {
@@ -384,13 +385,14 @@ proc cone_net {net_name} {
 }
 
 proc connect_pin {inst pin net} {
-  global touched_nets
+  global touched_nets lost_loads
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "[plain_name [$inst getName]] has no pin $pin"
   }
   if {[$iterm getNet] ne "NULL"} {
     dict set touched_nets [[$iterm getNet] getName] 1
+    dict set lost_loads [[$iterm getNet] getName] 1
     $iterm disconnect
   }
   $iterm connect $net
@@ -473,12 +475,13 @@ proc is_dead {inst} {
 }
 
 proc remove_cell {inst} {
-  global touched_nets removed
+  global touched_nets removed lost_loads
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched_nets [$net getName] 1
+      dict set lost_loads [$net getName] 1
       lappend nets $net
     }
   }
@@ -492,14 +495,21 @@ proc remove_cell {inst} {
   }
 }
 
+# Only the drivers of nets that lost a load to the change are looked at, so
+# that a cell of 1.0 that drove nothing before the change stays.
 set removed {}
-while 1 {
-  set dead [lmap inst [$block getInsts] {expr {[is_dead $inst] ? $inst : [continue]}}]
-  if {[llength $dead] == 0} {
-    break
-  }
-  foreach inst $dead {
-    remove_cell $inst
+while {[dict size $lost_loads] > 0} {
+  set nets [dict keys $lost_loads]
+  set lost_loads [dict create]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {[is_dead $inst]} {
+      remove_cell $inst
+    }
   }
 }
 
