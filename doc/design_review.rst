@@ -172,6 +172,15 @@ released starts a frame. They are listed in section 4.
 4 Open items
 ============
 
-None. R18 and R19 were found on the built design and were fixed in the RTL
-afterwards, and the chip was laid out again and signed off from the fixed RTL
-(runs r30 and r33). All findings are fixed and covered by the tests and runs listed.
+R1 to R30 are fixed and covered by the tests and runs listed. R18 and R19
+were found on the built design of 1.0 and fixed in its RTL, and that chip was
+laid out again and signed off (runs r30 and r33). The items below are open.
+
+* R31 is covered only loosely. The SPI capture hides most of the count's
+  latency at the pins, so the bench passes a copy of the RTL with three extra
+  core cycles before the count and fails one with eight (run r34).
+* The review of the changed text noted that section 10 of the interface
+  document gives lines 0 and 1 for the bank clear after an abort, where
+  section 4.4 gives line 0, and that no section states whether a VIN_VSYNC
+  that is already high when the PCLK_IN side is released starts a frame. Both
+  statements belong to release 1.0, and neither was changed by this release.

@@ -18,7 +18,13 @@ the host loads over SPI. The die is 2,676 um square with 81 pads for an
 document, and the pins and registers in the pin and register interface
 document. This document gives what the board and the package must provide.
 
-The figures come from the sign-off run of release 1.0 (run r33).
+This document describes release 1.1, which adds the FRAME_COUNT register and
+a new ID to release 1.0 (pin and register interface, section 1). The pins,
+supplies, pin timing, loads and modes are the same in both releases, and so
+is everything that the board and the package must provide. The scan chain
+lengths differ, as section 7 gives. The figures come from the sign-off run of
+release 1.1 (run r35). Those of release 1.0 (run r33) are given beside them
+where they differ.
 
 2 Supplies
 ==========
@@ -56,15 +62,20 @@ of two simulations of the routed chip, as listed below. The SRAM figures come
 from the macros' Liberty views, and the activity from a simulation without
 cell delays, which leaves out glitches. All figures are therefore estimates.
 
-==============  ==============  ==============
-Part            Video workload  March window
-==============  ==============  ==============
-Total           42.24 mW        93.60 mW
-Clock network   9.55 mW         7.78 mW
-SRAMs           5.12 mW         65.63 mW
-Pad cells       6.84 mW         0.22 mW
-Leakage         0.02 mW         0.02 mW
-==============  ==============  ==============
+==============  ==================  ==================
+Part            Video workload      March window
+==============  ==================  ==================
+Total           42.37 mW (42.24)    100.03 mW (93.60)
+Clock network   9.59 mW (9.55)      8.92 mW (7.78)
+SRAMs           5.12 mW (5.12)      65.63 mW (65.63)
+Pad cells       6.84 mW (6.84)      4.12 mW (0.22)
+Leakage         0.02 mW (0.02)      0.02 mW (0.02)
+==============  ==================  ==================
+
+The figures in parentheses are those of release 1.0 (run r33). The March
+window of 1.1 draws 6.4 mW more, most of it in the pad cells, because the
+BIST run of the 1.1 bench sends a frame while the March runs, to check that
+the frame is ignored and counted, so the output pads switch in the window.
 
 The video workload sends 800x480 frames at the full input rate, 15.5 ms of
 simulated time. The March window counts the memory BIST alone, from the start
@@ -78,12 +89,12 @@ whenever the host starts a BIST run.
 The static drop of each core rail, with ideal supplies at the pads, is listed
 below. The limit is 3% of the supply.
 
-========  ==============  ==============
-Rail      Video workload  March window
-========  ==============  ==============
-VDD       0.170%          0.378%
-VSS       0.165%          0.294%
-========  ==============  ==============
+========  ================  ================
+Rail      Video workload    March window
+========  ================  ================
+VDD       0.171% (0.170%)   0.387% (0.378%)
+VSS       0.166% (0.165%)   0.298% (0.294%)
+========  ================  ================
 
 The pads' own current, the IOVDD and IOVSS rails, the package and bond wire
 resistance and the dynamic drop were not analysed.
@@ -218,19 +229,26 @@ RST_N          asynchronous reset of every flip-flop, without a
 7 Scan test
 ===========
 
-Eight chains hold the 7,871 flip-flops, as listed below. The leads of the
-scan pins are given in the pad list and pinout.
+Eight chains hold the 7,893 flip-flops of release 1.1, as listed below. In
+release 1.0 they held 7,871, with 983 in chain 0 and 984 in each of the
+others. The leads of the scan pins are given in the pad list and pinout of
+each release.
 
 =====  ===========  ============  ==========
 Chain  Scan in      Scan out      Flip-flops
 =====  ===========  ============  ==========
 0      VIN_RGB[0]   VOUT_RGB[0]   983
-1-7    VIN_RGB[i]   VOUT_RGB[i]   984 each
+1-3    VIN_RGB[i]   VOUT_RGB[i]   984 each
+4      VIN_RGB[4]   VOUT_RGB[4]   999
+5      VIN_RGB[5]   VOUT_RGB[5]   987
+6      VIN_RGB[6]   VOUT_RGB[6]   984
+7      VIN_RGB[7]   VOUT_RGB[7]   988
 =====  ===========  ============  ==========
 
 The tester shifts at 20 MHz. It drives the inputs 0 ns to 10 ns after
 CORE_CLK rises and strobes the outputs 10 ns before the next rising edge,
-with the loads of section 5. A chain loads in 984 cycles (49.2 us). RST_N
+with the loads of section 5. The longest chain loads in 999 cycles (50.0
+us). RST_N
 must stay high while the chains shift. The chain order is written by the
 layout into its chain report, and the scan shift simulation of the final
 netlist checks every chain.
@@ -241,8 +259,9 @@ netlist checks every chain.
 The items below were not checked, and the board or package must allow for
 them.
 
-* The kit's extra DRC rules were not run. DRC and LVS see the SRAMs and the
-  pads as black boxes.
+* The kit's extra DRC rules were run on the release 1.0 GDS only, outside
+  sign-off (run r33), and not on the release 1.1 GDS. DRC and LVS see the
+  SRAMs and the pads as black boxes.
 * The coupling of the Metal2 fill is not in the sign-off timing, which
   extracts the layout before the fill.
 * The IOVDD and IOVSS rails, the pads' own current, the dynamic drop and

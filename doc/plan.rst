@@ -605,8 +605,10 @@ The routed chip of the freeze candidate holds 0.8576 mm2 of standard cells
 55.2%. From this area the derivation above gives a side of 1,929 um, and so
 the same core of 1,935.36 um. The outline is frozen there, at a die of
 7,160,976 um2 against the specification's 7,161,000 um2. The signed-off chip
-holds 0.8390 mm2 of standard cells, a utilization of 54.0%, since the chains
-stitched along the tree need fewer hold cells (runs r30 and r33).
+of release 1.0 holds 0.8390 mm2 of standard cells, a utilization of 54.0%,
+since the chains stitched along the tree need fewer hold cells (runs r30 and
+r33). The ECO of release 1.1 adds 0.0036 mm2, for 0.8426 mm2 and 54.2% (run
+r35).
 
 9.2 Pads
 --------
