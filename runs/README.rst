@@ -74,6 +74,11 @@ figures before and after, and what was not checked. The runs are listed below.
                                   kit's slit rule
    r33_release_1_0.rst            release 1.0, SIGNOFF PASS, extra      sign-off, release   +1.401 ns         0     +0.098 ns       n/a          0      838,991 um2
                                   DRC rules clean                                                                                                       (54.0%)
+   r34_frame_count_eco.rst        frame_count ECO on the routed 1.0     ECO to GDS          +0.048 ns         0     +0.104 ns       n/a          0      842,649 um2
+                                  database, 398 cells added, 146                                                                                        (54.2%)
+                                  removed, none moved
+   r35_release_1_1.rst            release 1.1, SIGNOFF PASS on both     sign-off, release   +0.048 ns         0     +0.104 ns       n/a          0      842,649 um2
+                                  configurations                                                                                                        (54.2%)
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

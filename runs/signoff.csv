@@ -16,3 +16,20 @@ dolerite_wrp,setup_slack_ns,1.40095
 dolerite_wrp,synth_cells,31662
 dolerite_wrp,timed_endpoints,81873
 dolerite_wrp,wire_length_um,2.92467e+06
+dolerite_wrp-frame_count,bench_bist_cycles,20484
+dolerite_wrp-frame_count,bench_bist_end_ns,2.34895e+06
+dolerite_wrp-frame_count,bench_bist_start_ns,2.13223e+06
+dolerite_wrp-frame_count,bench_cycles_per_kpixel,3000
+dolerite_wrp-frame_count,cell_area_um2,842649
+dolerite_wrp-frame_count,core_area_um2,3.74562e+06
+dolerite_wrp-frame_count,die_area_um2,7.16098e+06
+dolerite_wrp-frame_count,excepted_endpoints,17954
+dolerite_wrp-frame_count,exceptions,18
+dolerite_wrp-frame_count,hold_slack_ns,0.104036
+dolerite_wrp-frame_count,max_delays_ns,10
+dolerite_wrp-frame_count,period_ns,10
+dolerite_wrp-frame_count,power_mw,42.368
+dolerite_wrp-frame_count,setup_slack_ns,0.048457
+dolerite_wrp-frame_count,synth_cells,31809
+dolerite_wrp-frame_count,timed_endpoints,82092
+dolerite_wrp-frame_count,wire_length_um,2.98119e+06
