@@ -43,20 +43,25 @@ $(ECO_STAMPS)/src: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
 
 # The copy holds the RTL, the benches, the tests and the check scripts, each patch applied in
 # name order. Its design file names the copy, so that sign-off reads the
-# patched RTL and bench.
-$(ECO_DIR)/design.json: $(ECO_STAMPS)/src
+# patched RTL and bench. Release 2.0 makes a copy of its own by the same recipe.
+# patched_copy(copy folder, design file)
+define patched_copy
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/$(ECO_NAME)"; exit 1; }
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb tests scripts design.json $(ECO_SRC)/
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r rtl tb tests scripts design.json $(1)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch \
+	  patch -s -p1 -d $(1) --no-backup-if-mismatch < $$patch \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@if find $(ECO_SRC) -name "*.rej" -o -name "*.orig" | grep .; then echo "eco: rejected hunks"; exit 1; fi
-	@sed -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@.tmp
-	@if grep -E '"(rtl|tb)/' $@.tmp; then echo "eco: design file still names the 1.0 sources"; exit 1; fi
-	@mv $@.tmp $@
+	@if find $(1) -name "*.rej" -o -name "*.orig" | grep .; then echo "eco: rejected hunks"; exit 1; fi
+	@sed -e 's#"\(rtl\|tb\)/#"$(1)/\1/#' $(1)/design.json > $(2).tmp
+	@if grep -E '"(rtl|tb)/' $(2).tmp; then echo "eco: design file still names the 1.0 sources"; exit 1; fi
+	@mv $(2).tmp $(2)
+endef
+
+$(ECO_DIR)/design.json: $(ECO_STAMPS)/src
+	$(call patched_copy,$(ECO_SRC),$@)
 
 eco-src: $(ECO_DIR)/design.json
 

@@ -228,8 +228,10 @@ pictures: $(BUILD_DIR)/4_dpl.def
 	$(OPEN_TOOL) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
+FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
+
 check_floorplan: $(BUILD_DIR)/4_dpl.def
-	INPUT_DEF=$(abspath $<) $(OPEN_TOOL) scripts/check_floorplan.tcl
+	INPUT_DEF=$(abspath $<) $(OPEN_TOOL) $(FLOORPLAN_CHECK)
 
 # The check must fail on the bad floorplan kept among the test cases.
 check_floorplan_case:
