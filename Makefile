@@ -25,6 +25,13 @@ include tools/views.mk
 include flow/eco.mk
 include tools/eco.mk
 
+# Release 2.0 on the compact die: its settings, read only by its own build,
+# then its targets
+ifeq ($(LAYOUT_VARIANT),compact)
+include flow/compact.mk
+endif
+include tools/compact.mk
+
 # Sign-off configurations and the databases that they read: release 1.0 is
 # the routed chip, release 1.1 the frame_count ECO on it. The timing ECO round
 # of 1.0 (make eco_gds) is read by no check or view, so sign-off leaves it out.

@@ -84,6 +84,9 @@ export NORTH_BAND_HEIGHT  = 249.48
 export MACRO_PLACE_HALO   = 7.56 7.56
 export MESH_STRIP_DENSITY = 50
 
+# The specification's utilization, a ceiling for the floorplan check
+export UTILIZATION_CEILING = 56.0
+
 # Fence of the SCK logic at the south end of the spine, 264 sites by 22 rows
 export SPI_REGION_SIZE = 126.72 83.16
 

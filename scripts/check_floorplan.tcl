@@ -7,7 +7,6 @@
 # Targets of the specification
 # ------------------------------------------------------------------------------
 
-set max_utilization   56.0
 set max_pads_per_side 22
 set pads_per_side     {west 22 north 22 east 22 south 15}
 set supplies_per_side {
@@ -26,6 +25,16 @@ set supply_nets       {VDD VSS IOVDD IOVSS}
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
+
+# The utilization ceiling is a setting of each release. A floor, where one is
+# set, is reported beside it and fails nothing, since the routed cell area
+# moves by up to 1% between runs on one outline.
+if {![info exists ::env(UTILIZATION_CEILING)]} {
+  puts "FAIL: no UTILIZATION_CEILING setting"
+  exit 1
+}
+set max_utilization $::env(UTILIZATION_CEILING)
+set min_utilization [expr {[info exists ::env(UTILIZATION_FLOOR)] ? $::env(UTILIZATION_FLOOR) : ""}]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -105,8 +114,12 @@ if {$core_area <= $macro_area || [llength $cells] == 0} {
     [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
   if {$utilization > $max_utilization} {
     fail "utilization $figures is above $max_utilization%"
-  } else {
+  } elseif {$min_utilization eq ""} {
     pass "utilization $figures"
+  } elseif {$utilization < $min_utilization} {
+    pass "utilization $figures, below the band of $min_utilization% to $max_utilization%"
+  } else {
+    pass "utilization $figures, within the band of $min_utilization% to $max_utilization%"
   }
 }
 
@@ -483,6 +496,10 @@ if {$scan_en eq "NULL"} {
     set loads 0
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      # Antenna diodes that routing repair put on the tree are no load.
+      if {[string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       incr loads

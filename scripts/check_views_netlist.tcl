@@ -7,7 +7,7 @@
 # Targets of the specification
 # ------------------------------------------------------------------------------
 
-set die_side        2676.0
+set die_side        [format %.1f [lindex $::env(DIE_AREA) 2]]
 set pad_side        70.0
 set pin_layer       TopMetal2
 set signal_pins     65

@@ -1,0 +1,22 @@
+# ==============================================================================
+# compact.mk
+# Layout settings of release 2.0 on the compact die
+# ==============================================================================
+
+# Read only by the build of release 2.0 (LAYOUT_VARIANT = compact), after the
+# settings of release 1.x, which stay as they are.
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core of 4016 sites by 510 rows (1927.68 by 1927.80 um), for 55.7% of the
+# 849,370 um2 of cells that the first route gave on a core of 4008 sites by
+# 509 rows. The die is the smallest whole number of microns that keeps at least
+# the 370.08 um clearance of 1.0 on every side, with the core's origin on the
+# site and track grid.
+export DIE_AREA  = 0 0 2669 2669
+export CORE_AREA = 370.56 370.44 2298.24 2298.24
+
+# The routed layout is reported against this floor as well as the ceiling.
+UTILIZATION_FLOOR = 55.5
