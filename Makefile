@@ -32,13 +32,15 @@ include flow/compact.mk
 endif
 include tools/compact.mk
 
-# Sign-off configurations and the databases that they read: release 1.0 is
-# the routed chip, release 1.1 the frame_count ECO on it. The timing ECO round
-# of 1.0 (make eco_gds) is read by no check or view, so sign-off leaves it out.
-SIGNOFF_CONFIG     = signoff/dolerite_wrp.toml
-SIGNOFF_DEF        = $(BUILD_DIR)/6_final.def
-ECO_SIGNOFF_CONFIG = signoff/dolerite_wrp_frame_count.toml
-ECO_SIGNOFF_DEF    = $(ECO_DIR)/6_final.def
+# Sign-off configurations and the databases that they read: release 2.0 is the
+# chip laid out anew on the compact die, release 1.0 the routed chip of the
+# first die, and release 1.1 the frame_count ECO on it. The timing ECO round of
+# 1.0 (make eco_gds) is read by no check or view, so sign-off leaves it out.
+COMPACT_SIGNOFF_DEF = $(COMPACT_DIR)/6_final.def
+SIGNOFF_CONFIG      = signoff/dolerite_wrp.toml
+SIGNOFF_DEF         = $(BUILD_DIR)/6_final.def
+ECO_SIGNOFF_CONFIG  = signoff/dolerite_wrp_frame_count.toml
+ECO_SIGNOFF_DEF     = $(ECO_DIR)/6_final.def
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -46,7 +48,11 @@ SIGNOFF_FLAGS ?=
 MARCH_CONFIG     = signoff/dolerite_wrp_bist_power.toml
 ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 
-.PHONY: place model ci lock early bench-signoff signoff release check-floorplan
+# Layouts of releases 1.0 and 1.1 as runs r33 and r35 made them
+RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
+
+.PHONY: place model ci lock early bench-signoff signoff release signoff-1x release-1x check-floorplan
+.PHONY: compare-1x compare-1x-case
 .PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
@@ -133,12 +139,36 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off from a clean checkout: the 1.0 layout to GDS, the ECO on
-# it, the sign-off command on both releases side by side, power and drop in the
+# The whole sign-off of release 2.0 from a clean checkout: its layout to GDS,
+# the sign-off command, and beside it power and drop in the March, the
+# project's own checks, the pinout check, then the hand-off views with their
+# read-backs. Every part runs even when an earlier one fails, and the target
+# fails if any did.
+signoff: compact-backend
+	@echo "sign-off dolerite_wrp-compact (release 2.0) reads $(COMPACT_SIGNOFF_DEF) and its GDS"
+	@status=0; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp-compact \
+	  > build/signoff_dolerite_wrp-compact.log 2>&1 & release_2_0=$$!; \
+	$(MAKE) compact-march || status=1; \
+	$(MAKE) compact-verify || status=1; \
+	$(MAKE) compact-pinout-check compact-pinout-check-case || status=1; \
+	$(MAKE) compact-views || status=1; \
+	$(MAKE) compact-views-check || status=1; \
+	$(MAKE) compact-views-check-case || status=1; \
+	wait $$release_2_0 || status=1; \
+	tail -3 build/signoff_dolerite_wrp-compact.log; \
+	exit $$status
+
+# Release bars of 2.0, once make signoff has passed with an empty pending list
+release:
+	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp-compact
+
+# Releases 1.0 and 1.1 as run r35 signed them off: the 1.0 layout to GDS, the
+# ECO on it, the sign-off command on both side by side, power and drop in the
 # March, the project's own checks on both layouts, the 1.1 pinout, then the
-# hand-off views of 1.1 with their read-backs. Every part runs even when an
-# earlier one fails, and the target fails if any did.
-signoff: backend eco
+# hand-off views of 1.1 with their read-backs.
+signoff-1x: backend eco
 	@echo "sign-off dolerite_wrp (release 1.0) reads $(SIGNOFF_DEF) and its GDS"
 	@echo "sign-off dolerite_wrp-frame_count (release 1.1) reads $(ECO_SIGNOFF_DEF) and its GDS"
 	@status=0; \
@@ -160,10 +190,8 @@ signoff: backend eco
 	$(MAKE) eco-views-check-case || status=1; \
 	exit $$status
 
-# Release bars on both configurations side by side, once make signoff has
-# passed with an empty pending list
-release:
-	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
+# Release bars of 1.0 and 1.1 side by side
+release-1x:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp \
 	  > build/release_dolerite_wrp.log 2>&1 & release_1_0=$$!; \
@@ -173,6 +201,30 @@ release:
 	wait $$release_1_1 || status=1; \
 	tail -3 build/release_dolerite_wrp.log build/release_dolerite_wrp-frame_count.log; \
 	exit $$status
+
+# The DEF and GDS of 1.0 and 1.1, rebuilt from this checkout, against the
+# digests of runs r33 and r35. The GDS digests leave out only the dates that
+# the writer stamps.
+compare-1x: backend eco
+	@python3 scripts/layout_digest.py 1.0_def=$(BUILD_DIR)/6_final.def 1.0_gds=$(BUILD_DIR)/6_final.gds \
+	  1.1_def=$(ECO_DIR)/6_final.def 1.1_gds=$(ECO_DIR)/6_final.gds > build/release_1x_digests.txt
+	@grep -v "^#" $(RELEASE_1X_DIGESTS) | diff - build/release_1x_digests.txt \
+	  || { echo "compare-1x: the rebuilt layouts differ from runs r33 and r35"; exit 1; }
+	@echo "compare-1x: DEF and GDS of 1.0 and 1.1 equal those of runs r33 and r35"
+
+# A copy of the seal ring with its dates moved must keep its digest, and one
+# with a shape moved by one unit must not.
+LAYOUT_DIGEST_CASE = tests/cases/layout_digest/damage.py
+
+compare-1x-case: $(BUILD_DIR)/6_sealring.gds
+	@python3 $(LAYOUT_DIGEST_CASE) dates $< build/digest_case_dates.gds
+	@python3 $(LAYOUT_DIGEST_CASE) shape $< build/digest_case_shape.gds
+	@python3 scripts/layout_digest.py case=$< > build/digest_case.txt
+	@python3 scripts/layout_digest.py case=build/digest_case_dates.gds | diff -q build/digest_case.txt - > /dev/null \
+	  || { echo "compare-1x-case: moved dates changed the digest"; exit 1; }
+	@! python3 scripts/layout_digest.py case=build/digest_case_shape.gds | diff -q build/digest_case.txt - > /dev/null \
+	  || { echo "compare-1x-case: a moved shape kept the digest"; exit 1; }
+	@echo "compare-1x-case: moved dates keep the digest, a moved shape changes it"
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
