@@ -20,6 +20,12 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) LAYOUT_VARI
                VERILOG_FILES='$$(sort $$(wildcard $(COMPACT_SRC)/rtl/*.sv))' \
                VIEWS_DIR=$(COMPACT_DIR)/views VERIFY_DIR=$(COMPACT_DIR)/verify
 
+# After routing, the 2.0 flow reads the parasitics of OpenROAD's extraction.
+ifeq ($(LAYOUT_VARIANT),compact)
+export EXTRACT_WIRES_TCL = $(CURDIR)/tools/hooks/extract_wires.tcl
+EXTRACT_WIRES_HOOKS = tools/hooks/extract_wires.tcl tools/hooks/extract_rules.tcl
+endif
+
 # The rules stand only in the top make. Inside COMPACT_MAKE the 2.0 folder is
 # the build folder, and the flow's own rules serve it.
 ifneq ($(BUILD_DIR),$(COMPACT_DIR))
@@ -28,7 +34,7 @@ ifneq ($(BUILD_DIR),$(COMPACT_DIR))
 .PHONY: compact-check-floorplan-placed compact-check-floorplan compact-check-floorplan-case
 .PHONY: compact-verify compact-march compact-views compact-views-check compact-views-check-case
 .PHONY: compact-pinout compact-pinout-check compact-pinout-check-case
-.PHONY: compact-pinout-placed-check compact-pinout-placed-check-case compact-reports
+.PHONY: compact-pinout-placed-check compact-pinout-placed-check-case compact-reports compact-correlation
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -60,9 +66,13 @@ compact-early: compact-place
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --early $(COMPACT_DIR)/4_dpl.def \
 	  --out build/signoff/early-compact
 
-# Flow timing and congestion of the routed chip, for the records
+# Flow timing and congestion of the routed chip, for the records, and the
+# flow's timing beside that of the last sign-off run
 compact-reports: compact-backend
 	@$(COMPACT_MAKE) spi_report
+
+compact-correlation: compact-backend
+	@$(COMPACT_MAKE) correlation SIGNOFF_TIMING_DIR=build/signoff/dolerite_wrp-compact/timing
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -177,12 +187,25 @@ compact-pinout-placed-check-case: compact-place
 endif
 
 # ------------------------------------------------------------------------------
-# Floorplan check of the routed layout (inside COMPACT_MAKE)
+# Floorplan check and timing correlation of the routed layout (inside COMPACT_MAKE)
 # ------------------------------------------------------------------------------
 
 ifeq ($(BUILD_DIR),$(COMPACT_DIR))
 
-.PHONY: check_floorplan_routed check_floorplan_small_outline
+.PHONY: check_floorplan_routed check_floorplan_small_outline correlation
+
+# The flow's timing of the final layout, read as its final stage reads it,
+# beside the worst path of each sign-off report and the flow's slack of it
+correlation: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@python3 scripts/signoff_worst_paths.py $(SIGNOFF_TIMING_DIR) > $(REPORTS_DIR)/signoff_paths.tsv
+	@echo "report_correlation: $(LAYOUT_TOOL) flow/report_correlation.tcl, log in $(LOG_DIR)/report_correlation.log"
+	@CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $<) INPUT_SPEF=$(abspath $(BUILD_DIR))/6_final.spef \
+	SIGNOFF_PATHS=$(abspath $(REPORTS_DIR))/signoff_paths.tsv SDC_FILE=$(abspath $(SDC_FILE)) \
+	CORRELATION_REPORT=$(abspath $(REPORTS_DIR))/correlation.tsv \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_correlation.tcl > $(LOG_DIR)/report_correlation.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_correlation.log; exit 1; }
+	@grep "^correlation:" $(LOG_DIR)/report_correlation.log
 
 check_floorplan_routed: $(BUILD_DIR)/6_final.def
 	INPUT_DEF=$(abspath $<) UTILIZATION_FLOOR=$(UTILIZATION_FLOOR) $(OPEN_TOOL) $(FLOORPLAN_CHECK)
