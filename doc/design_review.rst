@@ -169,10 +169,46 @@ bank clear after an abort where section 4.4 gives line 0, and it does not
 state whether a VIN_VSYNC that is already high when the PCLK_IN side is
 released starts a frame. They are listed in section 4.
 
-4 Open items
+4 Compact die
+=============
+
+The plan of release 2.0 (the function of 1.1 laid out anew on the smallest
+square die that holds 56% utilization) was reviewed in the same way before
+work on it began. The findings are listed below.
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R32  A utilization band of 55.5% to 56.0% is       serious   56.0% stays the failing ceiling,    first-route record and
+     3.5 um of core side, less than one row,                 the floor is a reported figure,     the floorplan check of
+     while the routed cell area moved by 2,000               the outline comes from a route on   the routed 2.0 DEF
+     to 20,600 um2 between runs on one outline,              a candidate near the final core,
+     so a failing band would fail at random                  and a second miss is listed
+R33  A floor of 55.5% in the floorplan check       serious   the limits are settings, and the    CI, and the checks of 1.0
+     fails CI, which reads the placed layout at              floor applies only to the routed    and 1.1
+     about 50%, and the checks of 1.0 and 1.1                2.0 DEF
+     at 54%
+R34  A 2.0 build and a 1.x build started side by   serious   2.0 has its own patched copy and    the release run
+     side both recreate the patched copy, which              views folder under build/compact
+     the copy rule deletes first, and both write
+     build/views
+R35  A correlation fix in the flow's route stage   medium    2.0-only settings, the bond-pad     compare-1x after each
+     reroutes 1.0 and changes its hold repair,               gap named as a known cause, and     change to a shared script
+     so its DEF no longer equals that of r33                 1.0 and 1.1 compared with r33 and
+                                                             r35 after each shared change
+R36  A first route, a derived outline with         medium    three landings, and 1.x compared    the landings
+     sign-off, a correlation fix and a release               by DEF and GDS in the release run
+     run beside a sign-off of 1.x take about 6.8
+     hours, past one session
+R37  A first draft let the die follow a            serious   the die stays square, and the       die figures of the 2.0
+     non-square core, against the square die of              core's difference goes into the     record
+     the requirements                                        core ring clearance
+===  ============================================  ========  ==================================  =========================
+
+5 Open items
 ============
 
-R1 to R30 are fixed and covered by the tests and runs listed. R18 and R19
+R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19
 were found on the built design of 1.0 and fixed in its RTL, and that chip was
 laid out again and signed off (runs r30 and r33). The items below are open.
 

@@ -26,6 +26,17 @@ lengths differ, as section 7 gives. The figures come from the sign-off run of
 release 1.1 (run r35). Those of release 1.0 (run r33) are given beside them
 where they differ.
 
+Release 2.0 is the design of release 1.1 laid out anew on a die of 2,669 um
+square. Its pins, registers, pin timing and modes are those of 1.1, and its
+ID register also reads 0x5752_0101, so software cannot tell the two dies
+apart. The package marking tells them apart, and so does the die size, which
+can be measured on an X-ray of the package. The bond pads of 2.0 stand 105 um
+from the die edge as on 1.x, at a pitch of 91 um along the west, north and
+east sides (1.x: 92 um) and 131 um along the south side (1.x: 132 um), so each
+die needs its own bond program. The pad order and leads are the same,
+as the 2.0 pad list and pinout gives with its bond pad centres. The scan chains
+of 2.0 hold 986 or 987 flip-flops each.
+
 2 Supplies
 ==========
 

@@ -920,5 +920,78 @@ antennas and timing, and places fill again. Its sign-off configuration holds
 the limits of 1.0, a frozen table against the routed 1.0 database and goals on
 the size of the change.
 
+15 Release 2.0
+==============
+
+Release 2.0 is the function of release 1.1 laid out anew on a smaller die, for
+die cost. Its RTL is that of 1.1, the RTL of 1.0 with the patches of
+eco/frame_count/ applied to a copy, synthesized with the unchanged script and
+taken through the whole flow from the floorplan on. Its registers, ID and
+pins are those of 1.1. The outline of 1.x was derived from a cell area that
+later fell by about 19,000 um2 of hold cells, so 1.0 and 1.1 are signed off at
+54.0% and 54.2% utilization, below the specification's 56%.
+
+15.1 Outline
+------------
+
+The core of 2.0 is derived from the cell area of a first route of 2.0 on a
+candidate core near the final one, as section 9.1 derives that of 1.0. The
+aim is 55.7%, below the 56.0% ceiling by the 1% that the routed cell area
+moves between runs on one outline. The core need not be exactly square. Its
+width is a whole number of sites and its height a whole number of rows, which
+moves the utilization in steps of about 0.03 points (one site) and 0.27 points
+(one row). The derivation is listed below.
+
+============  ===================================================  ==================
+Item          Derivation                                           Value
+============  ===================================================  ==================
+Cell area A   routed standard cells on the candidate core of       849,370 um2
+              4,008 sites by 509 rows (56.24%)
+Core area     A / 0.557 + 2,191,289 um2                            3,716,190 um2
+Core          4,016 sites of 0.48 um by 510 rows of 3.78 um,       1,927.68 x
+              the smallest die among the cores at 55.55% to        1,927.80 um
+              55.85%
+Core origin   on the site grid and the 0.42 um track grid          (370.56, 370.44)
+Die side      1,927.80 + 370.44 at least 370.08 from the top       2,669 um
+              edge, in whole microns
+Die area      2,669 um square                                      7,123,561 um2
+============  ===================================================  ==================
+
+The die stays square. Its clearance to the core is 370.56 and 370.44 um at
+the south-west corner, and 370.76 um at the north-east corner, where the
+0.12 um by which the core is higher than wide is taken up. Every clearance is
+at least the 370.08 um of 1.0, which the core ring and the pad ring need. On
+this outline the routed chip holds 849,629 um2 of standard cells, 55.72%
+(run r36). The floorplan check fails a routed 2.0 layout above 56.0% and
+reports it against a floor of 55.5%. A placed layout, at about 51%, and the
+layouts of 1.x are held to the ceiling alone.
+
+15.2 Differences from release 1.x
+---------------------------------
+
+The arrangement of section 9.3 stands on the smaller core. Its sizes on the
+2.0 core are listed below. The pad ring keeps its order, and the pads stand at
+a pitch of 91 um in place of 92 um, and 131 um on the south side in place of
+132 um.
+
+==========  ==========  ==========
+Region      1.x (um)    2.0 (um)
+==========  ==========  ==========
+Core        1,935.36    1,927.68 x
+            square      1,927.80
+Die         2,676       2,669
+Spine       366.40      358.72
+Channels    166.24      162.46
+North band  249.48      249.48
+==========  ==========  ==========
+
+The frame counter's flip-flops are placed and clocked by the flow like every
+other register, where 1.1 put them on the free places of sixteen clock leaves
+of 1.0. The scan chains are stitched with them, 986 or 987 flip-flops each.
+After routing the flow of 2.0 reads the parasitics of sign-off's extraction
+engine with sign-off's capacitance bounds at each corner (run r37 gives the
+correlation behind it). The flow of 1.x is
+unchanged, and its databases equal those of runs r33 and r35.
+
 .. include:: bank_models.rst
 

@@ -20,3 +20,12 @@ export CORE_AREA = 370.56 370.44 2298.24 2298.24
 
 # The routed layout is reported against this floor as well as the ceiling.
 UTILIZATION_FLOOR = 55.5
+
+# ------------------------------------------------------------------------------
+# Timing after routing
+# ------------------------------------------------------------------------------
+
+# The kit's extraction rules hold one nominal model. Sign-off bounds the RC at
+# 1.12 and 0.88 times its capacitance at the slow and fast corners, and the
+# flow's reports after routing read each corner the same way.
+export EXTRACTION_CAP_SCALES = slow 1.12 fast 0.88

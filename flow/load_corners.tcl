@@ -120,11 +120,47 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 }
 
 # Extracted wires reach the timer through a SPEF file, which stays beside the
-# stage's database.
+# stage's database. A hook may extract in place of the stage's own command.
 proc extract_wires {} {
   regsub {\.odb(\.tmp)?$} $::env(OUTPUT_DB) .spef spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  if {[info exists ::env(EXTRACT_WIRES_TCL)]} {
+    source $::env(EXTRACT_WIRES_TCL)
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+  }
+  if {[info exists ::env(EXTRACTION_CAP_SCALES)]} {
+    read_scaled_spef $spef $::env(EXTRACTION_CAP_SCALES)
+  } else {
+    read_spef $spef
+  }
+}
+
+# The rules hold one nominal model. Each corner reads a copy of the SPEF whose
+# capacitance unit carries that corner's factor, as sign-off bounds the RC.
+proc read_scaled_spef {spef scales} {
+  foreach {corner factor} $scales {
+    set in [open $spef]
+    set out [open [file rootname $spef]_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+        incr scaled
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$scaled != 1} {
+      error "$spef holds $scaled capacitance units"
+    }
+  }
+  foreach scene $::timing_scenes {
+    if {![regexp {([a-z]+)$} $scene -> corner] || ![dict exists $scales $corner]} {
+      error "no capacitance factor for scene $scene"
+    }
+    read_spef -corner $scene [file rootname $spef]_$corner.spef
+  }
 }

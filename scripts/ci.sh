@@ -65,7 +65,19 @@ step function    signoff_only function --only lock,design,bench,coverage,mutants
 step eco_function signoff_eco eco_function --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
-# Layout through placement
+# Release 2.0 through placement
+# ------------------------------------------------------------------------------
+
+step compact_flow         make compact-place
+step compact_equivalence  make compact-equivalence
+step compact_early        signoff_config signoff/dolerite_wrp_compact.toml compact_early \
+                            --early build/compact/4_dpl.def
+step compact_floorplan    make compact-check-floorplan-placed
+step compact_pinout       make compact-pinout-placed-check
+step compact_pinout_case  make compact-pinout-placed-check-case
+
+# ------------------------------------------------------------------------------
+# Release 1.0 through placement
 # ------------------------------------------------------------------------------
 
 step flow        make place
