@@ -79,6 +79,12 @@ figures before and after, and what was not checked. The runs are listed below.
                                   removed, none moved
    r35_release_1_1.rst            release 1.1, SIGNOFF PASS on both     sign-off, release   +0.048 ns         0     +0.104 ns       n/a          0      842,649 um2
                                   configurations                                                                                                        (54.2%)
+   r36_compact_outline.rst        2.0 outline from a first route:       detailed routing    +0.498 ns         0     +0.115 ns       412 tracks   0      849,629 um2
+                                  4,016 sites by 510 rows, die 2,669    (flow)              (flow)                  (flow)                              (55.72%)
+                                  um
+   r37_compact_correlation.rst    2.0 flow reads sign-off's             sign-off            +1.565 ns         0     +0.092 ns       n/a          0      849,629 um2
+                                  extraction and RC bounds, gap                                                                                         (55.72%)
+                                  +0.139 to -0.009 ns
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

@@ -16,6 +16,23 @@ dolerite_wrp,setup_slack_ns,1.40095
 dolerite_wrp,synth_cells,31662
 dolerite_wrp,timed_endpoints,81873
 dolerite_wrp,wire_length_um,2.92467e+06
+dolerite_wrp-compact,bench_bist_cycles,20484
+dolerite_wrp-compact,bench_bist_end_ns,2.34895e+06
+dolerite_wrp-compact,bench_bist_start_ns,2.13223e+06
+dolerite_wrp-compact,bench_cycles_per_kpixel,3000
+dolerite_wrp-compact,cell_area_um2,849629
+dolerite_wrp-compact,core_area_um2,3.71618e+06
+dolerite_wrp-compact,die_area_um2,7.12356e+06
+dolerite_wrp-compact,excepted_endpoints,17956
+dolerite_wrp-compact,exceptions,18
+dolerite_wrp-compact,hold_slack_ns,0.091781
+dolerite_wrp-compact,max_delays_ns,10
+dolerite_wrp-compact,period_ns,10
+dolerite_wrp-compact,power_mw,43.344
+dolerite_wrp-compact,setup_slack_ns,1.565
+dolerite_wrp-compact,synth_cells,31809
+dolerite_wrp-compact,timed_endpoints,82092
+dolerite_wrp-compact,wire_length_um,3.02077e+06
 dolerite_wrp-frame_count,bench_bist_cycles,20484
 dolerite_wrp-frame_count,bench_bist_end_ns,2.34895e+06
 dolerite_wrp-frame_count,bench_bist_start_ns,2.13223e+06
