@@ -110,6 +110,29 @@ VSS       0.166% (0.165%)   0.298% (0.294%)
 The pads' own current, the IOVDD and IOVSS rails, the package and bond wire
 resistance and the dynamic drop were not analysed.
 
+2.4 Power and drop of release 2.0
+---------------------------------
+
+The power and static drop of the 2.0 layout, computed in the same way from
+the same simulations, are listed below (run r37). They are estimates, as for
+1.x.
+
+==============  ==================  ==================
+Figure          Video workload      March window
+==============  ==================  ==================
+Total           43.34 mW            100.89 mW
+Clock network   10.58 mW            9.88 mW
+SRAMs           5.12 mW             65.62 mW
+Pad cells       6.84 mW             4.12 mW
+Leakage         0.02 mW             0.02 mW
+VDD drop        0.166%              0.381%
+VSS drop        0.182%              0.326%
+==============  ==================  ==================
+
+The clock network of 2.0 draws 10.58 mW on the workload, against 9.59 mW for
+1.1, on a clock tree that was built anew. The cause of the difference was not
+analysed.
+
 3 Clocks
 ========
 

@@ -85,6 +85,8 @@ figures before and after, and what was not checked. The runs are listed below.
    r37_compact_correlation.rst    2.0 flow reads sign-off's             sign-off            +1.565 ns         0     +0.092 ns       n/a          0      849,629 um2
                                   extraction and RC bounds, gap                                                                                         (55.72%)
                                   +0.139 to -0.009 ns
+   r38_release_2_0.rst            release 2.0, SIGNOFF PASS, 1.0 and    sign-off, release   +1.565 ns         0     +0.092 ns       n/a          0      849,629 um2
+                                  1.1 rebuilt equal to r33 and r35                                                                                      (55.72%)
    =============================  ====================================  ==================  ================  ====  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
