@@ -166,8 +166,9 @@ release:
 
 # Releases 1.0 and 1.1 as run r35 signed them off: the 1.0 layout to GDS, the
 # ECO on it, the sign-off command on both side by side, power and drop in the
-# March, the project's own checks on both layouts, the 1.1 pinout, then the
-# hand-off views of 1.1 with their read-backs.
+# March, the project's own checks on both layouts, the early check and the
+# pinout check of the 1.0 placement, which CI no longer runs, the 1.1 pinout,
+# then the hand-off views of 1.1 with their read-backs.
 signoff-1x: backend eco
 	@echo "sign-off dolerite_wrp (release 1.0) reads $(SIGNOFF_DEF) and its GDS"
 	@echo "sign-off dolerite_wrp-frame_count (release 1.1) reads $(ECO_SIGNOFF_DEF) and its GDS"
@@ -183,6 +184,7 @@ signoff-1x: backend eco
 	signoff run $(ECO_MARCH_CONFIG) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-frame_count || status=1; \
 	$(MAKE) verify || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) early pinout-check pinout-check-case || status=1; \
 	$(MAKE) eco-verify || status=1; \
 	$(MAKE) eco-pinout-check eco-pinout-check-case eco-except-check eco-except-check-case || status=1; \
 	$(MAKE) eco-views || status=1; \

@@ -77,15 +77,11 @@ step compact_pinout       make compact-pinout-placed-check
 step compact_pinout_case  make compact-pinout-placed-check-case
 
 # ------------------------------------------------------------------------------
-# Release 1.0 through placement
+# Fill stage
 # ------------------------------------------------------------------------------
 
-step flow        make place
-step equivalence make equivalence
-step early       signoff_only early --early build/dolerite_wrp/4_dpl.def
-step floorplan   make check-floorplan
-step pinout      make pinout-check
-step pinout_case make pinout-check-case
+# The 1.0 placement and its checks run in make signoff-1x, since with them
+# CI took 19 min 51 s of its 20.
 step fill        make fill_frontend_case
 
 # ------------------------------------------------------------------------------
