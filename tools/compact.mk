@@ -1,6 +1,6 @@
 # ==============================================================================
 # compact.mk
-# Tool commands of release 2.0 on the compact die
+# Tool commands of the releases on the compact die
 # ==============================================================================
 
 # Included from the top Makefile after eco.mk. Release 2.0 is the function of
@@ -8,20 +8,30 @@
 # its own, which is synthesized with the unchanged script and taken through the
 # whole flow in its own folder, with the settings of flow/compact.mk. Nothing
 # in the folder is shared with a build of 1.0 or 1.1.
+#
+# Release 2.1 (tools/fast.mk) runs the same targets with the variables below
+# set on the command line to its own folder, variant and configurations.
 
+COMPACT_RELEASE = 2.0
+COMPACT_VARIANT = compact
 COMPACT_DIR     = build/compact
 COMPACT_SRC     = $(COMPACT_DIR)/src
 COMPACT_STAMPS  = $(COMPACT_DIR)/stamps
 COMPACT_LOG_DIR = $(COMPACT_DIR)/logs
+COMPACT_NAME    = dolerite_wrp-compact
 COMPACT_CONFIG  = signoff/dolerite_wrp_compact.toml
 COMPACT_MARCH   = signoff/dolerite_wrp_compact_bist_power.toml
 
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) LAYOUT_VARIANT=compact \
+# Core clock of the release's design file, empty to keep that of 2.0
+COMPACT_CORE_PERIOD =
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) LAYOUT_VARIANT=$(COMPACT_VARIANT) \
                VERILOG_FILES='$$(sort $$(wildcard $(COMPACT_SRC)/rtl/*.sv))' \
                VIEWS_DIR=$(COMPACT_DIR)/views VERIFY_DIR=$(COMPACT_DIR)/verify
 
-# After routing, the 2.0 flow reads the parasitics of OpenROAD's extraction.
-ifeq ($(LAYOUT_VARIANT),compact)
+# After routing, the flow of 2.0 and 2.1 reads the parasitics of OpenROAD's
+# extraction.
+ifneq ($(filter compact fast,$(LAYOUT_VARIANT)),)
 export EXTRACT_WIRES_TCL = $(CURDIR)/tools/hooks/extract_wires.tcl
 EXTRACT_WIRES_HOOKS = tools/hooks/extract_wires.tcl tools/hooks/extract_rules.tcl
 endif
@@ -35,16 +45,17 @@ ifneq ($(BUILD_DIR),$(COMPACT_DIR))
 .PHONY: compact-verify compact-march compact-views compact-views-check compact-views-check-case
 .PHONY: compact-pinout compact-pinout-check compact-pinout-check-case
 .PHONY: compact-pinout-placed-check compact-pinout-placed-check-case compact-reports compact-correlation
+.PHONY: compact-signoff compact-release
 
 # ------------------------------------------------------------------------------
 # Patched sources
 # ------------------------------------------------------------------------------
 
 $(COMPACT_STAMPS)/src: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),ECO_NAME)
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),ECO_NAME $(if $(COMPACT_CORE_PERIOD),COMPACT_CORE_PERIOD))
 
 $(COMPACT_DIR)/design.json: $(COMPACT_STAMPS)/src
-	$(call patched_copy,$(COMPACT_SRC),$@)
+	$(call patched_copy,$(COMPACT_SRC),$@,$(COMPACT_CORE_PERIOD))
 
 compact-src: $(COMPACT_DIR)/design.json
 
@@ -64,7 +75,7 @@ compact-equivalence: compact-place
 
 compact-early: compact-place
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --early $(COMPACT_DIR)/4_dpl.def \
-	  --out build/signoff/early-compact
+	  --out build/signoff/early-$(COMPACT_VARIANT)
 
 # Flow timing and congestion of the routed chip, for the records, and the
 # flow's timing beside that of the last sign-off run
@@ -72,7 +83,7 @@ compact-reports: compact-backend
 	@$(COMPACT_MAKE) spi_report
 
 compact-correlation: compact-backend
-	@$(COMPACT_MAKE) correlation SIGNOFF_TIMING_DIR=build/signoff/dolerite_wrp-compact/timing
+	@$(COMPACT_MAKE) correlation SIGNOFF_TIMING_DIR=build/signoff/$(COMPACT_NAME)/timing
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -111,7 +122,7 @@ compact-verify: compact-backend compact-check-floorplan compact-check-floorplan-
 
 # Power and static drop over the March window of the BIST run
 compact-march: compact-backend
-	signoff run $(COMPACT_MARCH) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-compact
+	signoff run $(COMPACT_MARCH) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-$(COMPACT_VARIANT)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -183,6 +194,37 @@ compact-pinout-placed-check: compact-place
 compact-pinout-placed-check-case: compact-place
 	$(call compact_pinout_write,$(COMPACT_DIR)/4_dpl.def,$(COMPACT_DIR)/4_scan_chains.txt,$(COMPACT_PINOUT_DIR)/placed.rst)
 	$(call compact_pinout_case,$(COMPACT_PINOUT_DIR)/placed.rst)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off of the release from a clean checkout: its layout to GDS,
+# the sign-off command, and beside it power and drop in the March, the
+# project's own checks, the pinout check, then the hand-off views with their
+# read-backs. Every part runs even when an earlier one fails, and the target
+# fails if any did.
+COMPACT_SIGNOFF_LOG = build/signoff_$(COMPACT_NAME).log
+
+compact-signoff: compact-backend
+	@echo "sign-off $(COMPACT_NAME) (release $(COMPACT_RELEASE)) reads $(COMPACT_DIR)/6_final.def and its GDS"
+	@status=0; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT_NAME) \
+	  > $(COMPACT_SIGNOFF_LOG) 2>&1 & release=$$!; \
+	$(MAKE) compact-march || status=1; \
+	$(MAKE) compact-verify || status=1; \
+	$(MAKE) compact-pinout-check compact-pinout-check-case || status=1; \
+	$(MAKE) compact-views || status=1; \
+	$(MAKE) compact-views-check || status=1; \
+	$(MAKE) compact-views-check-case || status=1; \
+	wait $$release || status=1; \
+	tail -3 $(COMPACT_SIGNOFF_LOG); \
+	exit $$status
+
+# Release bars, once the sign-off has passed with an empty pending list
+compact-release:
+	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$(COMPACT_NAME)
 
 endif
 

@@ -44,19 +44,27 @@ $(ECO_STAMPS)/src: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
 # The copy holds the RTL, the benches, the tests and the check scripts, each patch applied in
 # name order. Its design file names the copy, so that sign-off reads the
 # patched RTL and bench. Release 2.0 makes a copy of its own by the same recipe.
-# patched_copy(copy folder, design file)
+# The copy is made only when the stamp of its inputs changes, and then beside
+# the old one, which it replaces by two renames, so that a run that reads the
+# old copy meanwhile finds every file. A period as third argument sets the core
+# clock of the design file.
+# patched_copy(copy folder, design file[, core period])
 define patched_copy
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/$(ECO_NAME)"; exit 1; }
-	@rm -rf $(1) && mkdir -p $(1)
-	@cp -r rtl tb tests scripts design.json $(1)/
+	@rm -rf $(1).new $(1).old && mkdir -p $(1).new
+	@cp -r rtl tb tests scripts design.json $(1).new/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
-	  patch -s -p1 -d $(1) --no-backup-if-mismatch < $$patch \
+	  patch -s -p1 -d $(1).new --no-backup-if-mismatch < $$patch \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@if find $(1) -name "*.rej" -o -name "*.orig" | grep .; then echo "eco: rejected hunks"; exit 1; fi
-	@sed -e 's#"\(rtl\|tb\)/#"$(1)/\1/#' $(1)/design.json > $(2).tmp
+	@if find $(1).new -name "*.rej" -o -name "*.orig" | grep .; then echo "eco: rejected hunks"; exit 1; fi
+	@sed -e 's#"\(rtl\|tb\)/#"$(1)/\1/#' $(1).new/design.json > $(2).tmp
 	@if grep -E '"(rtl|tb)/' $(2).tmp; then echo "eco: design file still names the 1.0 sources"; exit 1; fi
+	$(if $(3),@python3 scripts/design_period.py $(2).tmp CORE_CLK $(3))
+	@if [ -d $(1) ]; then mv $(1) $(1).old; fi
+	@mv $(1).new $(1)
+	@rm -rf $(1).old
 	@mv $(2).tmp $(2)
 endef
 

@@ -120,8 +120,10 @@ SRAM_MODELS = $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_
               $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 KIT_MODELS  = $(CELL_MODELS) $(SRAM_MODELS)
 
+# The 2.1 build runs the netlist benches at its own core period.
 SIM = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) \
-      --timescale 1ns/1ps -nospecify -DFUNCTIONAL +incdir+tests/common --seed 1
+      --timescale 1ns/1ps -nospecify -DFUNCTIONAL +incdir+tests/common --seed 1 \
+      $(if $(CORE_PERIOD),-DCORE_PERIOD_NS=$(CORE_PERIOD))
 
 # run_sim(name, top, files): the run passes on exit 0 with its PASS line
 define run_sim
@@ -224,19 +226,19 @@ bist-netlist: bist-netlist-rtl bist-netlist-synth bist-netlist-final bist-netlis
 
 bist-netlist-rtl:
 	$(call run_sim,bist_rtl,bist_netlist_tb,$(BIST_BENCH) $(VERILOG_FILES) $(KIT_MODELS))
-	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_rtl/sim.log
+	@grep -E "^(CORE_CLK|bank|mesh|BIST)" $(VERIFY_DIR)/bist_rtl/sim.log
 
 bist-netlist-synth:
 	$(call need_file,$(SYNTH_NETLIST),synth)
 	$(call run_sim,bist_synth,bist_netlist_tb,$(BIST_BENCH) $(SYNTH_NETLIST) $(KIT_MODELS))
-	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_synth/sim.log
+	@grep -E "^(CORE_CLK|bank|mesh|BIST)" $(VERIFY_DIR)/bist_synth/sim.log
 
 # The routed netlist, else the placed one, or the one given as BIST_NETLIST
 bist-netlist-final:
 	$(call need_file,$(BIST_NETLIST),place)
 	@echo "BIST on $(BIST_NETLIST)"
 	$(call run_sim,bist_final,bist_netlist_tb,$(BIST_BENCH) $(BIST_NETLIST) $(KIT_MODELS))
-	@grep -E "^(bank|mesh|BIST)" $(VERIFY_DIR)/bist_final/sim.log
+	@grep -E "^(CORE_CLK|bank|mesh|BIST)" $(VERIFY_DIR)/bist_final/sim.log
 
 # One run per macro with one of its read data bits stuck
 BIST_STUCK_MACROS = 0 1 2 3 4 5 6 7 8
