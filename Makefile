@@ -25,18 +25,24 @@ include tools/views.mk
 include flow/eco.mk
 include tools/eco.mk
 
-# Release 2.0 on the compact die: its settings, read only by its own build,
-# then its targets
-ifeq ($(LAYOUT_VARIANT),compact)
+# Releases 2.0 and 2.1 on the compact die: the die settings, read only by their
+# builds, the settings of 2.1 alone, then the targets
+ifneq ($(filter compact fast,$(LAYOUT_VARIANT)),)
 include flow/compact.mk
 endif
+ifeq ($(LAYOUT_VARIANT),fast)
+include flow/fast.mk
+else ifdef CORE_PERIOD
+$(error CORE_PERIOD is a setting of the 2.1 build, and is set outside it)
+endif
 include tools/compact.mk
+include tools/fast.mk
 
-# Sign-off configurations and the databases that they read: release 2.0 is the
-# chip laid out anew on the compact die, release 1.0 the routed chip of the
+# Sign-off configurations and the databases that they read: release 2.1 is the
+# die of 2.0 closed at 120 MHz and release 2.0 the chip laid out anew on the
+# compact die (both in tools/compact.mk), release 1.0 the routed chip of the
 # first die, and release 1.1 the frame_count ECO on it. The timing ECO round of
 # 1.0 (make eco_gds) is read by no check or view, so sign-off leaves it out.
-COMPACT_SIGNOFF_DEF = $(COMPACT_DIR)/6_final.def
 SIGNOFF_CONFIG      = signoff/dolerite_wrp.toml
 SIGNOFF_DEF         = $(BUILD_DIR)/6_final.def
 ECO_SIGNOFF_CONFIG  = signoff/dolerite_wrp_frame_count.toml
@@ -51,8 +57,9 @@ ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 # Layouts of releases 1.0 and 1.1 as runs r33 and r35 made them
 RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 
-.PHONY: place model ci lock early bench-signoff signoff release signoff-1x release-1x check-floorplan
-.PHONY: compare-1x compare-1x-case
+.PHONY: place model ci lock early bench-signoff signoff release signoff-2-0 release-2-0 signoff-1x release-1x
+.PHONY: check-floorplan
+.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-releases
 .PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
@@ -139,30 +146,23 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off of release 2.0 from a clean checkout: its layout to GDS,
-# the sign-off command, and beside it power and drop in the March, the
-# project's own checks, the pinout check, then the hand-off views with their
-# read-backs. Every part runs even when an earlier one fails, and the target
-# fails if any did.
-signoff: compact-backend
-	@echo "sign-off dolerite_wrp-compact (release 2.0) reads $(COMPACT_SIGNOFF_DEF) and its GDS"
+# The whole sign-off of release 2.1 from a clean checkout (compact-signoff in
+# tools/compact.mk, with the folder and configurations of 2.1), and its release
+# bars once that has passed with an empty pending list
+signoff: fast-signoff
+
+release: fast-release
+
+# Release 2.0 as run r38 signed it off, after the checks of its placement that
+# CI ran until 2.1 took its place
+signoff-2-0:
 	@status=0; \
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dolerite_wrp-compact \
-	  > build/signoff_dolerite_wrp-compact.log 2>&1 & release_2_0=$$!; \
-	$(MAKE) compact-march || status=1; \
-	$(MAKE) compact-verify || status=1; \
-	$(MAKE) compact-pinout-check compact-pinout-check-case || status=1; \
-	$(MAKE) compact-views || status=1; \
-	$(MAKE) compact-views-check || status=1; \
-	$(MAKE) compact-views-check-case || status=1; \
-	wait $$release_2_0 || status=1; \
-	tail -3 build/signoff_dolerite_wrp-compact.log; \
+	$(MAKE) compact-early compact-check-floorplan-placed compact-pinout-placed-check \
+	  compact-pinout-placed-check-case || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
-# Release bars of 2.0, once make signoff has passed with an empty pending list
-release:
-	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-dolerite_wrp-compact
+release-2-0: compact-release
 
 # Releases 1.0 and 1.1 as run r35 signed them off: the 1.0 layout to GDS, the
 # ECO on it, the sign-off command on both side by side, power and drop in the
@@ -227,6 +227,38 @@ compare-1x-case: $(BUILD_DIR)/6_sealring.gds
 	@! python3 scripts/layout_digest.py case=build/digest_case_shape.gds | diff -q build/digest_case.txt - > /dev/null \
 	  || { echo "compare-1x-case: a moved shape kept the digest"; exit 1; }
 	@echo "compare-1x-case: moved dates keep the digest, a moved shape changes it"
+
+# The DEF and GDS of 2.0, rebuilt from this checkout, against the digests of
+# its tag rebuilt in an empty folder (run r39)
+RELEASE_2_0_DIGESTS = runs/release_2_0_digests.txt
+
+compare-2-0: compact-backend
+	@python3 scripts/layout_digest.py 2.0_def=$(COMPACT_DIR)/6_final.def 2.0_gds=$(COMPACT_DIR)/6_final.gds \
+	  > build/release_2_0_digests.txt
+	@grep -v "^#" $(RELEASE_2_0_DIGESTS) | diff - build/release_2_0_digests.txt \
+	  || { echo "compare-2-0: the rebuilt layout differs from run r39"; exit 1; }
+	@echo "compare-2-0: DEF and GDS of 2.0 equal those of run r39"
+
+# The 2.0 seal ring with its dates moved keeps its digest and with a shape
+# moved does not, and the 2.0 DEF with one component moved changes its digest.
+compare-2-0-case: compact-backend
+	@python3 $(LAYOUT_DIGEST_CASE) dates $(COMPACT_DIR)/6_sealring.gds build/digest_case_2_0_dates.gds
+	@python3 $(LAYOUT_DIGEST_CASE) shape $(COMPACT_DIR)/6_sealring.gds build/digest_case_2_0_shape.gds
+	@python3 $(LAYOUT_DIGEST_CASE) def $(COMPACT_DIR)/6_final.def build/digest_case_2_0.def
+	@python3 scripts/layout_digest.py case=$(COMPACT_DIR)/6_sealring.gds > build/digest_case_2_0.txt
+	@python3 scripts/layout_digest.py case=build/digest_case_2_0_dates.gds | diff -q build/digest_case_2_0.txt - > /dev/null \
+	  || { echo "compare-2-0-case: moved dates changed the digest"; exit 1; }
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_0_shape.gds | diff -q build/digest_case_2_0.txt - > /dev/null \
+	  || { echo "compare-2-0-case: a moved shape kept the digest"; exit 1; }
+	@python3 scripts/layout_digest.py case=$(COMPACT_DIR)/6_final.def > build/digest_case_2_0_def.txt
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_0.def | diff -q build/digest_case_2_0_def.txt - > /dev/null \
+	  || { echo "compare-2-0-case: a moved component kept the DEF digest"; exit 1; }
+	@rm -f build/digest_case_2_0.def
+	@echo "compare-2-0-case: moved dates keep the digest, a moved shape or component changes it"
+
+# Every earlier release against its recorded layout, after a change to a
+# shared file
+compare-releases: compare-1x compare-2-0
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early

@@ -7,7 +7,13 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period 10.0
+# CORE_PERIOD sets the core clock of a faster grade. Releases 1.0 to 2.0 leave
+# it unset and run at 10 ns.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 10.0
+}
 set pclk_period 30.3
 set sck_period  100.0
 

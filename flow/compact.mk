@@ -1,10 +1,11 @@
 # ==============================================================================
 # compact.mk
-# Layout settings of release 2.0 on the compact die
+# Die and extraction settings of releases 2.0 and 2.1
 # ==============================================================================
 
-# Read only by the build of release 2.0 (LAYOUT_VARIANT = compact), after the
-# settings of release 1.x, which stay as they are.
+# Read only by the builds of release 2.0 (LAYOUT_VARIANT = compact) and 2.1
+# (fast), after the settings of release 1.x, which stay as they are. Release
+# 2.1 keeps the die of 2.0 and adds flow/fast.mk.
 
 # ------------------------------------------------------------------------------
 # Floorplan

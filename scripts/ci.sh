@@ -40,9 +40,10 @@ signoff_only() {
   signoff_config signoff/dolerite_wrp.toml "$@"
 }
 
-# The same on the patched copy of the frame_count ECO (release 1.1)
-signoff_eco() {
-  make eco-src && signoff_config signoff/dolerite_wrp_frame_count.toml "$@"
+# The same on the patched copy of release 2.1, whose design file sets the
+# core clock to 8.333 ns
+signoff_fast() {
+  make fast-src && signoff_config signoff/dolerite_wrp_fast.toml "$@"
 }
 
 signoff_config() {
@@ -62,19 +63,21 @@ signoff_config() {
 
 step lock        signoff lock
 step function    signoff_only function --only lock,design,bench,coverage,mutants
-step eco_function signoff_eco eco_function --only lock,design,bench,coverage,mutants
+step fast_function signoff_fast fast_function --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
-# Release 2.0 through placement
+# Release 2.1 through placement
 # ------------------------------------------------------------------------------
 
-step compact_flow         make compact-place
-step compact_equivalence  make compact-equivalence
-step compact_early        signoff_config signoff/dolerite_wrp_compact.toml compact_early \
-                            --early build/compact/4_dpl.def
-step compact_floorplan    make compact-check-floorplan-placed
-step compact_pinout       make compact-pinout-placed-check
-step compact_pinout_case  make compact-pinout-placed-check-case
+# The placement checks of 2.0 run in make signoff-2-0, and its layout is held
+# by make compare-2-0.
+step fast_flow         make fast-place
+step fast_equivalence  make fast-equivalence
+step fast_early        signoff_config signoff/dolerite_wrp_fast.toml fast_early \
+                         --early build/fast/4_dpl.def
+step fast_floorplan    make fast-check-floorplan-placed
+step fast_pinout       make fast-pinout-placed-check
+step fast_pinout_case  make fast-pinout-placed-check-case
 
 # ------------------------------------------------------------------------------
 # Fill stage

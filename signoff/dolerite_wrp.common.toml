@@ -33,22 +33,6 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml",
-           "signoff/dolerite_wrp_frame_count.except.toml"]
+           "signoff/dolerite_wrp.modes.toml", "signoff/dolerite_wrp_frame_count.except.toml"]
 name    = "dolerite_wrp-frame_count"
 design  = "build/eco/frame_count/design.json"
 

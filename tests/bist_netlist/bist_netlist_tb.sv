@@ -5,9 +5,14 @@
 
 `timescale 1ns / 1ps
 
+// Core period of the grade under test
+`ifndef CORE_PERIOD_NS
+`define CORE_PERIOD_NS 10.0
+`endif
+
 module bist_netlist_tb;
 
-  localparam real CORE_HALF_NS   = 5.0;
+  localparam real CORE_HALF_NS   = `CORE_PERIOD_NS / 2.0;
   localparam real PCLK_HALF_NS   = 15.15;
   localparam int  BIST_MIN       = 20480;
   localparam int  BIST_LIMIT     = 25000;
@@ -147,6 +152,7 @@ module bist_netlist_tb;
       end
       expected_bits[stuck_macro] = 1'b1;
     end
+    $display("CORE_CLK period %0.3f ns", 2.0 * CORE_HALF_NS);
     rst_n    = 1'b0;
     sck      = 1'b0;
     spi_cs_n = 1'b1;

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # damage.py
-# Copy of a GDS with its dates or one shape changed
+# Copy of a GDS or DEF with its dates, a shape or a component changed
 # ==============================================================================
 
-"""damage.py dates|shape INPUT OUTPUT
+"""damage.py dates|shape|def INPUT OUTPUT
 
 dates: every library and structure date moved one year on, which the digest
 must ignore. shape: the first coordinate of the last XY record moved by one
-database unit, which the digest must see.
+database unit, which the digest must see. def: the first placed component of
+a DEF moved by one database unit in x, which the digest must see.
 """
 
+import re
 import sys
 
 BGNLIB = 0x0102
@@ -19,6 +21,17 @@ XY = 0x1003
 
 kind, source, target = sys.argv[1:4]
 data = bytearray(open(source, "rb").read())
+
+if kind == "def":
+    text = data.decode()
+    components = text.find("\nCOMPONENTS ")
+    placed = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) ").search(text, max(components, 0))
+    if components < 0 or placed is None:
+        sys.exit("damage.py: no placed component")
+    moved = f"+ {placed.group(1)} ( {int(placed.group(2)) + 1} "
+    open(target, "w").write(text[:placed.start()] + moved + text[placed.end():])
+    sys.exit(0)
+
 offset = 0
 last_xy = None
 dates = 0
