@@ -11,6 +11,13 @@
 
 FAST_DIR = build/fast
 
+# After detailed routing, 2.1 repairs on OpenROAD's extraction with sign-off's
+# capacitance bounds, in rounds of its own, in place of the router's command.
+ifeq ($(LAYOUT_VARIANT),fast)
+export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route_extracted.tcl
+ROUTE_HOOKS = tools/hooks/post_route_extracted.tcl
+endif
+
 FAST_OVERRIDES = COMPACT_RELEASE=2.1 COMPACT_VARIANT=fast COMPACT_DIR=$(FAST_DIR) \
                  COMPACT_NAME=dolerite_wrp-fast COMPACT_CONFIG=signoff/dolerite_wrp_fast.toml \
                  COMPACT_MARCH=signoff/dolerite_wrp_fast_bist_power.toml COMPACT_CORE_PERIOD=8.333

@@ -20,7 +20,7 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # Repair on extracted wires after detailed routing uses the router's own command.
 export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route.tcl
 
-.PHONY: cts groute route finish gds eco eco_gds final_picture backend hold_cells spi_report fill_frontend_case
+.PHONY: cts groute route finish gds eco eco_gds final_picture backend hold_cells clock_groups spi_report fill_frontend_case
 
 cts:    $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
@@ -39,15 +39,23 @@ backend: gds final_picture
 CORNER_VARS = $(VIEW_VARS) CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               TIMING_MODES
 CTS_VARS    = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_TRUNK_BUFFER CTS_BUF_LIST \
-              CTS_EXTRA_ARGS SCAN_CHAINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+              CTS_EXTRA_ARGS SCAN_CHAINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(LEAD_VARS)
 GROUTE_VARS = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH ROUTING_LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN \
               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GROUTE_EXTRA_ARGS
-DROUTE_VARS = $(CORNER_VARS) DETAILED_ROUTE_ARGS POST_DETAILED_ROUTE_TCL $(EXTRACTION_VARS)
+DROUTE_VARS = $(CORNER_VARS) DETAILED_ROUTE_ARGS POST_DETAILED_ROUTE_TCL $(EXTRACTION_VARS) $(POST_ROUTE_VARS)
 FINAL_VARS  = $(CORNER_VARS) FILL_CELLS IO_BONDPAD_NAME $(EXTRACTION_VARS)
 
 # Settings of the extraction after routing, which only some builds set. A
 # stage reads the hooks that they name.
 EXTRACTION_VARS = $(if $(EXTRACT_WIRES_TCL),EXTRACT_WIRES_TCL) $(if $(EXTRACTION_CAP_SCALES),EXTRACTION_CAP_SCALES)
+
+# The early SRAM clock and the post-route rounds on extracted wires, which
+# only the 2.1 build sets, with the files that they read
+LEAD_VARS       = $(if $(SRAM_READ_SLACK_TARGET),SRAM_READ_SLACK_TARGET SRAM_CLOCK_LEAD_MAX SRAM_CLOCK_BUFFER \
+                    SRAM_CLOCK_TRIM_BUFFERS)
+LEAD_SCRIPTS    = $(if $(SRAM_READ_SLACK_TARGET),$(FLOW_DIR)/sram_clock_lead.tcl)
+POST_ROUTE_VARS = $(if $(POST_ROUTE_ROUNDS),POST_ROUTE_ROUNDS POST_ROUTE_SETUP_MARGIN POST_ROUTE_HOLD_MARGIN \
+                    SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH REPAIR_DESIGN_ARGS)
 GDS_VARS    = KLAYOUT_TECH_FILE GDS_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
 ECO_VARS    = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS DETAILED_ROUTE_ARGS \
               ECO_SPEF_DIR
@@ -55,14 +63,14 @@ ECO_VARS    = $(CORNER_VARS) REPAIR_DESIGN_ARGS SLEW_MARGIN CAP_MARGIN MAX_WIRE_
 FINISH_COMMON = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report_stage.tcl \
                 $(SDC_FILE) $(wildcard constraints/*.sdc)
 
-$(STAMP_DIR)/cts: $(BUILD_DIR)/4_dpl.odb $(FINISH_COMMON) $(FLOW_DIR)/5_cts.tcl FORCE
+$(STAMP_DIR)/cts: $(BUILD_DIR)/4_dpl.odb $(FINISH_COMMON) $(FLOW_DIR)/5_cts.tcl $(LEAD_SCRIPTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(CTS_VARS))
 
 $(STAMP_DIR)/groute: $(BUILD_DIR)/5_cts.odb $(FINISH_COMMON) $(FLOW_DIR)/6_groute.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(GROUTE_VARS))
 
 $(STAMP_DIR)/route: $(BUILD_DIR)/6_groute.odb $(FINISH_COMMON) $(FLOW_DIR)/6_route.tcl \
-  tools/hooks/post_route.tcl $(EXTRACT_WIRES_HOOKS) FORCE
+  tools/hooks/post_route.tcl $(ROUTE_HOOKS) $(EXTRACT_WIRES_HOOKS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(DROUTE_VARS))
 
 $(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb $(FINISH_COMMON) $(FLOW_DIR)/7_finish.tcl $(EXTRACT_WIRES_HOOKS) FORCE
@@ -181,6 +189,18 @@ $(REPORTS_DIR)/6_final_hold_cells.rpt: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON)
 	$(LAYOUT_TOOL) $(FLOW_DIR)/report_hold_cells.tcl > $(LOG_DIR)/report_hold_cells.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/report_hold_cells.log; exit 1; }
 	@grep -E "^(hold cells|class|cells|example)" $(LOG_DIR)/report_hold_cells.log | tee $@
+
+# Clock insertion delay and skew of the SRAM clock pins and of each clock's
+# registers, as separate groups
+clock_groups: $(REPORTS_DIR)/6_final_clock_groups.rpt
+
+$(REPORTS_DIR)/6_final_clock_groups.rpt: $(BUILD_DIR)/6_final.odb $(FINISH_COMMON) $(FLOW_DIR)/report_clock_groups.tcl
+	@echo "report_clock_groups: $(LAYOUT_TOOL) flow/report_clock_groups.tcl, log in $(LOG_DIR)/report_clock_groups.log"
+	@CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(BUILD_DIR))/6_final.odb CLOCK_GROUPS_REPORT=$(abspath $@).tmp \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_clock_groups.tcl > $(LOG_DIR)/report_clock_groups.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/report_clock_groups.log; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
 
 # SCK insertion delay and SPI port slack of the routed chip
 spi_report: $(REPORTS_DIR)/6_final_spi.rpt
