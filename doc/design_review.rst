@@ -167,7 +167,7 @@ The review of the changed text also noted older statements outside the
 change: section 10 of the interface document gives lines 0 and 1 for the
 bank clear after an abort where section 4.4 gives line 0, and it does not
 state whether a VIN_VSYNC that is already high when the PCLK_IN side is
-released starts a frame. They are listed in section 4.
+released starts a frame. They are listed in section 6.
 
 4 Compact die
 =============
@@ -205,12 +205,48 @@ R37  A first draft let the die follow a            serious   the die stays squar
      the requirements                                        core ring clearance
 ===  ============================================  ========  ==================================  =========================
 
-5 Open items
+5 Second speed grade
+====================
+
+The plan of release 2.1 (the die of 2.0 closed with CORE_CLK at 120 MHz) was
+reviewed in the same way before work on it began. The findings are listed
+below.
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R38  The sign-off modes sit in the shared common   serious   the released modes move to a file   2.1 timing at 8.333 ns
+     file, and included files add up, so 2.1                 of their own, 2.1 has its own       in func and bist, the
+     cannot set a period in its modes. Synthesis,            modes with CORE_PERIOD = 8.333,     func SDC view, a case
+     flow, early check and views would fall back             which reaches synthesis, flow,      without the variable
+     to 10 ns while the bench runs at 8.333 ns               early check and views from 2.1's    failing the goal, 2.0
+                                                             settings alone                      still at 10 ns
+R39  2.0 has no recorded digest, and a shared      serious   2.0 rebuilt at its tag with its     compare-releases after
+     layout variant either leaks 2.1 settings                digests committed (run r39), the    each shared change, the
+     into 2.0 or drops the extraction fix of run             2.0 die and extraction settings     2.1 correlation table
+     r37                                                     read by both builds, 2.1's own
+                                                             under its own variant
+R40  Every family under 1.667 ns at 10 ns fails    serious   2.0 timed at 8.333 ns in sign-off   run r39, the 2.1
+     at 8.333 ns, the compare-and-add cannot take            first, failing endpoints listed     sign-off
+     a stage, and a placed report with ideal                 by family, RTL decided only from a
+     clocks would call for RTL changes                       routed layout, early SRAM clock
+                                                             planned from the start
+R41  56.0% leaves 4,311 um2 over 2.0's cells and   medium    2.0's synthesis tried first, area   area by stage beside
+     the flow has no area recovery                           by stage against 2.0, recovery in   2.0's, the floorplan
+                                                             a 2.1-only step if needed           check of the routed 2.1
+R42  A third placement and a bench at 8.333 ns     medium    2.1's placement and checks take     CI on a clean clone
+     would take CI past 20 minutes                           the place of 2.0's, the patched
+                                                             bench runs once, at 8.333 ns
+===  ============================================  ========  ==================================  =========================
+
+6 Open items
 ============
 
 R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19
 were found on the built design of 1.0 and fixed in its RTL, and that chip was
-laid out again and signed off (runs r30 and r33). The items below are open.
+laid out again and signed off (runs r30 and r33). R38 to R42 are fixed in the
+files of release 2.1, and are covered as the runs of 2.1 name them in the
+README. The items below are open.
 
 * R31 is covered only loosely. The SPI capture hides most of the count's
   latency at the pins, so the bench passes a copy of the RTL with three extra

@@ -402,6 +402,16 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 
 # ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+
+# Only a build that sets a read slack target runs the SRAMs' clocks early.
+if {[info exists ::env(SRAM_READ_SLACK_TARGET)]} {
+  source $::env(FLOW_DIR)/sram_clock_lead.tcl
+  report_stage 5_cts_lead
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 

@@ -38,8 +38,9 @@ proc report_stage {stage} {
 }
 
 # The SRAM clock pins may run ahead of the bank registers. The lead of each
-# macro is the mean clock skew of its read paths into their registers, in the
-# given scene (positive when the macro's clock comes first).
+# macro is the mean late arrival at the clock pins of the registers that its
+# read paths end at, less the late arrival at its A_CLK, so it is positive when
+# the macro's clock comes first. The read paths are those of the given scene.
 proc sram_clock_lead {scene} {
   set lines {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -51,9 +52,10 @@ proc sram_clock_lead {scene} {
       -group_path_count 64 -endpoint_path_count 1]
     set total 0.0
     foreach end $ends {
-      set total [expr {$total + [$end clk_skew]}]
+      set register_clock [get_pins -of_objects [get_cells -of_objects [$end pin]] -filter "name == CLK"]
+      set total [expr {$total + [get_property $register_clock arrival_max_rise]}]
     }
-    set lead [expr {[llength $ends] ? 1e9 * $total / [llength $ends] : 0.0}]
+    set lead [expr {[llength $ends] ? $total / [llength $ends] - [get_property $clock_pin arrival_max_rise] : 0.0}]
     set worst [expr {[llength $ends] ? 1e9 * [[lindex $ends 0] slack] : 0.0}]
     lappend lines [format "%-10s sram lead %6.3f ns over %2d read paths, worst read slack %6.3f ns  %s" \
       $scene $lead [llength $ends] $worst [get_full_name [get_cells [$inst getName]]]]
