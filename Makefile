@@ -58,7 +58,7 @@ ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 
 .PHONY: place model ci lock early bench-signoff signoff release signoff-2-0 release-2-0 signoff-1x release-1x
-.PHONY: check-floorplan
+.PHONY: check-floorplan fast-period-case
 .PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-releases
 .PHONY: pinout pinout-check pinout-check-case
 
@@ -147,11 +147,25 @@ bench-signoff:
 	  --out build/signoff/bench
 
 # The whole sign-off of release 2.1 from a clean checkout (compact-signoff in
-# tools/compact.mk, with the folder and configurations of 2.1), and its release
-# bars once that has passed with an empty pending list
-signoff: fast-signoff
+# tools/compact.mk, with the folder and configurations of 2.1) and the case of
+# its period goal, then its release bars once that has passed with an empty
+# pending list
+signoff:
+	@status=0; \
+	$(MAKE) fast-signoff || status=1; \
+	$(MAKE) fast-period-case || status=1; \
+	exit $$status
 
 release: fast-release
+
+# The 2.1 layout timed with the released modes, which leave CORE_PERIOD unset,
+# must fail the period goal of 2.1 at 10 ns.
+FAST_PERIOD_CASE = tests/cases/signoff/fast_without_period.toml
+
+fast-period-case: fast-backend
+	@signoff run $(FAST_PERIOD_CASE) -j $(SIGNOFF_JOBS) --only timing,goals --out build/signoff/fast-period-case \
+	  > build/fast_period_case.log 2>&1 && { echo "fast-period-case: the run passed"; exit 1; } || true
+	@python3 scripts/goal_failed.py build/signoff/fast-period-case/report.json period_ns 10
 
 # Release 2.0 as run r38 signed it off, after the checks of its placement that
 # CI ran until 2.1 took its place

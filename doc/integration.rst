@@ -37,6 +37,19 @@ die needs its own bond program. The pad order and leads are the same,
 as the 2.0 pad list and pinout gives with its bond pad centres. The scan chains
 of 2.0 hold 986 or 987 flip-flops each.
 
+Release 2.1 is the die of 2.0 closed for CORE_CLK at 120 MHz (a period of
+8.333 ns) in the functional and BIST modes. Only the layout inside the core is
+new. Pins, pads, die, bond pads, package, pinout, registers and ID
+(0x5752_0101) are those of 2.0, so a board made for 2.0 takes 2.1 unchanged,
+and software cannot tell them apart. One die serves two speed grades, 100 MHz
+and 120 MHz, which test screening sorts and the package marking tells apart.
+A die of the 120 MHz grade also meets every target at 100 MHz. Every setup
+check gains 1.667 ns at 10 ns, the crossing, RST_N and FAULT_N bounds and the
+SCAN_EN budget follow the core period and so grow with it, and no hold check
+depends on the period. PCLK_IN, SCK and the 20 MHz scan shift are the same in
+both grades. The throughput of at most 3,000 core cycles per 1,000 pixels is
+40 Mpixel/s at 120 MHz.
+
 2 Supplies
 ==========
 
