@@ -993,5 +993,64 @@ engine with sign-off's capacitance bounds at each corner (run r37 gives the
 correlation behind it). The flow of 1.x is
 unchanged, and its databases equal those of runs r33 and r35.
 
+16 Release 2.1
+==============
+
+Release 2.1 is the die of release 2.0 closed anew with CORE_CLK at 120 MHz (a
+period of 8.333 ns) in the functional and BIST modes, so that one die serves
+a 100 MHz grade and a 120 MHz grade. Its RTL, registers, ID, pins, pad ring,
+core outline, die and pinout are those of 2.0, and only the layout inside the
+core is new. The 2.1 build takes the sources and settings of 2.0 and adds its
+own, so the 2.0 layout rebuilds as released.
+
+16.1 Period
+-----------
+
+The period is set by the SRAM read path. The budget at the slow corner is
+listed below for one clock period T, with the SRAM clock L ahead of the DOUT
+registers.
+
+=======================  ===================================  ============
+Item                     Value                                At 8.333 ns
+=======================  ===================================  ============
+Clock to DOUT            7.35 ns, 7.72 ns with late derate    7.72 ns
+Setup uncertainty        0.3 ns                               0.3 ns
+Scan flop setup          about 0.33 ns                        0.33 ns
+Left for wire and skew   T - 0.3 - 7.72 - 0.33 + L            -0.02 + L
+=======================  ===================================  ============
+
+Without a lead nothing is left at 8.333 ns. With the lead of section 11, up
+to 0.5 ns, the path keeps a few tenths of a nanosecond for its wire. A period
+of 8.0 ns would leave no margin even with the full lead, and would need a new
+stage in the read path and in the accumulator loop, which the requirements
+keep at five cycles.
+
+16.2 SRAM clock schedule
+------------------------
+
+The lead of a macro is the mean late arrival of the clock at its DOUT
+registers less the late arrival at its A_CLK, at the slow corner. After the
+tree is built, a step of the clock tree stage reads the worst read slack of
+each macro. A macro under 0.25 ns gets a clock buffer of its own, fed from
+the first tree net above its leaf that gives the lead that the missing slack
+asks for, within 0.45 ns. Trim buffers in series take back a level that leads
+by more. The step stops 0.05 ns short of the 0.5 ns, since repair and routing
+move the lead by about that much. An early clock costs the macro's inputs
+setup slack, which they have to spare, and eases their hold, so fewer hold
+cells are needed in front of the macros.
+
+16.3 Differences from release 2.0
+---------------------------------
+
+The flow of 2.1 differs from that of 2.0 in the items below.
+
+* Synthesis, every timed stage, the early check and the hand-off views read
+  the constraints with CORE_PERIOD = 8.333.
+* The SRAM clock step of section 16.2.
+* After detailed routing, repair runs in rounds of its own on the parasitics
+  that the final stage reads (OpenROAD's extraction, with sign-off's
+  capacitance bounds at each corner), and ends once setup keeps 0.05 ns and
+  hold 0.03 ns.
+
 .. include:: bank_models.rst
 

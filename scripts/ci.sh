@@ -30,6 +30,42 @@ step() {
   fi
 }
 
+# step_start NAME COMMAND... runs a step in the background, and step_end NAME...
+# waits for those steps and reports them in order.
+step_start() {
+  local name=$1
+  shift
+  echo "=== $name (beside the next): $*"
+  (
+    start=$SECONDS
+    if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+      echo "passed $((SECONDS - start))" > "$LOG_DIR/$name.status"
+    else
+      echo "FAILED $((SECONDS - start))" > "$LOG_DIR/$name.status"
+    fi
+  ) &
+}
+
+step_end() {
+  wait
+  local name result seconds
+  for name in "$@"; do
+    if ! read -r result seconds < "$LOG_DIR/$name.status"; then
+      result=FAILED
+      seconds=0
+    fi
+    if [ "$result" = passed ]; then
+      passed=$((passed + 1))
+      echo "--- $name passed in $seconds s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name FAILED in $seconds s, last lines of $LOG_DIR/$name.log:"
+      tail -40 "$LOG_DIR/$name.log"
+    fi
+  done
+}
+
 # Sign-off verdicts other than PARTIAL or PASS fail the step.
 verdict() {
   local log=$1
@@ -61,9 +97,12 @@ signoff_config() {
 # Function
 # ------------------------------------------------------------------------------
 
+# The two benches run side by side, since one after the other they took
+# most of the 20 minutes.
 step lock        signoff lock
-step function    signoff_only function --only lock,design,bench,coverage,mutants
-step fast_function signoff_fast fast_function --only lock,design,bench,coverage,mutants
+step_start function      signoff_only function --only lock,design,bench,coverage,mutants
+step_start fast_function signoff_fast fast_function --only lock,design,bench,coverage,mutants
+step_end function fast_function
 
 # ------------------------------------------------------------------------------
 # Release 2.1 through placement

@@ -9,7 +9,8 @@
 Reads the slack lines of sta.tsv for func and bist at the slow corner and
 prints, for each family, the endpoints that fail, the worst slack, and the
 endpoints under the margin (default 0.3 ns). Each endpoint counts once, in
-the family of its worst path.
+the family of its worst path. A second table gives the worst setup and hold
+slack into the SRAMs' pins and from their DOUT pins, at both corners.
 """
 
 import pathlib
@@ -17,6 +18,7 @@ import sys
 
 MODES = ("func", "bist")
 CORNER = "slow_1p08V_125C"
+CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 
 
 def family(start, end):
@@ -49,6 +51,38 @@ def endpoints(path):
     return worst
 
 
+def slack_lines(path):
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) >= 7 and fields[2] in ("setup", "hold"):
+            yield fields[2], float(fields[4]), fields[5], fields[6]
+
+
+def sram_table(folder):
+    print()
+    print(f"{'mode':5} {'corner':16} {'paths':12} {'setup_ns':>9} {'hold_ns':>9}")
+    for mode in MODES:
+        for corner in CORNERS:
+            tsv = folder / mode / corner / "sta.tsv"
+            if not tsv.is_file():
+                sys.exit(f"path_families.py: {tsv} is missing")
+            worst = {}
+            for check, slack, end, start in slack_lines(tsv):
+                if "/u_macro/" in end:
+                    group = "sram_inputs"
+                elif "/u_macro/" in start:
+                    group = "sram_dout"
+                else:
+                    continue
+                key = (group, check)
+                worst[key] = min(worst.get(key, slack), slack)
+            for group in ("sram_inputs", "sram_dout"):
+                setup, hold = worst.get((group, "setup")), worst.get((group, "hold"))
+                if setup is None or hold is None:
+                    sys.exit(f"path_families.py: no setup or hold lines of {group} in {tsv}")
+                print(f"{mode:5} {corner:16} {group:12} {setup:9.3f} {hold:9.3f}")
+
+
 def main(arguments):
     if not arguments:
         sys.exit(__doc__)
@@ -72,6 +106,7 @@ def main(arguments):
             if under == 0:
                 continue
             print(f"{mode:5} {name:24} {failing:7d} {worst:9.3f} {under:9d}  {path}")
+    sram_table(folder)
 
 
 if __name__ == "__main__":
