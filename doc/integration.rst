@@ -146,6 +146,27 @@ The clock network of 2.0 draws 10.58 mW on the workload, against 9.59 mW for
 1.1, on a clock tree that was built anew. The cause of the difference was not
 analysed.
 
+2.5 Power and drop of release 2.1
+---------------------------------
+
+The power and static drop of the 2.1 layout with CORE_CLK at 120 MHz,
+computed in the same way, are listed below (run r40). They are estimates, as
+for 1.x and 2.0. The video workload is the same, so the pixel rate does not
+change, and the clock network and registers draw more at the higher core
+clock. The March runs a fifth faster and draws about a fifth more.
+
+==============  ==================  ==================
+Figure          Video workload      March window
+==============  ==================  ==================
+Total           47.06 mW            118.56 mW
+Clock network   11.65 mW            10.81 mW
+SRAMs           4.43 mW             78.13 mW
+Pad cells       6.85 mW             4.13 mW
+Leakage         0.02 mW             0.02 mW
+VDD drop        0.199%              0.462%
+VSS drop        0.168%              0.352%
+==============  ==================  ==================
+
 3 Clocks
 ========
 
