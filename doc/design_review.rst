@@ -244,9 +244,8 @@ R42  A third placement and a bench at 8.333 ns     medium    2.1's placement and
 
 R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19
 were found on the built design of 1.0 and fixed in its RTL, and that chip was
-laid out again and signed off (runs r30 and r33). R38 to R42 are fixed in the
-files of release 2.1, and are covered as the runs of 2.1 name them in the
-README. The items below are open.
+laid out again and signed off (runs r30 and r33). R38 to R42 are fixed in
+release 2.1 and covered by runs r39 to r41 and by CI. The items below are open.
 
 * R31 is covered only loosely. The SPI capture hides most of the count's
   latency at the pins, so the bench passes a copy of the RTL with three extra

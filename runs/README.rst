@@ -91,6 +91,9 @@ figures before and after, and what was not checked. The runs are listed below.
                                   at 8.333 ns: divider fails                                                                                                (55.72%)
    r40_fast_first_signoff.rst     2.1 at 8.333 ns, early SRAM clock,    sign-off            +0.114 ns         0         +0.059 ns       n/a          0      836,731 um2
                                   SIGNOFF PASS in a clone                                                                                                   (54.87%)
+   r41_release_2_1.rst            release 2.1, SIGNOFF PASS, 1.0, 1.1   sign-off, release   +0.114 ns         0         +0.059 ns       n/a          0      836,731 um2
+                                  and 2.0 rebuilt equal to r33, r35                                                                                         (54.87%)
+                                  and r39
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

@@ -187,10 +187,20 @@ GDS of this run, each in a scratch clone with only ``extra_rules`` set in
 ``signoff/dolerite_wrp.common.toml``, by ``signoff run ... --only drc``
 outside ``make signoff``. The deck grew from 591 rules to 863.
 
-On the 2.0 GDS the run took 35 minutes and passed with no marker outside the
-black boxes. It left the 938 markers inside the black boxes where a bond pad
-meets its I/O cell, which sign-off does not count. The run on the 2.1 GDS had
-not ended when this record was written.
+The results are listed below. The 2.1 GDS is that of the clone's sign-off,
+and its run had two jobs while other runs shared the machine.
+
+=======  ==========  ==========================================================
+GDS      Time        Result
+=======  ==========  ==========================================================
+2.0      35 minutes  PASS, ran 863 KLayout rules, 0 markers outside the black
+                     boxes
+2.1      66 minutes  PASS, ran 863 KLayout rules, 0 markers outside the black
+                     boxes
+=======  ==========  ==========================================================
+
+Both runs left the 938 markers inside the black boxes where a bond pad meets
+its I/O cell, which sign-off does not count.
 
 Not run
 -------

@@ -33,6 +33,23 @@ dolerite_wrp-compact,setup_slack_ns,1.565
 dolerite_wrp-compact,synth_cells,31809
 dolerite_wrp-compact,timed_endpoints,82092
 dolerite_wrp-compact,wire_length_um,3.02077e+06
+dolerite_wrp-fast,bench_bist_cycles,20484
+dolerite_wrp-fast,bench_bist_end_ns,2.31367e+06
+dolerite_wrp-fast,bench_bist_start_ns,2.13223e+06
+dolerite_wrp-fast,bench_cycles_per_kpixel,3000
+dolerite_wrp-fast,cell_area_um2,836731
+dolerite_wrp-fast,core_area_um2,3.71618e+06
+dolerite_wrp-fast,die_area_um2,7.12356e+06
+dolerite_wrp-fast,excepted_endpoints,17952
+dolerite_wrp-fast,exceptions,18
+dolerite_wrp-fast,hold_slack_ns,0.058644
+dolerite_wrp-fast,max_delays_ns,18.333
+dolerite_wrp-fast,period_ns,8.333
+dolerite_wrp-fast,power_mw,47.0612
+dolerite_wrp-fast,setup_slack_ns,0.114253
+dolerite_wrp-fast,synth_cells,31908
+dolerite_wrp-fast,timed_endpoints,82092
+dolerite_wrp-fast,wire_length_um,2.92589e+06
 dolerite_wrp-frame_count,bench_bist_cycles,20484
 dolerite_wrp-frame_count,bench_bist_end_ns,2.34895e+06
 dolerite_wrp-frame_count,bench_bist_start_ns,2.13223e+06
