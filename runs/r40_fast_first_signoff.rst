@@ -202,6 +202,17 @@ GDS      Time        Result
 Both runs left the 938 markers inside the black boxes where a bond pad meets
 its I/O cell, which sign-off does not count.
 
+Checks seen to fail
+-------------------
+
+Each new check of the project was run once on a bad input. ``scripts/goal_failed.py``
+on the report of run r39, which has no goals check, exits 1 with ``has no
+goals check``. ``make compact-src`` with CORE_PERIOD set in the environment
+stops with ``CORE_PERIOD is a setting of the 2.1 build, and is set outside
+it``. ``scripts/path_families.py`` on a folder without timing reports exits 1
+with ``sta.tsv is missing``. The period case and the digest cases are run by
+``make signoff`` and ``make compare-2-0-case``.
+
 Not run
 -------
 
