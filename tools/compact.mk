@@ -25,13 +25,16 @@ COMPACT_MARCH   = signoff/dolerite_wrp_compact_bist_power.toml
 # Core clock of the release's design file, empty to keep that of 2.0
 COMPACT_CORE_PERIOD =
 
+# Patches of the release applied after those of frame_count, none in 2.0 and 2.1
+COMPACT_PATCHES =
+
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) LAYOUT_VARIANT=$(COMPACT_VARIANT) \
                VERILOG_FILES='$$(sort $$(wildcard $(COMPACT_SRC)/rtl/*.sv))' \
                VIEWS_DIR=$(COMPACT_DIR)/views VERIFY_DIR=$(COMPACT_DIR)/verify
 
-# After routing, the flow of 2.0 and 2.1 reads the parasitics of OpenROAD's
+# After routing, the flow of 2.0, 2.1 and 2.2 reads the parasitics of OpenROAD's
 # extraction.
-ifneq ($(filter compact fast,$(LAYOUT_VARIANT)),)
+ifneq ($(filter compact fast spare,$(LAYOUT_VARIANT)),)
 export EXTRACT_WIRES_TCL = $(CURDIR)/tools/hooks/extract_wires.tcl
 EXTRACT_WIRES_HOOKS = tools/hooks/extract_wires.tcl tools/hooks/extract_rules.tcl
 endif
@@ -51,11 +54,11 @@ ifneq ($(BUILD_DIR),$(COMPACT_DIR))
 # Patched sources
 # ------------------------------------------------------------------------------
 
-$(COMPACT_STAMPS)/src: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),ECO_NAME $(if $(COMPACT_CORE_PERIOD),COMPACT_CORE_PERIOD))
+$(COMPACT_STAMPS)/src: $(ECO_PATCHES) $(COMPACT_PATCHES) $(ECO_SOURCES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(COMPACT_PATCHES) $(ECO_SOURCES),ECO_NAME $(if $(COMPACT_CORE_PERIOD),COMPACT_CORE_PERIOD))
 
 $(COMPACT_DIR)/design.json: $(COMPACT_STAMPS)/src
-	$(call patched_copy,$(COMPACT_SRC),$@,$(COMPACT_CORE_PERIOD))
+	$(call patched_copy,$(COMPACT_SRC),$@,$(COMPACT_CORE_PERIOD),$(COMPACT_PATCHES))
 
 compact-src: $(COMPACT_DIR)/design.json
 
@@ -143,17 +146,20 @@ compact-views-check-case: compact-views
 
 # The 2.0 pinout comes from the final layout and its chain report, by the
 # script of the 1.0 pinout, with its banner and title set to the release.
-COMPACT_PINOUT_DOC = doc/pinout_2_0.rst
-COMPACT_PINOUT_DIR = $(COMPACT_DIR)/pinout
-COMPACT_PINOUT_SED = -e 's/^\.\. pinout\.rst$$/.. pinout_2_0.rst/' \
-                     -e 's/^Dolerite-WRP pad list and pinout$$/Dolerite-WRP release 2.0 pad list and pinout/' \
-                     -e 's/^================================$$/============================================/'
+# Release 2.1 keeps that document, and 2.2 has its own for its chain lengths.
+COMPACT_PINOUT_RELEASE = 2.0
+COMPACT_PINOUT_NAME    = pinout_$(subst .,_,$(COMPACT_PINOUT_RELEASE))
+COMPACT_PINOUT_DOC     = doc/$(COMPACT_PINOUT_NAME).rst
+COMPACT_PINOUT_DIR     = $(COMPACT_DIR)/pinout
+COMPACT_PINOUT_SED     = -e 's/^\.\. pinout\.rst$$/.. $(COMPACT_PINOUT_NAME).rst/' \
+                         -e 's/^Dolerite-WRP pad list and pinout$$/Dolerite-WRP release $(COMPACT_PINOUT_RELEASE) pad list and pinout/' \
+                         -e 's/^================================$$/============================================/'
 
 # compact_pinout_write(DEF, chain report, output)
 define compact_pinout_write
 	$(call run_pinout,$(1),$(2),$(COMPACT_PINOUT_DIR)/generated.rst,compact_pinout)
 	@sed $(COMPACT_PINOUT_SED) $(COMPACT_PINOUT_DIR)/generated.rst > $(3)
-	@grep -q "^Dolerite-WRP release 2.0 pad list and pinout$$" $(3) || { echo "compact-pinout: title not set"; exit 1; }
+	@grep -q "^Dolerite-WRP release $(COMPACT_PINOUT_RELEASE) pad list and pinout$$" $(3) || { echo "compact-pinout: title not set"; exit 1; }
 endef
 
 # compact_pinout_compare(document, generated copy, what was read)

@@ -47,13 +47,14 @@ $(ECO_STAMPS)/src: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
 # The copy is made only when the stamp of its inputs changes, and then beside
 # the old one, which it replaces by two renames, so that a run that reads the
 # old copy meanwhile finds every file. A period as third argument sets the core
-# clock of the design file.
-# patched_copy(copy folder, design file[, core period])
+# clock of the design file, and patches as fourth argument are applied after
+# those of frame_count.
+# patched_copy(copy folder, design file[, core period[, later patches]])
 define patched_copy
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/$(ECO_NAME)"; exit 1; }
 	@rm -rf $(1).new $(1).old && mkdir -p $(1).new
 	@cp -r rtl tb tests scripts design.json $(1).new/
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(ECO_PATCHES) $(4); do \
 	  echo "eco: applying $$patch"; \
 	  patch -s -p1 -d $(1).new --no-backup-if-mismatch < $$patch \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \

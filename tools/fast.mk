@@ -11,9 +11,10 @@
 
 FAST_DIR = build/fast
 
-# After detailed routing, 2.1 repairs on OpenROAD's extraction with sign-off's
-# capacitance bounds, in rounds of its own, in place of the router's command.
-ifeq ($(LAYOUT_VARIANT),fast)
+# After detailed routing, 2.1 and 2.2 repair on OpenROAD's extraction with
+# sign-off's capacitance bounds, in rounds of their own, in place of the
+# router's command.
+ifneq ($(filter fast spare,$(LAYOUT_VARIANT)),)
 export POST_DETAILED_ROUTE_TCL = $(CURDIR)/tools/hooks/post_route_extracted.tcl
 ROUTE_HOOKS = tools/hooks/post_route_extracted.tcl
 endif

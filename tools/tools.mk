@@ -65,8 +65,14 @@ SCAN_VARS      = $(VIEW_VARS)
 PLACE_VARS     = $(VIEW_VARS) IO_BONDPAD_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
                  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 STITCH_VARS    = $(VIEW_VARS) SCAN_CHAINS
+SPARE_VARS     = $(VIEW_VARS) BANK_MACROS MESH_MACRO MACRO_PLACE_HALO PLACE_DENSITY SPARE_DISTANCE \
+                 SPARE_CLUSTERS SPARE_BESIDE SPARE_REVISION_CELLS SPARE_REVISION_BESIDE
 TIMING_VARS    = $(VIEW_VARS) OCV_DERATE
 ROUTE_VARS     = $(VIEW_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
+
+# Release 2.2 places and fixes its spare cells between the scan swap and
+# global placement.
+GPL_INPUT = $(if $(filter spare,$(LAYOUT_VARIANT)),3_spare,3_scan)
 
 FLOW_COMMON = $(FLOW_DIR)/load.tcl $(SDC_FILE)
 
@@ -82,7 +88,10 @@ $(STAMP_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.
 $(STAMP_DIR)/scan: $(BUILD_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/3_scan.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SCAN_VARS))
 
-$(STAMP_DIR)/gpl: $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/4_gpl.tcl FORCE
+$(STAMP_DIR)/spare: $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/3_spare.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SPARE_VARS))
+
+$(STAMP_DIR)/gpl: $(BUILD_DIR)/$(GPL_INPUT).odb $(FLOW_COMMON) $(FLOW_DIR)/4_gpl.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PLACE_VARS))
 
 $(STAMP_DIR)/stitch: $(BUILD_DIR)/4_gpl.odb $(FLOW_COMMON) $(FLOW_DIR)/4_stitch.tcl FORCE
@@ -137,8 +146,14 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn
 $(BUILD_DIR)/3_scan.odb: $(STAMP_DIR)/scan
 	$(call run_layout,3_scan,INPUT_DB=$(abspath $(BUILD_DIR))/3_pdn.odb,$@)
 
+$(BUILD_DIR)/3_spare.odb: $(STAMP_DIR)/spare
+	$(call run_layout,3_spare,INPUT_DB=$(abspath $(BUILD_DIR))/3_scan.odb \
+	  SPARE_PLACES=$(abspath $(BUILD_DIR))/3_spare_places.txt,$@)
+
+$(BUILD_DIR)/3_spare_places.txt: $(BUILD_DIR)/3_spare.odb
+
 $(BUILD_DIR)/4_gpl.odb: $(STAMP_DIR)/gpl
-	$(call run_layout,4_gpl,INPUT_DB=$(abspath $(BUILD_DIR))/3_scan.odb \
+	$(call run_layout,4_gpl,INPUT_DB=$(abspath $(BUILD_DIR))/$(GPL_INPUT).odb \
 	  OUTPUT_NETLIST=$(abspath $(BUILD_DIR))/4_gpl.v,$@)
 
 $(BUILD_DIR)/4_gpl.v: $(BUILD_DIR)/4_gpl.odb
