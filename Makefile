@@ -25,18 +25,23 @@ include tools/views.mk
 include flow/eco.mk
 include tools/eco.mk
 
-# Releases 2.0 and 2.1 on the compact die: the die settings, read only by their
-# builds, the settings of 2.1 alone, then the targets
-ifneq ($(filter compact fast,$(LAYOUT_VARIANT)),)
+# Releases 2.0, 2.1 and 2.2 on the compact die: the die settings, read only by
+# their builds, the settings of 2.1, which 2.2 shares, those of 2.2 alone, then
+# the targets
+ifneq ($(filter compact fast spare,$(LAYOUT_VARIANT)),)
 include flow/compact.mk
 endif
-ifeq ($(LAYOUT_VARIANT),fast)
+ifneq ($(filter fast spare,$(LAYOUT_VARIANT)),)
 include flow/fast.mk
 else ifdef CORE_PERIOD
-$(error CORE_PERIOD is a setting of the 2.1 build, and is set outside it)
+$(error CORE_PERIOD is a setting of the 2.1 and 2.2 builds, and is set outside them)
+endif
+ifeq ($(LAYOUT_VARIANT),spare)
+include flow/spare.mk
 endif
 include tools/compact.mk
 include tools/fast.mk
+include tools/spare.mk
 
 # Sign-off configurations and the databases that they read: release 2.1 is the
 # die of 2.0 closed at 120 MHz and release 2.0 the chip laid out anew on the
@@ -57,9 +62,10 @@ ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 # Layouts of releases 1.0 and 1.1 as runs r33 and r35 made them
 RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 
-.PHONY: place model ci lock early bench-signoff signoff release signoff-2-0 release-2-0 signoff-1x release-1x
+.PHONY: place model ci lock early bench-signoff signoff release signoff-2-1 release-2-1 signoff-2-0 release-2-0
+.PHONY: signoff-1x release-1x
 .PHONY: check-floorplan fast-period-case
-.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-releases
+.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-2-1 compare-2-1-case compare-releases
 .PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
@@ -146,17 +152,31 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off of release 2.1 from a clean checkout (compact-signoff in
-# tools/compact.mk, with the folder and configurations of 2.1) and the case of
-# its period goal, then its release bars once that has passed with an empty
-# pending list
+# The whole sign-off of release 2.2 from a clean checkout (compact-signoff in
+# tools/compact.mk, with the folder and configurations of 2.2), its spare
+# report, spare list and pin list, then its release bars once that has passed
+# with an empty pending list
 signoff:
 	@status=0; \
+	$(MAKE) spare-signoff || status=1; \
+	$(MAKE) spare-report spare-report-case || status=1; \
+	$(MAKE) spare-list spare-list-check spare-list-check-case || status=1; \
+	$(MAKE) spare-pin-list-check spare-pin-list-check-case || status=1; \
+	exit $$status
+
+release: spare-release
+
+# Release 2.1 as run r41 signed it off, after the checks of its placement that
+# CI ran until 2.2 took its place
+signoff-2-1:
+	@status=0; \
+	$(MAKE) fast-equivalence fast-early fast-check-floorplan-placed fast-pinout-placed-check \
+	  fast-pinout-placed-check-case || status=1; \
 	$(MAKE) fast-signoff || status=1; \
 	$(MAKE) fast-period-case || status=1; \
 	exit $$status
 
-release: fast-release
+release-2-1: fast-release
 
 # The 2.1 layout timed with the released modes, which leave CORE_PERIOD unset,
 # must fail the period goal of 2.1 at 10 ns.
@@ -270,9 +290,36 @@ compare-2-0-case: compact-backend
 	@rm -f build/digest_case_2_0.def
 	@echo "compare-2-0-case: moved dates keep the digest, a moved shape or component changes it"
 
+# The DEF and GDS of 2.1, rebuilt from this checkout, against the digests of
+# its tag rebuilt in an empty folder (run r42), and the bad cases of the 2.0
+# comparison on the 2.1 layout
+RELEASE_2_1_DIGESTS = runs/release_2_1_digests.txt
+
+compare-2-1: fast-backend
+	@python3 scripts/layout_digest.py 2.1_def=$(FAST_DIR)/6_final.def 2.1_gds=$(FAST_DIR)/6_final.gds \
+	  > build/release_2_1_digests.txt
+	@grep -v "^#" $(RELEASE_2_1_DIGESTS) | diff - build/release_2_1_digests.txt \
+	  || { echo "compare-2-1: the rebuilt layout differs from run r42"; exit 1; }
+	@echo "compare-2-1: DEF and GDS of 2.1 equal those of run r42"
+
+compare-2-1-case: fast-backend
+	@python3 $(LAYOUT_DIGEST_CASE) dates $(FAST_DIR)/6_sealring.gds build/digest_case_2_1_dates.gds
+	@python3 $(LAYOUT_DIGEST_CASE) shape $(FAST_DIR)/6_sealring.gds build/digest_case_2_1_shape.gds
+	@python3 $(LAYOUT_DIGEST_CASE) def $(FAST_DIR)/6_final.def build/digest_case_2_1.def
+	@python3 scripts/layout_digest.py case=$(FAST_DIR)/6_sealring.gds > build/digest_case_2_1.txt
+	@python3 scripts/layout_digest.py case=build/digest_case_2_1_dates.gds | diff -q build/digest_case_2_1.txt - > /dev/null \
+	  || { echo "compare-2-1-case: moved dates changed the digest"; exit 1; }
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_1_shape.gds | diff -q build/digest_case_2_1.txt - > /dev/null \
+	  || { echo "compare-2-1-case: a moved shape kept the digest"; exit 1; }
+	@python3 scripts/layout_digest.py case=$(FAST_DIR)/6_final.def > build/digest_case_2_1_def.txt
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_1.def | diff -q build/digest_case_2_1_def.txt - > /dev/null \
+	  || { echo "compare-2-1-case: a moved component kept the DEF digest"; exit 1; }
+	@rm -f build/digest_case_2_1.def
+	@echo "compare-2-1-case: moved dates keep the digest, a moved shape or component changes it"
+
 # Every earlier release against its recorded layout, after a change to a
 # shared file
-compare-releases: compare-1x compare-2-0
+compare-releases: compare-1x compare-2-0 compare-2-1
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early

@@ -58,6 +58,16 @@ proc clock_pad {inst} {
   return ""
 }
 
+# Spare flops are marked don't touch, which bars new scan connections, so the
+# mark is lifted while the chains and the enable tree are built.
+set marked_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend marked_flops $inst
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
@@ -288,6 +298,10 @@ foreach load $loads {
   [lindex $load 0] connect $scan_en
 }
 puts "scan enable: $level levels, $buffer_count buffers, [dict size $old_buffers] old buffers removed"
+
+foreach inst $marked_flops {
+  $inst setDoNotTouch 1
+}
 
 global_connect
 write_db $::env(OUTPUT_DB)

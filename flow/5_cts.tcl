@@ -17,6 +17,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Spare flops are marked don't touch, which bars the tree builder and the
+# second stitch from their clock and scan pins, so the mark is lifted until
+# the chains are stitched again.
+set marked_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend marked_flops $inst
+  }
+}
+
 # ------------------------------------------------------------------------------
 # CORE_CLK trunk
 # ------------------------------------------------------------------------------
@@ -389,6 +400,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan chains: $scan_flops flops in $chain_count chains along the tree"
+
+foreach inst $marked_flops {
+  $inst setDoNotTouch 1
+}
 
 # Port budgets and crossings are read again with the tree in place.
 set ::clock_tree_built 1

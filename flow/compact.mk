@@ -1,11 +1,12 @@
 # ==============================================================================
 # compact.mk
-# Die and extraction settings of releases 2.0 and 2.1
+# Die and extraction settings of releases 2.0 to 2.2
 # ==============================================================================
 
-# Read only by the builds of release 2.0 (LAYOUT_VARIANT = compact) and 2.1
-# (fast), after the settings of release 1.x, which stay as they are. Release
-# 2.1 keeps the die of 2.0 and adds flow/fast.mk.
+# Read only by the builds of release 2.0 (LAYOUT_VARIANT = compact), 2.1
+# (fast) and 2.2 (spare), after the settings of release 1.x, which stay as they
+# are. Release 2.1 keeps the die of 2.0 and adds flow/fast.mk, and 2.2 adds
+# flow/spare.mk to both.
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -3,8 +3,8 @@
 # Layout settings of release 2.1 at 120 MHz
 # ==============================================================================
 
-# Read only by the build of release 2.1 (LAYOUT_VARIANT = fast), after the die
-# and extraction settings of flow/compact.mk.
+# Read only by the builds of release 2.1 (LAYOUT_VARIANT = fast) and 2.2
+# (spare), after the die and extraction settings of flow/compact.mk.
 
 # ------------------------------------------------------------------------------
 # Timing

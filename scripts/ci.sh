@@ -76,10 +76,10 @@ signoff_only() {
   signoff_config signoff/dolerite_wrp.toml "$@"
 }
 
-# The same on the patched copy of release 2.1, whose design file sets the
+# The same on the patched copy of release 2.2, whose design file sets the
 # core clock to 8.333 ns
-signoff_fast() {
-  make fast-src && signoff_config signoff/dolerite_wrp_fast.toml "$@"
+signoff_spare() {
+  make spare-src && signoff_config signoff/dolerite_wrp_spare.toml "$@"
 }
 
 signoff_config() {
@@ -101,22 +101,25 @@ signoff_config() {
 # most of the 20 minutes.
 step lock        signoff lock
 step_start function      signoff_only function --only lock,design,bench,coverage,mutants
-step_start fast_function signoff_fast fast_function --only lock,design,bench,coverage,mutants
-step_end function fast_function
+step_start spare_function signoff_spare spare_function --only lock,design,bench,coverage,mutants
+step_end function spare_function
 
 # ------------------------------------------------------------------------------
-# Release 2.1 through placement
+# Release 2.2 through placement
 # ------------------------------------------------------------------------------
 
-# The placement checks of 2.0 run in make signoff-2-0, and its layout is held
-# by make compare-2-0.
-step fast_flow         make fast-place
-step fast_equivalence  make fast-equivalence
-step fast_early        signoff_config signoff/dolerite_wrp_fast.toml fast_early \
-                         --early build/fast/4_dpl.def
-step fast_floorplan    make fast-check-floorplan-placed
-step fast_pinout       make fast-pinout-placed-check
-step fast_pinout_case  make fast-pinout-placed-check-case
+# The placement checks of 2.1 run in make signoff-2-1 and those of 2.0 in make
+# signoff-2-0, and their layouts are held by make compare-releases.
+step spare_flow              make spare-place
+step spare_equivalence       make spare-equivalence
+step spare_early             signoff_config signoff/dolerite_wrp_spare.toml spare_early \
+                               --early build/spare/4_dpl.def
+step spare_floorplan         make spare-check-floorplan-placed
+step spare_pinout            make spare-pinout-placed-check
+step spare_pinout_case       make spare-pinout-placed-check-case
+step spare_pin_list          make spare-pin-list-check spare-pin-list-check-case
+step spare_report            make spare-report-placed
+step spare_report_case       make spare-report-case
 
 # ------------------------------------------------------------------------------
 # Fill stage
