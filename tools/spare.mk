@@ -60,3 +60,9 @@ spare-pin-list-check-case:
 	@! diff -q $(SPARE_DIR)/pinout/pin_list_2_0.rst $(SPARE_DIR)/pinout/pin_list_swapped.rst > /dev/null \
 	  || { echo "spare-pin-list-check-case: the swapped copy has the pin list of 2.0"; exit 1; }
 	@echo "spare-pin-list-check-case: the swapped copy differs from the pin list of 2.0"
+
+# ------------------------------------------------------------------------------
+# Spare report and spare list
+# ------------------------------------------------------------------------------
+
+include tools/spare_report.mk
