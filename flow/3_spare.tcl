@@ -34,7 +34,7 @@ proc box_of {inst} {
 
 # A cluster is the hierarchy above its cells. Its cells stand in one row in the
 # order below, the flip-flop first.
-set cell_order {u_flop u_mux u_nand_0 u_nand_1 u_nor_0 u_nor_1 u_xor u_aoi u_oai u_inv u_buffer
+set cell_order {u_flop u_mux u_nand u_nor u_xor u_aoi u_oai u_inv
                 u_tie_high u_tie_low_a u_tie_low_b}
 set clusters [dict create]
 set revision_cells {}

@@ -12,8 +12,8 @@
 # ------------------------------------------------------------------------------
 
 # Every logic cell within this distance (Manhattan) of a cluster's grid point.
-# The grid of the standard-cell regions then holds 52 half clusters, 10,022 um2
-# with the revision ties, inside the area budget of plan section 17.
+# The grid of the standard-cell regions then holds 52 half clusters, 8,514 um2
+# with the revision ties, inside the area budget of plan section 17.2.
 export SPARE_DISTANCE = 175
 
 # Cells of the clusters, by hierarchy, and the clusters that stand beside the

@@ -49,11 +49,8 @@ periods apart, and enters u_frame_sync on CORE_CLK."""
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Tied inputs and open outputs are what makes a spare ready for a metal change.
-[[coverage.exclude]]
-module = "spare_cluster"
-reason = "Spare cells with every input tied, constant by design until a metal ECO uses them"
-
+# The spare module holds kit cells alone, so coverage finds no line or branch
+# in it. The revision module's choice of tie is fixed by its parameter.
 [[coverage.exclude]]
 module = "metal_revision"
 reason = "Tie cells that give the REVISION field, constant by design until a metal ECO changes them"

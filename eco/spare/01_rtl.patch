@@ -84,10 +84,10 @@ index 31a36e0..638fe04 100644
        ADDR_FAULT_MASK:  read_word = {19'd0, fault_mask_q, 8'd0};
 diff --git a/rtl/spare_cluster.sv b/rtl/spare_cluster.sv
 new file mode 100644
-index 0000000..05aba2f
+index 0000000..97a6ef9
 --- /dev/null
 +++ b/rtl/spare_cluster.sv
-@@ -0,0 +1,62 @@
+@@ -0,0 +1,59 @@
 +// ==============================================================================
 +// spare_cluster.sv
 +// Spare cells for metal-only ECOs
@@ -126,11 +126,9 @@ index 0000000..05aba2f
 +  );
 +
 +  // Gates
-+  (* keep *) sg13g2_nand2_1 u_nand_0 (.A(tie_low_a), .B(tie_low_a), .Y());
-+  (* keep *) sg13g2_nand2_1 u_nand_1 (.A(tie_low_a), .B(tie_low_a), .Y());
-+  (* keep *) sg13g2_nor2_1  u_nor_0  (.A(tie_high), .B(tie_high), .Y());
-+  (* keep *) sg13g2_nor2_1  u_nor_1  (.A(tie_high), .B(tie_high), .Y());
-+  (* keep *) sg13g2_xor2_1  u_xor    (.A(tie_low_b), .B(tie_low_b), .X());
++  (* keep *) sg13g2_nand2_1 u_nand (.A(tie_low_a), .B(tie_low_a), .Y());
++  (* keep *) sg13g2_nor2_1  u_nor  (.A(tie_high), .B(tie_high), .Y());
++  (* keep *) sg13g2_xor2_1  u_xor  (.A(tie_low_b), .B(tie_low_b), .X());
 +
 +  (* keep *) sg13g2_a21oi_1 u_aoi (
 +    .A1 (tie_low_b),
@@ -146,8 +144,7 @@ index 0000000..05aba2f
 +    .Y  ()
 +  );
 +
-+  (* keep *) sg13g2_inv_1 u_inv    (.A(tie_low_b), .Y());
-+  (* keep *) sg13g2_buf_4 u_buffer (.A(tie_low_b), .X());
++  (* keep *) sg13g2_inv_1 u_inv (.A(tie_low_b), .Y());
 +
 +endmodule
 diff --git a/rtl/wrp_core.sv b/rtl/wrp_core.sv
