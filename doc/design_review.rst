@@ -239,7 +239,47 @@ R42  A third placement and a bench at 8.333 ns     medium    2.1's placement and
                                                              bench runs once, at 8.333 ns
 ===  ============================================  ========  ==================================  =========================
 
-6 Open items
+6 Spare cells and metal revision
+================================
+
+The plan of release 2.2 (the 120 MHz die laid out anew with spare cells and
+a REVISION field set by metal) was reviewed in the same way before work on
+it began. The findings are listed below.
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R43  A 150 um rule needs about 55 clusters, not    serious   cluster, count and rule derived     the spare report's
+     40, and 55 full clusters put the chip at                together from the regions (design   distance figure, the
+     56.16%, over the ceiling                                specification section 17.2): 52     floorplan check of the
+                                                             half clusters at 175 um, since 150  routed 2.2 layout
+                                                             um takes 74; cut back to 8,514 um2
+                                                             after a first route at 56.07%
+R44  Spares entered as scan cells are skipped by   serious   spare flops enter as                the spare report on the
+     the scan swap, so stitching stops on their              sg13g2_dfrbp_1; spares and their    stitched base, the scan
+     tied scan enable. Without don't touch the               nets are marked don't touch before  shift simulation, the
+     tie repair replaces every cluster tie, and              tie repair, and the mark is lifted  rehearsal
+     with it set early the stitch, restitch and              on spare flops while the chains
+     ECO reconnections are refused                           are stitched and the trees built,
+                                                             and by the ECO stage on the pins
+                                                             it changes
+R45  One tie cell a side drives 24 or more loads   medium    three tie cells a half cluster, 8   sign-off's electrical
+     against the kit's 8, so sign-off's                      loads at most each                  check, the spare
+     electrical check fails on don't-touch nets                                                  report's tie-load case
+     that the flow's reports skip
+R46  The report's rule of tied inputs and open     medium    each spare pin has its own          the spare report on the
+     outputs fails on every stitched spare flop,             expected state; an SCK spare flop   2.2 base and its bad
+     and the SCK logic has no spare flop of its              in the cluster by the SPI slave     cases
+     domain
+R47  Coverage holds a module of kit cells to       medium    the revision module is left out     coverage and the bench
+     points that tied cells never reach, and the             of coverage with its reason (the    in CI and in 2.2's
+     benches expect ID 0x5752_0101                           spare module has no line or branch  sign-off
+                                                             point); the bench, reset and BIST
+                                                             netlist benches expect 0x5752_0201
+                                                             in 2.2's own patches
+===  ============================================  ========  ==================================  =========================
+
+7 Open items
 ============
 
 R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19

@@ -37,6 +37,12 @@ Scan chain lengths         983 and 984                 from the stitched
                                                        1.1 (section 8)
 =========================  ==========================  ======================
 
+Releases 2.0 and 2.1 behave as release 1.1 at every pin and register. Release
+2.2 differs from them in ID, which reads 0x5752_0201, and in its scan chain
+lengths, which its pinout document lists. Its REVISION field is set by metal
+alone, so a later metal revision of 2.2 changes ID and nothing else that
+software sees unless its own change says so.
+
 2 Pins
 ======
 
@@ -372,7 +378,8 @@ releases apart. Its fields are listed below.
 Bits   Field       Access  Value        Function
 =====  ==========  ======  ===========  ======================================
 7:0    DESIGN      RO      0x01         design number
-15:8   REVISION    RO      0x01         0x00 in release 1.0, 0x01 in 1.1
+15:8   REVISION    RO      0x01         0x00 in release 1.0, 0x01 in 1.1 to 2.1,
+                                        0x02 in 2.2
 31:16  PART        RO      0x5752       part code ("WR" in ASCII)
 =====  ==========  ======  ===========  ======================================
 

@@ -1052,5 +1052,169 @@ The flow of 2.1 differs from that of 2.0 in the items below.
   capacitance bounds at each corner), and ends once setup keeps 0.05 ns and
   hold 0.03 ns.
 
+17 Release 2.2
+==============
+
+Release 2.2 is the 120 MHz die of release 2.1 laid out anew with spare cells
+spread over the standard-cell regions and a REVISION field that metal alone
+can set, so that a fix after tape-out can be made as a metal-only ECO. Such an
+ECO keeps every base layer (wells, diffusion, poly, contacts, the cells,
+fillers, decaps and the front-end fill) and changes only metal and vias.
+Function, registers, pins, pad ring, core outline, die and package are those
+of 2.1, and so is every target of section 16. ID reads 0x5752_0201 (REVISION
+0x02), so that software tells the ECO-ready base from 2.0 and 2.1. The chain
+lengths change, and the 2.2 pinout stands in a document of its own.
+
+The spares, the revision ties and the ID value are a patch of their own in
+eco/spare/, applied after those of eco/frame_count/ to the copy of 2.2, with
+patches of the bench, the reset simulation and the BIST netlist bench for the
+new ID. Every other unit keeps its RTL.
+
+17.1 Fix classes and cluster
+----------------------------
+
+The spares serve the fixes that metal ECOs usually carry, listed below with
+the cells that each takes.
+
+=====================================  ==========================================
+Fix                                    Cells
+=====================================  ==========================================
+New register bit with read-back        flip-flop, MUX2 for the read mux, NAND2 or
+                                       NOR2 with INV for the write decode
+Inverted, missing or extra term        NAND2, NOR2, AOI21, OAI21, INV
+Changed mux select or reset value      MUX2, INV, XOR2
+Counter compare off by one             XOR2 with NAND2 or NOR2 (XNOR2 as XOR2
+                                       and INV)
+Inverted output in the PCLK_IN domain  INV or XOR2, and the PCLK_IN flip-flop of
+                                       the clusters by the video logic
+Buffer for a new net of some 300 um    MUX2 with its select tied, or INV and a
+                                       NAND2 with joined inputs
+=====================================  ==========================================
+
+A half cluster holds the cells below, 161.5 um2 with the scan flop that the
+flip-flop becomes. AND2 and OR2 are made from NAND2 and NOR2 with the INV,
+XNOR2 from XOR2 and INV, and a further NOR2 or NAND2 from the AOI21 or OAI21
+with one input tied, so the half cluster carries none of these. The first
+route carried a second NAND2, a second NOR2 and a BUF4 as well, and was cut
+back to these cells (section 17.2).
+
+=====================  =====  ======================  ==========
+Cell                   Count  Inputs tied             Area (um2)
+=====================  =====  ======================  ==========
+sg13g2_sdfrbp_1        1      D low, RESET_B high     68.95
+sg13g2_mux2_1          1      3 low                   18.14
+sg13g2_nand2_1         1      2 low                   7.26
+sg13g2_nor2_1          1      2 high                  7.26
+sg13g2_xor2_1          1      2 low                   14.52
+sg13g2_a21oi_1         1      3 low                   9.07
+sg13g2_o21ai_1         1      3 high                  9.07
+sg13g2_inv_1           1      1 low                   5.44
+sg13g2_tiehi           1      drives 6                7.26
+sg13g2_tielo           2      drive 6 each            14.52
+=====================  =====  ======================  ==========
+
+The 18 tied inputs take three tie cells of six loads each, under the kit's
+fanout limit of 8. Every output is left open. The flip-flop enters as the plain cell
+(sg13g2_dfrbp_1) that the scan swap replaces, so that its scan enable joins
+SCAN_EN like every register's and it is stitched into a chain. Its clock is
+that of the logic around it: CORE_CLK, PCLK_IN behind u_pclk_mux in the four
+clusters by the video logic, and SCK behind u_sck_mux in the cluster by the
+SPI slave. An ECO register then needs neither a clock tree change nor a
+restitch, and no register is left unclocked.
+
+17.2 Budget, count and distance rule
+------------------------------------
+
+The spare area comes out of the headroom under the 56.0% ceiling. The core
+outside the macros is 1,524,892 um2, so the ceiling is 853,940 um2 of cells,
+17,209 um2 over the 836,731 um2 of 2.1. Routed cell area moves by up to about
+1% between layouts of one netlist, so some 6,000 um2 is kept back, and the
+spares may take about 11,000 um2.
+
+The clusters stand on a grid of the standard-cell regions: the spine between
+the macro columns (343.6 um wide after the halos), the four channel segments
+(784.5 by 147.3 um), the two corners of the north band (748.0 by 241.9 um)
+and the strip under the mesh macro. Each region of width w and length l is
+covered by k lines along its length with n points each, so that every spot
+lies within the rule d (Manhattan) of a point when w / 2k + l / 2n <= d. The
+number of lines is the one that needs the fewest points. The counts for three
+rules are listed below, with the 116 um2 of the revision ties.
+
+=====  =========================  =====  ==========  =================
+Rule   Cluster                    Count  Spare area  Within 11,000 um2
+=====  =========================  =====  ==========  =================
+150    half, 11 cells and 3 ties  74     14,213 um2  no
+175    half, 11 cells and 3 ties  52     10,023 um2  yes
+175    half, 8 cells and 3 ties   52     8,514 um2   yes
+250    full                       30     11,657 um2  no
+=====  =========================  =====  ==========  =================
+
+The rule is 175 um, with 52 half clusters: 20 in the spine (two lines of 10),
+16 in the channels (one line of 4 at the centre of each segment), 14 in the
+north band (one line of 7 in each corner) and 2 by the mesh strip. The
+channel clusters stand 73 um from either macro edge, clear of the rows at the
+SRAM DOUT pins whose registers carry the worst read path. A cluster moves from
+its grid point to the nearest free row segment, clear of the SPI fence and of
+every placement blockage, so the two of the mesh strip stand just outside it.
+
+The first route, with clusters of 11 cells (10,023 um2), read 56.07%
+(855,043 um2 of cells), over the ceiling: the layout around the spares came
+out 8,289 um2 larger than that of 2.1, more than the margin kept back. The
+set was cut back within its rule, by the second NAND2, the second NOR2 and the
+BUF4 of each cluster (1,510 um2), and kept its 52 clusters and 175 um. The
+layout of the cut set read 55.55% (847,013 um2, run r42).
+
+A trial global placement, which is then undone, finds the centres of the
+video input logic, the video output logic, the SPI slave and the register
+file. The four PCLK_IN clusters take the grid points nearest the video logic
+(two each) and the SCK cluster the one nearest the SPI slave. The other 47
+clusters, on CORE_CLK, take the remaining points, so that the register file
+and each bank's tag logic have a cluster within the rule.
+
+17.3 Metal revision
+-------------------
+
+Each of the eight REVISION bits has a TIEHI and a TIELO side by side, and the
+one whose value the bit has drives the net that the ID read mux takes. The
+read mux reads the bits as nets, so synthesis folds no constant into it. A
+metal change that swaps the nets of a bit's two ties sets that bit either
+way. The 16 ties stand in one row beside the register file.
+
+17.4 Layout
+-----------
+
+Synthesis keeps every spare and tie cell by its keep attribute. A step
+between the scan swap and global placement places the clusters and the
+revision ties, fixes them and marks them and the nets of their tied and open
+pins don't touch, so that tie repair, repair, sizing and hold repair leave
+them as they are. The mark is lifted on the spare flip-flops while the chains
+are stitched, and again from the start of the clock tree stage until the
+chains are stitched along the tree, since the tree builder and both stitches
+connect their clock and scan pins. The other settings are those of 2.1.
+
+17.5 Spare report
+-----------------
+
+A project script lists the clusters with their cells by type, place and
+state, the load of each tie cell, and the largest distance from a logic cell
+to a cluster and from each clock's registers to a spare flip-flop of that
+clock. Each spare pin is held to its state: gate inputs tied and outputs
+open, the flip-flop's D and RESET_B tied, Q_N open, its clock on its domain's
+tree, and its scan input, scan enable and Q on the chain. The script fails on
+a missing, moved or resized spare, a pin off its state, a tie over 8 loads
+and a distance over the rule. The PCLK_IN and SCK clusters are too few for the
+rule to hold for their registers, so those distances are reported only.
+
+17.6 Differences from release 2.1
+---------------------------------
+
+The flow of 2.2 differs from that of 2.1 in the items below.
+
+* The patch of eco/spare/ on the copy, and ID 0x5752_0201.
+* The spare step between the scan swap and global placement, and the
+  don't-touch marks of section 17.4.
+* Chains of 993 and 994 flip-flops (7,945 in all, 52 of them spares).
+* 8,514 um2 of spare and revision cells.
+
 .. include:: bank_models.rst
 
