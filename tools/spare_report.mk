@@ -11,7 +11,7 @@ SPARE_LIST_SCRIPT   = scripts/spare_list.tcl
 SPARE_CASE_DIR      = tests/cases/spare_report
 SPARE_LOG_DIR       = $(SPARE_DIR)/logs
 SPARE_CASE_WORK     = $(SPARE_DIR)/cases/spare_report
-SPARE_PLACES_FILE   = $(SPARE_DIR)/3_spare_places.txt
+SPARE_PLACES_FILE   = $(SPARE_DIR)/4_spare_places.txt
 SPARE_LIST_VIEW     = $(SPARE_DIR)/views/dolerite_wrp_spares.txt
 
 SPARE_PLACED_INPUTS = $(SPARE_DIR)/4_dpl.def $(SPARE_DIR)/4_scan_chains.txt $(SPARE_PLACES_FILE)

@@ -71,8 +71,10 @@ TIMING_VARS    = $(VIEW_VARS) OCV_DERATE
 ROUTE_VARS     = $(VIEW_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
 # Release 2.2 places and fixes its spare cells between the scan swap and
-# global placement.
-GPL_INPUT = $(if $(filter spare,$(LAYOUT_VARIANT)),3_spare,3_scan)
+# global placement, and moves the video and SPI clusters beside their logic
+# between global placement and the stitch.
+GPL_INPUT    = $(if $(filter spare,$(LAYOUT_VARIANT)),3_spare,3_scan)
+STITCH_INPUT = $(if $(filter spare,$(LAYOUT_VARIANT)),4_spare,4_gpl)
 
 FLOW_COMMON = $(FLOW_DIR)/load.tcl $(SDC_FILE)
 
@@ -94,7 +96,11 @@ $(STAMP_DIR)/spare: $(BUILD_DIR)/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/3_spare.t
 $(STAMP_DIR)/gpl: $(BUILD_DIR)/$(GPL_INPUT).odb $(FLOW_COMMON) $(FLOW_DIR)/4_gpl.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PLACE_VARS))
 
-$(STAMP_DIR)/stitch: $(BUILD_DIR)/4_gpl.odb $(FLOW_COMMON) $(FLOW_DIR)/4_stitch.tcl FORCE
+$(STAMP_DIR)/spare_beside: $(BUILD_DIR)/4_gpl.odb $(BUILD_DIR)/3_spare_places.txt $(FLOW_COMMON) \
+  $(FLOW_DIR)/4_spare.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SPARE_VARS))
+
+$(STAMP_DIR)/stitch: $(BUILD_DIR)/$(STITCH_INPUT).odb $(FLOW_COMMON) $(FLOW_DIR)/4_stitch.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(STITCH_VARS))
 
 $(STAMP_DIR)/dpl: $(BUILD_DIR)/4_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/4_dpl.tcl FORCE
@@ -158,8 +164,14 @@ $(BUILD_DIR)/4_gpl.odb: $(STAMP_DIR)/gpl
 
 $(BUILD_DIR)/4_gpl.v: $(BUILD_DIR)/4_gpl.odb
 
+$(BUILD_DIR)/4_spare.odb: $(STAMP_DIR)/spare_beside
+	$(call run_layout,4_spare,INPUT_DB=$(abspath $(BUILD_DIR))/4_gpl.odb \
+	  SPARE_GRID=$(abspath $(BUILD_DIR))/3_spare_places.txt SPARE_PLACES=$(abspath $(BUILD_DIR))/4_spare_places.txt,$@)
+
+$(BUILD_DIR)/4_spare_places.txt: $(BUILD_DIR)/4_spare.odb
+
 $(BUILD_DIR)/4_stitch.odb: $(STAMP_DIR)/stitch
-	$(call run_layout,4_stitch,INPUT_DB=$(abspath $(BUILD_DIR))/4_gpl.odb \
+	$(call run_layout,4_stitch,INPUT_DB=$(abspath $(BUILD_DIR))/$(STITCH_INPUT).odb \
 	  SCAN_CHAIN_REPORT=$(abspath $(BUILD_DIR))/4_scan_chains.txt,$@)
 
 # The placed design is also written as DEF for the early sign-off run and pictures.
