@@ -1164,12 +1164,16 @@ set was cut back within its rule, by the second NAND2, the second NOR2 and the
 BUF4 of each cluster (1,510 um2), and kept its 52 clusters and 175 um. The
 layout of the cut set read 55.55% (847,013 um2, run r42).
 
-A trial global placement, which is then undone, finds the centres of the
-video input logic, the video output logic, the SPI slave and the register
-file. The four PCLK_IN clusters take the grid points nearest the video logic
-(two each) and the SCK cluster the one nearest the SPI slave. The other 47
-clusters, on CORE_CLK, take the remaining points, so that the register file
-and each bank's tag logic have a cluster within the rule.
+The clusters take the grid points in order before global placement. Where
+the video and SPI logic goes is known only once global placement has run, so
+a step between global placement and the stitch moves the four PCLK_IN
+clusters to the grid points nearest the video input and output logic (two
+each) and the SCK cluster to the one nearest the SPI slave. Each trades
+places with the CORE_CLK cluster there, whose cells are the same, so nothing
+overlaps. The other 47 clusters, on CORE_CLK, keep their points, so that the
+register file and each bank's tag logic have a cluster within the rule. A
+trial placement before the fixed spares, tried first, put the video output
+logic 1,400 um from where the placement of the layout put it.
 
 17.3 Metal revision
 -------------------
@@ -1178,16 +1182,18 @@ Each of the eight REVISION bits has a TIEHI and a TIELO side by side, and the
 one whose value the bit has drives the net that the ID read mux takes. The
 read mux reads the bits as nets, so synthesis folds no constant into it. A
 metal change that swaps the nets of a bit's two ties sets that bit either
-way. The 16 ties stand in one row beside the register file.
+way. Global placement puts each bit's driving tie by the read mux, and the
+step after it fixes the tie and puts its partner right beside it.
 
 17.4 Layout
 -----------
 
 Synthesis keeps every spare and tie cell by its keep attribute. A step
-between the scan swap and global placement places the clusters and the
-revision ties, fixes them and marks them and the nets of their tied and open
-pins don't touch, so that tie repair, repair, sizing and hold repair leave
-them as they are. The mark is lifted on the spare flip-flops while the chains
+between the scan swap and global placement places the clusters, fixes them
+and marks them, the revision ties and the nets of their tied and open pins
+don't touch, so that tie repair, repair, sizing and hold repair leave them as
+they are. A second step, after global placement, moves the video and SPI
+clusters and fixes the revision ties (sections 17.2 and 17.3). The mark is lifted on the spare flip-flops while the chains
 are stitched, and again from the start of the clock tree stage until the
 chains are stitched along the tree, since the tree builder and both stitches
 connect their clock and scan pins. The other settings are those of 2.1.
@@ -1211,8 +1217,8 @@ rule to hold for their registers, so those distances are reported only.
 The flow of 2.2 differs from that of 2.1 in the items below.
 
 * The patch of eco/spare/ on the copy, and ID 0x5752_0201.
-* The spare step between the scan swap and global placement, and the
-  don't-touch marks of section 17.4.
+* The spare steps before and after global placement, and the don't-touch
+  marks of section 17.4.
 * Chains of 993 and 994 flip-flops (7,945 in all, 52 of them spares).
 * 8,514 um2 of spare and revision cells.
 

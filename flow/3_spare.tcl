@@ -1,6 +1,6 @@
 # ==============================================================================
 # 3_spare.tcl
-# Spare clusters and metal revision ties, placed and fixed
+# Spare clusters placed and fixed on their grid
 # ==============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -142,51 +142,6 @@ if {[llength $points] != [dict size $clusters]} {
 }
 
 # ------------------------------------------------------------------------------
-# Trial placement
-# ------------------------------------------------------------------------------
-
-# The video and SPI clusters carry flip-flops of their own clock and stand
-# beside that logic, and the revision ties beside the register file. A trial
-# placement finds where that logic goes, and is then undone, so that global
-# placement starts from the floorplan with the spares fixed.
-set saved {}
-foreach inst [$block getInsts] {
-  lappend saved [list $inst [$inst getPlacementStatus] [$inst getOrient] {*}[$inst getLocation]]
-}
-global_placement -density $::env(PLACE_DENSITY)
-
-proc centre_of {pattern} {
-  set count 0
-  set sum_x 0
-  set sum_y 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [plain_name $inst]]} {
-      lassign [box_of $inst] x0 y0 x1 y1
-      incr sum_x [expr {($x0 + $x1) / 2}]
-      incr sum_y [expr {($y0 + $y1) / 2}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "no cell matches $pattern"
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-set anchors {}
-foreach {cluster_pattern unit_pattern} $::env(SPARE_BESIDE) {
-  lappend anchors [list $cluster_pattern $unit_pattern {*}[centre_of $unit_pattern]]
-}
-set revision_anchor [centre_of $::env(SPARE_REVISION_BESIDE)]
-
-foreach entry $saved {
-  lassign $entry inst status orient x y
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
-
-# ------------------------------------------------------------------------------
 # Assignment
 # ------------------------------------------------------------------------------
 
@@ -194,26 +149,12 @@ proc manhattan {ax ay bx by} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Clusters beside a unit take the free points nearest its centre, the others
-# the remaining points in grid order.
+# Clusters take the points in grid order. Every cluster has the same cells,
+# so the step after global placement can let the video and SPI clusters
+# trade places with the clusters nearest their logic.
 set assigned [dict create]
-set free $points
-foreach anchor $anchors {
-  lassign $anchor cluster_pattern unit_pattern anchor_x anchor_y
-  foreach cluster [lsort -dictionary [dict keys $clusters $cluster_pattern]] {
-    set nearest [lindex [lsort -integer -index 0 [lmap point $free {
-      list [manhattan [lindex $point 1] [lindex $point 2] $anchor_x $anchor_y] $point
-    }]] 0 1]
-    dict set assigned $cluster $nearest
-    set free [lsearch -all -inline -not -exact $free $nearest]
-    puts "$cluster beside $unit_pattern, centre ([microns $anchor_x], [microns $anchor_y])"
-  }
-}
-foreach cluster [lsort -dictionary [dict keys $clusters]] {
-  if {![dict exists $assigned $cluster]} {
-    dict set assigned $cluster [lindex $free 0]
-    set free [lrange $free 1 end]
-  }
+foreach cluster [lsort -dictionary [dict keys $clusters]] point $points {
+  dict set assigned $cluster $point
 }
 
 # ------------------------------------------------------------------------------
@@ -288,7 +229,7 @@ proc place_row {cells x y} {
 }
 
 set places [open $::env(SPARE_PLACES) w]
-puts $places "# cluster domain_pattern grid_x grid_y row_x row_y (um), then its cells"
+puts $places "# cluster region grid_x grid_y row_x row_y (um), then its cells"
 set moved_most 0
 foreach cluster [lsort -dictionary [dict keys $assigned]] {
   lassign [dict get $assigned $cluster] kind grid_x grid_y
@@ -302,14 +243,9 @@ foreach cluster [lsort -dictionary [dict keys $assigned]] {
   set moved_most [expr {max($moved_most, $moved)}]
 }
 
-# The revision ties stand in pairs, each bit's two ties side by side.
-set revision_cells [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $revision_cells]
-lassign [place_row $revision_cells {*}$revision_anchor] row_x row_y
-puts $places "revision $::env(SPARE_REVISION_CELLS) beside [microns [lindex $revision_anchor 0]] [microns [lindex $revision_anchor 1]] [microns $row_x] [microns $row_y]"
-foreach inst $revision_cells {
-  lassign [$inst getLocation] x y
-  puts $places "  [plain_name $inst] [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]"
-}
+# The revision ties are left to global placement, which puts each driving tie
+# by the read mux, and the next step fixes its partner beside it.
+puts $places "revision $::env(SPARE_REVISION_CELLS) unplaced"
 close $places
 puts "spare clusters placed: [dict size $assigned], largest move from a grid point [microns $moved_most] um"
 
