@@ -66,3 +66,21 @@ spare-pin-list-check-case:
 # ------------------------------------------------------------------------------
 
 include tools/spare_report.mk
+
+# ------------------------------------------------------------------------------
+# Picture of the spares
+# ------------------------------------------------------------------------------
+
+# The final layout with every cell but the spares, macros and pads taken
+# out, drawn as the layout picture is drawn
+.PHONY: spare-picture
+
+spare-picture: $(SPARE_DIR)/reports/6_final_spares.png
+
+$(SPARE_DIR)/reports/6_final_spares.png: $(SPARE_DIR)/6_final.def flow/spare_picture.py $(FLOW_DIR)/final_picture.tcl
+	@mkdir -p $(SPARE_DIR)/reports $(SPARE_DIR)/logs
+	python3 flow/spare_picture.py $< $(SPARE_DIR)/6_final_spares.def
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $(SPARE_DIR))/6_final_spares.def PICTURE=$(abspath $@) \
+	$(OPEN_TOOL) $(FLOW_DIR)/final_picture.tcl > $(SPARE_DIR)/logs/6_final_spares_picture.log 2>&1 \
+	  || { tail -20 $(SPARE_DIR)/logs/6_final_spares_picture.log; exit 1; }
+	@rm -f $(SPARE_DIR)/6_final_spares.def
