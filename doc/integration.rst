@@ -50,6 +50,14 @@ depends on the period. PCLK_IN, SCK and the 20 MHz scan shift are the same in
 both grades. The throughput of at most 3,000 core cycles per 1,000 pixels is
 40 Mpixel/s at 120 MHz.
 
+Release 2.2 is the 120 MHz die of 2.1 laid out anew with 52 spare cell
+clusters and a REVISION field set by metal, so that a fix after tape-out can
+be made by a change of the metal and via masks alone. Pins, pads, die, bond
+pads, package, pin timing, loads and registers are those of 2.1, and a board
+made for 2.1 takes 2.2 unchanged. ID reads 0x5752_0201, so software can tell
+2.2 from 2.0 and 2.1. Its scan chains hold 993 or 994 flip-flops, as its own
+pad list and pinout gives.
+
 2 Supplies
 ==========
 
@@ -312,6 +320,10 @@ Chain  Scan in      Scan out      Flip-flops
 6      VIN_RGB[6]   VOUT_RGB[6]   984
 7      VIN_RGB[7]   VOUT_RGB[7]   988
 =====  ===========  ============  ==========
+
+Release 2.2 holds 7,945 flip-flops, 52 of them spares, in chains of 993
+flip-flops (chains 0 to 6) and 994 (chain 7). The spare flip-flops shift like
+every other, since a metal ECO that uses one must not need a new chain.
 
 The tester shifts at 20 MHz. It drives the inputs 0 ns to 10 ns after
 CORE_CLK rises and strobes the outputs 10 ns before the next rising edge,
