@@ -94,6 +94,10 @@ figures before and after, and what was not checked. The runs are listed below.
    r41_release_2_1.rst            release 2.1, SIGNOFF PASS, 1.0, 1.1   sign-off, release   +0.114 ns         0         +0.059 ns       n/a          0      836,731 um2
                                   and 2.0 rebuilt equal to r33, r35                                                                                         (54.87%)
                                   and r39
+   r42_spare_first_layout.rst     2.1 digests, 2.2 spares cut back to   sign-off            +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
+                                  8 cells a cluster, video and SPI                                                                                          (55.68%)
+                                  clusters after placement, SIGNOFF
+                                  PASS
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
