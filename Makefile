@@ -42,6 +42,7 @@ endif
 include tools/compact.mk
 include tools/fast.mk
 include tools/spare.mk
+include tools/metal_eco.mk
 
 # Sign-off configurations and the databases that they read: release 2.1 is the
 # die of 2.0 closed at 120 MHz and release 2.0 the chip laid out anew on the

@@ -1,0 +1,197 @@
+# ==============================================================================
+# metal_eco.mk
+# Tool commands of the metal-only ECOs on release 2.2
+# ==============================================================================
+
+# Included from the top Makefile after spare.mk. A metal-only ECO starts from
+# the routed 2.2 database, which is never written back, and moves pins of
+# spare cells and revision ties between nets as its ECO file says. Its sources
+# are 2.2's patched copy with the ECO's own patches, synthesized with the
+# unchanged script for sign-off's equivalence check.
+#
+# The rules below take the ECO's folder, file and patches from METAL_ECO_DIR,
+# METAL_ECO_FILE and METAL_ECO_PATCHES, which each ECO's targets set on a sub
+# make. The next ECO copies the rehearsal's targets with its own names.
+
+METAL_ECO_BASE        = $(SPARE_DIR)
+METAL_ECO_CORE_PERIOD = 8.333
+METAL_ECO_CASE_DIR    = tests/cases/metal_eco
+
+# Antenna cures by metal bridges alone, since the router would otherwise add
+# repeater cells to cure them.
+export METAL_ECO_ROUTE_ARGS = -bridge_antennas
+
+.PHONY: rehearsal-src rehearsal-synth rehearsal-layout rehearsal-gds rehearsal
+.PHONY: rehearsal-signoff rehearsal-march rehearsal-release rehearsal-case
+
+# ------------------------------------------------------------------------------
+# Rehearsal: REVISION from 0x02 to 0xFD
+# ------------------------------------------------------------------------------
+
+REHEARSAL_DIR     = build/rehearsal
+REHEARSAL_FILE    = eco/revision_fd/connections.txt
+REHEARSAL_PATCHES = $(sort $(wildcard eco/revision_fd/*.patch))
+REHEARSAL_NAME    = dolerite_wrp-metal_rehearsal
+REHEARSAL_CONFIG  = signoff/dolerite_wrp_metal_rehearsal.toml
+REHEARSAL_MARCH   = signoff/dolerite_wrp_metal_rehearsal_bist_power.toml
+
+REHEARSAL_MAKE = $(MAKE) --no-print-directory LAYOUT_VARIANT=spare METAL_ECO_DIR=$(REHEARSAL_DIR) \
+                 METAL_ECO_FILE=$(REHEARSAL_FILE) METAL_ECO_PATCHES='$(REHEARSAL_PATCHES)'
+
+rehearsal-src:
+	@$(REHEARSAL_MAKE) metal-eco-src
+
+rehearsal-synth:
+	@$(REHEARSAL_MAKE) metal-eco-synth
+
+rehearsal-layout: spare-backend
+	@$(REHEARSAL_MAKE) metal-eco-layout
+
+rehearsal-gds: rehearsal-layout
+	@$(REHEARSAL_MAKE) metal-eco-gds
+
+rehearsal: rehearsal-synth rehearsal-gds
+
+rehearsal-signoff: rehearsal
+	signoff run $(REHEARSAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REHEARSAL_NAME)
+
+# Power and static drop over the March window of the BIST run
+rehearsal-march: rehearsal
+	signoff run $(REHEARSAL_MARCH) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-$(REHEARSAL_NAME)
+
+rehearsal-release:
+	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
+	signoff run $(REHEARSAL_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$(REHEARSAL_NAME)
+
+rehearsal-case: spare-backend
+	@$(REHEARSAL_MAKE) metal-eco-case
+
+# ------------------------------------------------------------------------------
+# Rules of one ECO (in the sub make of its targets)
+# ------------------------------------------------------------------------------
+
+ifdef METAL_ECO_DIR
+ifneq ($(BUILD_DIR),$(METAL_ECO_DIR))
+
+.PHONY: metal-eco-src metal-eco-synth metal-eco-layout metal-eco-gds metal-eco-case
+
+METAL_ECO_SRC    = $(METAL_ECO_DIR)/src
+METAL_ECO_STAMPS = $(METAL_ECO_DIR)/stamps
+METAL_ECO_LOGS   = $(METAL_ECO_DIR)/logs
+METAL_ECO_REPORT = $(METAL_ECO_DIR)/reports/eco_metal_changes.txt
+
+# Patched sources: the frame_count patches, those of 2.2, then the ECO's
+$(METAL_ECO_STAMPS)/src: $(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_ECO_PATCHES) $(ECO_SOURCES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(SPARE_PATCHES) $(METAL_ECO_PATCHES) $(ECO_SOURCES),ECO_NAME METAL_ECO_CORE_PERIOD)
+
+$(METAL_ECO_DIR)/design.json: $(METAL_ECO_STAMPS)/src
+	$(call patched_copy,$(METAL_ECO_SRC),$@,$(METAL_ECO_CORE_PERIOD),$(SPARE_PATCHES) $(METAL_ECO_PATCHES))
+
+metal-eco-src: $(METAL_ECO_DIR)/design.json
+
+# The copy is synthesized with the 2.2 settings, for sign-off's equivalence
+# check alone. The layout never reads this netlist.
+metal-eco-synth: $(METAL_ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory BUILD_DIR=$(METAL_ECO_DIR) \
+	  VERILOG_FILES='$$(sort $$(wildcard $(METAL_ECO_SRC)/rtl/*.sv))' synth
+
+# ------------------------------------------------------------------------------
+# ECO stage
+# ------------------------------------------------------------------------------
+
+METAL_ECO_VARS = $(CORNER_VARS) DETAILED_ROUTE_ARGS METAL_ECO_ROUTE_ARGS FILL_CELLS IO_BONDPAD_NAME \
+                 SPARE_CLUSTERS SPARE_REVISION_CELLS $(EXTRACTION_VARS)
+
+# run_metal_eco(ECO file, output folder, log)
+define run_metal_eco
+	CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(METAL_ECO_BASE))/6_final.odb ECO_FILE=$(abspath $(1)) \
+	SDC_FILE=$(abspath $(SDC_FILE)) REPORTS_DIR=$(abspath $(2))/reports \
+	OUTPUT_DB=$(abspath $(2))/6_final.odb.tmp OUTPUT_DEF=$(abspath $(2))/6_final.def \
+	OUTPUT_NETLIST=$(abspath $(2))/6_final.v ECO_REPORT=$(abspath $(2))/reports/eco_metal_changes.txt \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/eco_metal.tcl > $(3) 2>&1
+endef
+
+$(METAL_ECO_STAMPS)/layout: $(METAL_ECO_BASE)/6_final.odb $(METAL_ECO_FILE) $(FINISH_COMMON) \
+  $(FLOW_DIR)/eco_metal.tcl $(EXTRACT_WIRES_HOOKS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(METAL_ECO_VARS))
+
+$(METAL_ECO_DIR)/6_final.odb: $(METAL_ECO_STAMPS)/layout
+	@mkdir -p $(METAL_ECO_DIR)/reports $(METAL_ECO_LOGS)
+	@echo "eco_metal: $(LAYOUT_TOOL) flow/eco_metal.tcl, log in $(METAL_ECO_LOGS)/eco_metal.log"
+	@$(call run_metal_eco,$(METAL_ECO_FILE),$(METAL_ECO_DIR),$(METAL_ECO_LOGS)/eco_metal.log) \
+	  || { grep -E "ERROR|Error" $(METAL_ECO_LOGS)/eco_metal.log | tail -20; \
+	       tail -20 $(METAL_ECO_LOGS)/eco_metal.log; exit 1; }
+	@grep "^eco_metal:" $(METAL_ECO_LOGS)/eco_metal.log
+	@mv $@.tmp $@
+
+$(METAL_ECO_DIR)/6_final.def $(METAL_ECO_DIR)/6_final.v $(METAL_ECO_REPORT): $(METAL_ECO_DIR)/6_final.odb
+
+metal-eco-layout: $(METAL_ECO_DIR)/6_final.odb
+
+# Each bad ECO file must stop the stage with the message on its own line
+# "# Message: ...".
+metal-eco-case: $(METAL_ECO_BASE)/6_final.odb
+	@mkdir -p $(METAL_ECO_DIR)/case $(METAL_ECO_LOGS)
+	@cases=$$(ls $(METAL_ECO_CASE_DIR)/*.txt); test -n "$$cases" || { echo "metal-eco-case: no case"; exit 1; }; \
+	for file in $$cases; do \
+	  name=$$(basename $$file .txt); log=$(METAL_ECO_LOGS)/case_$$name.log; \
+	  message=$$(sed -n 's/^# Message: //p' $$file); \
+	  test -n "$$message" || { echo "metal-eco-case: $$file gives no message"; exit 1; }; \
+	  if $(call run_metal_eco,$$file,$(METAL_ECO_DIR)/case,$$log); then \
+	    echo "metal-eco-case: $$name passed the ECO stage"; exit 1; \
+	  fi; \
+	  grep -F "eco_metal: $$message" $$log || { echo "metal-eco-case: $$name failed without \"$$message\""; \
+	    tail -5 $$log; exit 1; }; \
+	done; \
+	echo "metal-eco-case: $$(echo $$cases | wc -w) bad ECO files stopped the stage with their messages"
+	@rm -rf $(METAL_ECO_DIR)/case
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The ECO's DEF is merged and filled as the final layout is: the kit's metal
+# fill, then the flow's Activ, GatPoly and core Metal2 fill. The ECO's GDS
+# then takes from that copy only the wires and metal fill of the layers that
+# the stage changed, and every other shape from the base GDS.
+$(METAL_ECO_STAMPS)/gds: $(METAL_ECO_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GDS_VARS))
+
+$(METAL_ECO_DIR)/6_final_merged.gds: $(METAL_ECO_STAMPS)/gds $(METAL_ECO_BASE)/6_sealring.gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def_file=$(abspath $(METAL_ECO_DIR))/6_final.def \
+	  -rd tech="$(KLAYOUT_TECH_FILE)" -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd gds="$(GDS_FILES)" -rd seal=$(abspath $(METAL_ECO_BASE))/6_sealring.gds \
+	  -rd output=$(abspath $@).tmp > $(METAL_ECO_LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_LOGS)/6_final_gds.log; exit 1; }
+	@mv $@.tmp $@
+
+# The kit's script exits 0 on its own errors, so its log is searched.
+$(METAL_ECO_DIR)/6_final_metal.gds: $(METAL_ECO_DIR)/6_final_merged.gds
+	$(KIT_KLAYOUT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(METAL_ECO_DIR))/6_final_filled.gds \
+	  -rd no_activ $(abspath $<) > $(METAL_ECO_LOGS)/6_final_fill.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_LOGS)/6_final_fill.log; exit 1; }
+	@! grep -q "ERROR" $(METAL_ECO_LOGS)/6_final_fill.log || { tail -5 $(METAL_ECO_LOGS)/6_final_fill.log; exit 1; }
+	@mv $(METAL_ECO_DIR)/6_final_filled.gds $@
+
+$(METAL_ECO_DIR)/6_final_refill.gds: $(METAL_ECO_DIR)/6_final_metal.gds $(FLOW_DIR)/fill_frontend.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/fill_frontend.py -rd input=$(abspath $<) -rd output=$(abspath $@).tmp \
+	  > $(METAL_ECO_LOGS)/6_final_fill_frontend.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_LOGS)/6_final_fill_frontend.log; exit 1; }
+	@mv $@.tmp $@
+
+$(METAL_ECO_DIR)/6_final.gds: $(METAL_ECO_DIR)/6_final_refill.gds $(METAL_ECO_BASE)/6_final.gds \
+  $(METAL_ECO_REPORT) $(FLOW_DIR)/eco_metal_gds.py
+	@layers=$$(sed -n 's/^eco_metal: layers changed *//p' $(METAL_ECO_REPORT)); \
+	test -n "$$layers" || { echo "metal-eco-gds: $(METAL_ECO_REPORT) names no changed layer"; exit 1; }; \
+	echo "eco_metal_gds: layers from the ECO: $$layers"; \
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/eco_metal_gds.py -rd base=$(abspath $(METAL_ECO_BASE))/6_final.gds \
+	  -rd eco=$(abspath $<) -rd layers="$$layers" -rd tech="$(KLAYOUT_TECH_FILE)" \
+	  -rd output=$(abspath $@).tmp > $(METAL_ECO_LOGS)/eco_metal_gds.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_LOGS)/eco_metal_gds.log; exit 1; }
+	@grep "^eco_metal_gds:" $(METAL_ECO_LOGS)/eco_metal_gds.log
+	@mv $@.tmp $@
+
+metal-eco-gds: $(METAL_ECO_DIR)/6_final.gds
+
+endif
+endif
