@@ -1,0 +1,106 @@
+# ==============================================================================
+# dolerite_wrp_metal_rehearsal.toml
+# Sign-off configuration of the metal-only rehearsal on 2.2
+# ==============================================================================
+
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml"]
+name    = "dolerite_wrp-metal_rehearsal"
+design  = "build/rehearsal/design.json"
+
+[vars]
+build = "build/rehearsal"
+
+[files]
+synth = "$build/1_synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The 120 MHz modes of release 2.2: CORE_CLK at 8.333 ns in func and bist,
+# and shift with its own 50 ns clock
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.333" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+vars = { CORE_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.frame_toggle_q"]
+reason = """The frame toggle flips once per VOUT_VSYNC start, at least two PCLK_IN \
+periods apart, and enters u_frame_sync on CORE_CLK."""
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "metal_revision"
+reason = "Tie cells that give the REVISION field, constant by design until a metal ECO changes them"
+
+# ------------------------------------------------------------------------------
+# ECO bounds
+# ------------------------------------------------------------------------------
+
+# The check holds every layer that it names to the start, so the nets that the
+# ECO file reconnects are excepted. On those layers no other net may change.
+[frozen]
+start  = "build/spare/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+except = ["u_core/u_regs/u_revision/g_bit*.high", "u_core/u_regs/u_revision/g_bit*.low"]
+reason = """A metal-only ECO keeps every cell of 2.2 in its place, fill cells too. \
+Each bit of REVISION swaps the nets of its two ties, so the net that the read mux \
+takes is routed again from the other tie, from Metal1 at the tie's pin up to the \
+Metal5 wires of the longer nets. The two top metals carry power alone and stay."""
+
+# No cell is added, removed, moved or resized. The stage's own estimate is the
+# 16 nets that the ECO file names, of which the 8 nets with a load have wires.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 16
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The 120 MHz grade
+[[goal]]
+figure = "period_ns"
+max    = 8.333
+
+# Die of release 2.0, which 2.2 keeps
+[[goal]]
+figure = "die_area_um2"
+max    = 7123561
