@@ -153,19 +153,38 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off of release 2.2 from a clean checkout (compact-signoff in
-# tools/compact.mk, with the folder and configurations of 2.2), its spare
-# report, spare list and pin list, then its release bars once that has passed
-# with an empty pending list
+# The whole sign-off of release 2.2 from a clean checkout: its layout, then
+# the metal rehearsal on it with the rehearsal's bad ECO files, then the
+# sign-off of 2.2 with its project checks (compact-signoff in
+# tools/compact.mk, with the folder and configurations of 2.2) beside the
+# rehearsal's sign-off, and last the spare report, spare list, pin list and
+# the rehearsal's March. The rehearsal's sign-off is started by hand beside
+# the other, since its make targets would check the stamps of the 2.2 folder
+# while the other's do.
 signoff:
 	@status=0; \
+	$(MAKE) spare-backend || exit 1; \
+	$(MAKE) rehearsal rehearsal-case || status=1; \
+	signoff run $(REHEARSAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REHEARSAL_NAME) \
+	  > build/signoff_$(REHEARSAL_NAME).log 2>&1 & rehearsal=$$!; \
 	$(MAKE) spare-signoff || status=1; \
+	wait $$rehearsal || status=1; \
+	tail -3 build/signoff_$(REHEARSAL_NAME).log; \
 	$(MAKE) spare-report spare-report-case || status=1; \
 	$(MAKE) spare-list spare-list-check spare-list-check-case || status=1; \
 	$(MAKE) spare-pin-list-check spare-pin-list-check-case || status=1; \
+	$(MAKE) rehearsal-march || status=1; \
 	exit $$status
 
-release: spare-release
+# Release bars of 2.2 and of the rehearsal side by side
+release:
+	@status=0; \
+	$(MAKE) spare-release > build/release_dolerite_wrp-spare.log 2>&1 & release_2_2=$$!; \
+	$(MAKE) rehearsal-release > build/release_$(REHEARSAL_NAME).log 2>&1 & rehearsal=$$!; \
+	wait $$release_2_2 || status=1; \
+	wait $$rehearsal || status=1; \
+	tail -3 build/release_dolerite_wrp-spare.log build/release_$(REHEARSAL_NAME).log; \
+	exit $$status
 
 # Release 2.1 as run r41 signed it off, after the checks of its placement that
 # CI ran until 2.2 took its place
