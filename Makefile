@@ -173,7 +173,7 @@ signoff:
 	$(MAKE) spare-report spare-report-case || status=1; \
 	$(MAKE) spare-list spare-list-check spare-list-check-case || status=1; \
 	$(MAKE) spare-pin-list-check spare-pin-list-check-case || status=1; \
-	$(MAKE) rehearsal-march || status=1; \
+	$(MAKE) rehearsal-march rehearsal-spare-report || status=1; \
 	exit $$status
 
 # Release bars of 2.2 and of the rehearsal side by side

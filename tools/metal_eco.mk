@@ -22,7 +22,7 @@ METAL_ECO_CASE_DIR    = tests/cases/metal_eco
 export METAL_ECO_ROUTE_ARGS = -bridge_antennas
 
 .PHONY: rehearsal-src rehearsal-synth rehearsal-layout rehearsal-gds rehearsal
-.PHONY: rehearsal-signoff rehearsal-march rehearsal-release rehearsal-case
+.PHONY: rehearsal-signoff rehearsal-march rehearsal-release rehearsal-case rehearsal-spare-report
 
 # ------------------------------------------------------------------------------
 # Rehearsal: REVISION from 0x02 to 0xFD
@@ -65,6 +65,14 @@ rehearsal-release:
 
 rehearsal-case: spare-backend
 	@$(REHEARSAL_MAKE) metal-eco-case
+
+# The spare report of the rehearsal's layout, which must find the spares of
+# 2.2 as they were and REVISION at 0xFD
+rehearsal-spare-report:
+	$(call spare_inputs,$(REHEARSAL_DIR)/6_final.def $(SPARE_DIR)/5_scan_chains.txt $(SPARE_PLACES_FILE))
+	$(call run_spare_report,$(REHEARSAL_DIR)/6_final.def,$(SPARE_DIR)/5_scan_chains.txt,$(REHEARSAL_DIR)/reports/spare_report.txt,rehearsal_spare_report)
+	@grep -q "^pass: revision 0xFD set by the ties" $(REHEARSAL_DIR)/reports/spare_report.txt \
+	  || { echo "rehearsal-spare-report: REVISION is not 0xFD on the rehearsal's layout"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Rules of one ECO (in the sub make of its targets)
