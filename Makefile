@@ -44,9 +44,11 @@ include tools/fast.mk
 include tools/spare.mk
 include tools/metal_eco.mk
 
-# Sign-off configurations and the databases that they read: release 2.1 is the
-# die of 2.0 closed at 120 MHz and release 2.0 the chip laid out anew on the
-# compact die (both in tools/compact.mk), release 1.0 the routed chip of the
+# Sign-off configurations and the databases that they read: release 2.2 is the
+# 120 MHz die laid out anew with spare cells, whose metal rehearsal is in
+# tools/metal_eco.mk, release 2.1 the die of 2.0 closed at 120 MHz and
+# release 2.0 the chip laid out anew on the compact die (all three in
+# tools/compact.mk), release 1.0 the routed chip of the
 # first die, and release 1.1 the frame_count ECO on it. The timing ECO round of
 # 1.0 (make eco_gds) is read by no check or view, so sign-off leaves it out.
 SIGNOFF_CONFIG      = signoff/dolerite_wrp.toml

@@ -285,7 +285,10 @@ R47  Coverage holds a module of kit cells to       medium    the revision module
 R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19
 were found on the built design of 1.0 and fixed in its RTL, and that chip was
 laid out again and signed off (runs r30 and r33). R38 to R42 are fixed in
-release 2.1 and covered by runs r39 to r41 and by CI. The items below are open.
+release 2.1 and covered by runs r39 to r41 and by CI. R43 to R47 are fixed in
+release 2.2 and covered by runs r42 and r43 and by CI, with R43's fix a rule
+of 175 um in place of the 150 um of the plan (design specification, section
+17.2). The items below are open.
 
 * R31 is covered only loosely. The SPI capture hides most of the count's
   latency at the pins, so the bench passes a copy of the RTL with three extra
@@ -295,3 +298,8 @@ release 2.1 and covered by runs r39 to r41 and by CI. The items below are open.
   section 4.4 gives line 0, and that no section states whether a VIN_VSYNC
   that is already high when the PCLK_IN side is released starts a frame. Both
   statements belong to release 1.0, and neither was changed by this release.
+* The plan's SPI fence holds the SCK registers, but the scan swap replaces
+  each register with a new instance, which leaves the fence's group. In every
+  release the fence holds only the SCK mux, the SPI_MISO inverter and the SCK
+  tree buffers, and the SCK registers stand by the register file (found on the
+  2.2 layout, run r42). The SPI port timing passes in every mode.

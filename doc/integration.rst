@@ -333,7 +333,68 @@ must stay high while the chains shift. The chain order is written by the
 layout into its chain report, and the scan shift simulation of the final
 netlist checks every chain.
 
-8 Not checked
+8 Metal-only ECOs on release 2.2
+================================
+
+A fix to release 2.2 after tape-out is made with the spare cells, so that
+only metal and via masks change. The rehearsal of section 8.2 is the
+template, and its targets are those of ``tools/metal_eco.mk``.
+
+8.1 Making an ECO
+-----------------
+
+The steps below make one.
+
+1. Write the change as a patch of its own in a folder under ``eco/``, on the
+   copy of 2.2 (after the patches of ``eco/frame_count/`` and ``eco/spare/``),
+   with patches of the bench and of the project's benches where what they
+   expect changes. The patched copy is synthesized with the unchanged script
+   for sign-off's equivalence check.
+2. Choose the spares from the spare list view of 2.2
+   (``build/spare/views/dolerite_wrp_spares.txt``, written by ``make
+   spare-list``), which gives each spare cell's place, clock domain and free
+   pins, and from the spare report, which gives the distances.
+3. Write the ECO file: one line a pin, ``INSTANCE PIN NET`` or ``INSTANCE PIN
+   -``. Pins of spare cells and revision ties may move to any existing net,
+   and a functional cell's input only to a net that a spare or tie output
+   drives after the change.
+4. Copy the rehearsal's targets and its sign-off configuration with the new
+   folder, ECO file and patches. Its ``[frozen]`` table keeps the base
+   layers, ports, pins, pin order, outline and clock tree of 2.2, names the
+   layers whose wires may change and excepts the nets that the file
+   reconnects. The goal on rerouted nets is the stage's own estimate.
+5. Build and sign off: the ECO stage, its GDS and the synthesis of its copy,
+   then the sign-off run. The stage report lists the layers whose wires
+   changed, which are the masks to make.
+
+A change that needs a cell of a kind that no cluster holds within reach, or
+more cells than the clusters nearby hold, cannot be made in metal alone.
+
+8.2 Rehearsal
+-------------
+
+The rehearsal changes REVISION from 0x02 to 0xFD, a value that no release
+carries, on the 2.2 database (run r43). Its ECO file swaps the nets of each
+bit's two ties, so every one of the 16 tie cells changes its connection, and
+ID then reads 0x5752_FD01. Its figures are listed below.
+
+===========================  =============================================
+Figure                       Rehearsal
+===========================  =============================================
+Cells added, removed,        0, 0, 0, 0
+moved, resized
+Nets rerouted                11: the 8 revision nets with a load, and 3
+                             neighbours whose vias or wires the router
+                             moved (estimate 16)
+Layers changed               Metal1, Via1, Metal2, Via2, Metal3
+Layers held to 2.2           base layers, Via3 and every layer above
+Timing                       that of 2.2: setup +0.062 ns, hold +0.071 ns
+===========================  =============================================
+
+A board sees the rehearsal as 2.2 with another ID. It is not a release, and
+no die carries it.
+
+9 Not checked
 =============
 
 The items below were not checked, and the board or package must allow for
