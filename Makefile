@@ -158,19 +158,18 @@ bench-signoff:
 # The whole sign-off of release 2.2 from a clean checkout: its layout, then
 # the metal rehearsal on it with the rehearsal's bad ECO files, then the
 # sign-off of 2.2 with its project checks (compact-signoff in
-# tools/compact.mk, with the folder and configurations of 2.2) beside the
+# tools/compact.mk, with the folder and configurations of 2.2), then the
 # rehearsal's sign-off, and last the spare report, spare list, pin list and
-# the rehearsal's March. The rehearsal's sign-off is started by hand beside
-# the other, since its make targets would check the stamps of the 2.2 folder
-# while the other's do.
+# the rehearsal's March and spare report. The two sign-offs run one after the
+# other: side by side the gate simulations of one timed out. The rehearsal's
+# is started without its make target, whose prerequisites are built already.
 signoff:
 	@status=0; \
 	$(MAKE) spare-backend || exit 1; \
 	$(MAKE) rehearsal rehearsal-case || status=1; \
-	signoff run $(REHEARSAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REHEARSAL_NAME) \
-	  > build/signoff_$(REHEARSAL_NAME).log 2>&1 & rehearsal=$$!; \
 	$(MAKE) spare-signoff || status=1; \
-	wait $$rehearsal || status=1; \
+	signoff run $(REHEARSAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REHEARSAL_NAME) \
+	  > build/signoff_$(REHEARSAL_NAME).log 2>&1 || status=1; \
 	tail -3 build/signoff_$(REHEARSAL_NAME).log; \
 	$(MAKE) spare-report spare-report-case || status=1; \
 	$(MAKE) spare-list spare-list-check spare-list-check-case || status=1; \
@@ -178,14 +177,11 @@ signoff:
 	$(MAKE) rehearsal-march rehearsal-spare-report || status=1; \
 	exit $$status
 
-# Release bars of 2.2 and of the rehearsal side by side
+# Release bars of 2.2, then of the rehearsal
 release:
 	@status=0; \
-	$(MAKE) spare-release > build/release_dolerite_wrp-spare.log 2>&1 & release_2_2=$$!; \
-	$(MAKE) rehearsal-release > build/release_$(REHEARSAL_NAME).log 2>&1 & rehearsal=$$!; \
-	wait $$release_2_2 || status=1; \
-	wait $$rehearsal || status=1; \
-	tail -3 build/release_dolerite_wrp-spare.log build/release_$(REHEARSAL_NAME).log; \
+	$(MAKE) spare-release || status=1; \
+	$(MAKE) rehearsal-release || status=1; \
 	exit $$status
 
 # Release 2.1 as run r41 signed it off, after the checks of its placement that
