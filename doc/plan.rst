@@ -1222,5 +1222,43 @@ The flow of 2.2 differs from that of 2.1 in the items below.
 * Chains of 993 and 994 flip-flops (7,945 in all, 52 of them spares).
 * 8,514 um2 of spare and revision cells.
 
+17.7 Metal-only ECO flow
+------------------------
+
+A metal-only ECO is a scripted stage on the routed 2.2 database, which it
+never writes back. It reads an ECO file of pins to move, one a line:
+``INSTANCE PIN NET`` moves the pin to an existing net, and ``INSTANCE PIN -``
+leaves it open. Every pin is disconnected before any is connected, so two pins
+can swap nets. A pin of a spare or revision tie may move to any net, and the
+input of a functional cell only to a net that a spare or tie output drives
+after the change, so that a fix can hang a functional input on a spare's
+output. The stage stops on any other line: an instance change such as
+``add``, ``remove`` or ``resize``, an unknown instance, pin or net, a supply
+pin or net, or a functional pin that would move elsewhere. It lifts the
+don't-touch mark only on the cells and nets that it reconnects, and sets it
+again after.
+
+The stage then checks that no cell was added, removed, moved or resized,
+destroys the wires of the changed nets, routes them incrementally, checks
+antennas and the router's DRC count, times the result on extracted wires as
+the final stage does, and writes the database, DEF, netlist and a report of
+the lines applied, the nets rerouted against its own estimate and the layers
+whose wires changed. Its GDS keeps every shape of the base GDS (cells,
+fillers, front-end fill and the metal fill of other layers) and takes from a
+merge and fill of the ECO's DEF only the wires and metal fill of the changed
+layers.
+
+The ECO's RTL is the copy of 2.2 with the ECO's own patch, and its sign-off
+configuration holds the base layers, ports, pins, pin order, outline and
+clock tree to the 2.2 database, names the metal and via layers that may
+change, and sets goals of no cell added, removed, moved or resized and no
+more nets rerouted than the stage's estimate.
+
+The rehearsal sets REVISION from 0x02 to 0xFD, a value that no release
+carries, by swapping the nets of each bit's two ties, so that every one of
+the 16 tie cells changes its connection and ID reads 0x5752_FD01. Its patch
+sets CHIP_REVISION to 8'hFD in the copy, and its bench patches expect the new
+ID.
+
 .. include:: bank_models.rst
 
