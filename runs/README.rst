@@ -98,6 +98,9 @@ figures before and after, and what was not checked. The runs are listed below.
                                   8 cells a cluster, video and SPI                                                                                          (55.68%)
                                   clusters after placement, SIGNOFF
                                   PASS
+   r43_metal_rehearsal.rst        metal-only ECO stage, REVISION 0x02   sign-off            +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
+                                  to 0xFD, frozen table holds Via3 and                                                                                      (55.68%)
+                                  above, SIGNOFF PASS
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

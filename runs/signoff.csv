@@ -67,6 +67,23 @@ dolerite_wrp-frame_count,setup_slack_ns,0.048457
 dolerite_wrp-frame_count,synth_cells,31809
 dolerite_wrp-frame_count,timed_endpoints,82092
 dolerite_wrp-frame_count,wire_length_um,2.98119e+06
+dolerite_wrp-metal_rehearsal,bench_bist_cycles,20484
+dolerite_wrp-metal_rehearsal,bench_bist_end_ns,2.31367e+06
+dolerite_wrp-metal_rehearsal,bench_bist_start_ns,2.13223e+06
+dolerite_wrp-metal_rehearsal,bench_cycles_per_kpixel,3000
+dolerite_wrp-metal_rehearsal,cell_area_um2,849052
+dolerite_wrp-metal_rehearsal,core_area_um2,3.71618e+06
+dolerite_wrp-metal_rehearsal,die_area_um2,7.12356e+06
+dolerite_wrp-metal_rehearsal,excepted_endpoints,17956
+dolerite_wrp-metal_rehearsal,exceptions,18
+dolerite_wrp-metal_rehearsal,hold_slack_ns,0.070793
+dolerite_wrp-metal_rehearsal,max_delays_ns,18.333
+dolerite_wrp-metal_rehearsal,period_ns,8.333
+dolerite_wrp-metal_rehearsal,power_mw,46.3966
+dolerite_wrp-metal_rehearsal,setup_slack_ns,0.062418
+dolerite_wrp-metal_rehearsal,synth_cells,32489
+dolerite_wrp-metal_rehearsal,timed_endpoints,82300
+dolerite_wrp-metal_rehearsal,wire_length_um,3.03359e+06
 dolerite_wrp-spare,bench_bist_cycles,20484
 dolerite_wrp-spare,bench_bist_end_ns,2.31367e+06
 dolerite_wrp-spare,bench_bist_start_ns,2.13223e+06
