@@ -68,7 +68,7 @@ RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 .PHONY: place model ci lock early bench-signoff signoff release signoff-2-1 release-2-1 signoff-2-0 release-2-0
 .PHONY: signoff-1x release-1x
 .PHONY: check-floorplan fast-period-case
-.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-2-1 compare-2-1-case compare-releases
+.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-2-1 compare-2-1-case compare-2-2 compare-2-2-case compare-releases
 .PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
@@ -335,9 +335,37 @@ compare-2-1-case: fast-backend
 	@rm -f build/digest_case_2_1.def
 	@echo "compare-2-1-case: moved dates keep the digest, a moved shape or component changes it"
 
+# The DEF and GDS of 2.2 and of its rehearsal, rebuilt from this checkout,
+# against the digests of the release run of 2.2 from an empty folder (run r44)
+RELEASE_2_2_DIGESTS = runs/release_2_2_digests.txt
+
+compare-2-2: spare-backend rehearsal
+	@python3 scripts/layout_digest.py 2.2_def=$(SPARE_DIR)/6_final.def 2.2_gds=$(SPARE_DIR)/6_final.gds \
+	  2.2_rehearsal_def=$(REHEARSAL_DIR)/6_final.def 2.2_rehearsal_gds=$(REHEARSAL_DIR)/6_final.gds \
+	  > build/release_2_2_digests.txt
+	@grep -v "^#" $(RELEASE_2_2_DIGESTS) | diff - build/release_2_2_digests.txt \
+	  || { echo "compare-2-2: the rebuilt layouts differ from run r44"; exit 1; }
+	@echo "compare-2-2: DEF and GDS of 2.2 and its rehearsal equal those of run r44"
+
+# The digest's bad cases on the 2.2 layout
+compare-2-2-case: spare-backend
+	@python3 $(LAYOUT_DIGEST_CASE) dates $(SPARE_DIR)/6_sealring.gds build/digest_case_2_2_dates.gds
+	@python3 $(LAYOUT_DIGEST_CASE) shape $(SPARE_DIR)/6_sealring.gds build/digest_case_2_2_shape.gds
+	@python3 $(LAYOUT_DIGEST_CASE) def $(SPARE_DIR)/6_final.def build/digest_case_2_2.def
+	@python3 scripts/layout_digest.py case=$(SPARE_DIR)/6_sealring.gds > build/digest_case_2_2.txt
+	@python3 scripts/layout_digest.py case=build/digest_case_2_2_dates.gds | diff -q build/digest_case_2_2.txt - > /dev/null \
+	  || { echo "compare-2-2-case: moved dates changed the digest"; exit 1; }
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_2_shape.gds | diff -q build/digest_case_2_2.txt - > /dev/null \
+	  || { echo "compare-2-2-case: a moved shape kept the digest"; exit 1; }
+	@python3 scripts/layout_digest.py case=$(SPARE_DIR)/6_final.def > build/digest_case_2_2_def.txt
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_2.def | diff -q build/digest_case_2_2_def.txt - > /dev/null \
+	  || { echo "compare-2-2-case: a moved component kept the DEF digest"; exit 1; }
+	@rm -f build/digest_case_2_2.def
+	@echo "compare-2-2-case: moved dates keep the digest, a moved shape or component changes it"
+
 # Every earlier release against its recorded layout, after a change to a
 # shared file
-compare-releases: compare-1x compare-2-0 compare-2-1
+compare-releases: compare-1x compare-2-0 compare-2-1 compare-2-2
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
