@@ -286,7 +286,7 @@ R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18
 were found on the built design of 1.0 and fixed in its RTL, and that chip was
 laid out again and signed off (runs r30 and r33). R38 to R42 are fixed in
 release 2.1 and covered by runs r39 to r41 and by CI. R43 to R47 are fixed in
-release 2.2 and covered by runs r42 and r43 and by CI, with R43's fix a rule
+release 2.2 and covered by runs r42 to r44 and by CI, with R43's fix a rule
 of 175 um in place of the 150 um of the plan (design specification, section
 17.2). The items below are open.
 

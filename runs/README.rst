@@ -101,6 +101,9 @@ figures before and after, and what was not checked. The runs are listed below.
    r43_metal_rehearsal.rst        metal-only ECO stage, REVISION 0x02   sign-off            +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
                                   to 0xFD, frozen table holds Via3 and                                                                                      (55.68%)
                                   above, SIGNOFF PASS
+   r44_release_2_2.rst            release 2.2 and its rehearsal,        sign-off, release   +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
+                                  SIGNOFF PASS, 1.0 to 2.1 rebuilt                                                                                          (55.68%)
+                                  equal to r33, r35, r39 and r42
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
