@@ -1228,13 +1228,18 @@ The flow of 2.2 differs from that of 2.1 in the items below.
 A metal-only ECO is a scripted stage on the routed 2.2 database, which it
 never writes back. It reads an ECO file of pins to move, one a line:
 ``INSTANCE PIN NET`` moves the pin to an existing net, and ``INSTANCE PIN -``
-leaves it open. Every pin is disconnected before any is connected, so two pins
+leaves it open. A line ``net NAME`` makes a new net for a spare's output,
+named after the RTL signal that it carries, so that the ECO netlist and the
+patched RTL share the name. Its name must not exist yet, and after the change
+each new net must have exactly one driver and at least one load. Every pin is disconnected before any is connected, so two pins
 can swap nets. A pin of a spare or revision tie may move to any net, and the
 input of a functional cell only to a net that a spare or tie output drives
 after the change, so that a fix can hang a functional input on a spare's
 output. The stage stops on any other line: an instance change such as
 ``add``, ``remove`` or ``resize``, an unknown instance, pin or net, a supply
-pin or net, or a functional pin that would move elsewhere. It lifts the
+pin or net, a functional pin that would move elsewhere, a new net whose name
+exists or is made twice, and a new net left with no driver, no load or two
+drivers. It lifts the
 don't-touch mark only on the cells and nets that it reconnects, and sets it
 again after.
 

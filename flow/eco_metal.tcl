@@ -129,11 +129,13 @@ proc is_supply {net} {
 }
 
 # A line moves one pin: INSTANCE PIN NET, or INSTANCE PIN - to leave it open.
-# Cells keep their masters and places, so a line that names a cell change is
-# refused by its first word.
+# A line "net NAME" makes a new net for a spare's output, named after the RTL
+# signal that it carries. Cells keep their masters and places, so a line that
+# names a cell change is refused by its first word.
 set instance_changes {add remove delete insert resize size replace swap move place}
 set changes {}
 set named_pins [dict create]
+set new_nets [dict create]
 set input [open $eco_file]
 set number 0
 while {[gets $input line] >= 0} {
@@ -146,6 +148,20 @@ while {[gets $input line] >= 0} {
   set fields [regexp -all -inline {\S+} $text]
   if {[lindex $fields 0] in $instance_changes} {
     stop "$where: '[lindex $fields 0]' is an instance change, and a metal-only ECO only moves pins between nets"
+  }
+  if {[lindex $fields 0] eq "net"} {
+    if {[llength $fields] != 2} {
+      stop "$where: expected net NAME, found '$text'"
+    }
+    set net_name [lindex $fields 1]
+    if {[dict exists $net_by_name $net_name]} {
+      stop "$where: net $net_name exists already, and a new net needs a name of its own"
+    }
+    if {[dict exists $new_nets $net_name]} {
+      stop "$where: net $net_name is made again, first on line [dict get $new_nets $net_name]"
+    }
+    dict set new_nets $net_name $number
+    continue
   }
   if {[llength $fields] != 3} {
     stop "$where: expected INSTANCE PIN NET or INSTANCE PIN -, found '$text'"
@@ -168,8 +184,12 @@ while {[gets $input line] >= 0} {
   }
   dict set named_pins $inst_name/$pin_name $number
 
+  # A new net stands by its name until it is made, after the start of the
+  # incremental routing.
   set net "NULL"
-  if {$net_name ne "-"} {
+  if {[dict exists $new_nets $net_name]} {
+    set net "new:$net_name"
+  } elseif {$net_name ne "-"} {
     if {![dict exists $net_by_name $net_name]} {
       stop "$where: net $net_name does not exist"
     }
@@ -203,9 +223,26 @@ if {[llength $changes] == 0} {
 
 global_route -start_incremental
 
+# New nets take the escapes of the netlist's names.
+dict for {name number} $new_nets {
+  set net [odb::dbNet_create $block [string map {/ \\/ [ \\[ ] \\]} $name]]
+  dict set net_by_name $name $net
+  dict set new_nets $name $net
+}
+set changes [lmap change $changes {
+  lassign $change where inst iterm net spare
+  if {[string match "new:*" $net]} {
+    set net [dict get $new_nets [string range $net 4 end]]
+  }
+  list $where $inst $iterm $net $spare
+}]
+
 # The mark is lifted on the cells and nets that the ECO reconnects only, and
 # set again once they are routed.
 set touched_nets [dict create]
+dict for {name net} $new_nets {
+  dict set touched_nets $name $net
+}
 foreach change $changes {
   lassign $change where inst iterm net spare
   $inst setDoNotTouch 0
@@ -270,6 +307,18 @@ move to a net that a spare or tie output drives, but [plain_name $net] is driven
   }
 }
 
+# A new net needs its spare's output and at least one load.
+dict for {name net} $new_nets {
+  set sources [drivers $net]
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - [llength $sources]}]
+  if {[llength $sources] == 0} {
+    stop "new net $name has no driver after the ECO"
+  }
+  if {$loads == 0} {
+    stop "new net $name has no load after the ECO"
+  }
+}
+
 set emptied {}
 dict for {name net} $touched_nets {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -299,6 +348,9 @@ set named [lsort -unique [lmap change $changes {
 }]]
 set estimate [lsort -unique [concat [dict keys $touched_nets] $emptied]]
 report "[llength $changes] lines applied, [llength $named] nets named, [llength $emptied] emptied"
+if {[dict size $new_nets] > 0} {
+  report "nets made [dict size $new_nets]: [join [dict keys $new_nets] { }]"
+}
 if {[llength $emptied] > 0} {
   report "nets emptied and destroyed: [join $emptied { }]"
 }
