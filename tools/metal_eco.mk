@@ -75,6 +75,166 @@ rehearsal-spare-report:
 	  || { echo "rehearsal-spare-report: REVISION is not 0xFD on the rehearsal's layout"; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Release 2.3: CTRL.SYNC_INV and REVISION 0x03
+# ------------------------------------------------------------------------------
+
+SYNC_INV_DIR     = build/sync_inv
+SYNC_INV_FILE    = eco/sync_inv/connections.txt
+SYNC_INV_PATCHES = $(sort $(wildcard eco/sync_inv/*.patch))
+SYNC_INV_NAME    = dolerite_wrp-sync_inv
+SYNC_INV_CONFIG  = signoff/dolerite_wrp_sync_inv.toml
+SYNC_INV_MARCH   = signoff/dolerite_wrp_sync_inv_bist_power.toml
+
+SYNC_INV_MAKE = $(MAKE) --no-print-directory LAYOUT_VARIANT=spare METAL_ECO_DIR=$(SYNC_INV_DIR) \
+                METAL_ECO_FILE=$(SYNC_INV_FILE) METAL_ECO_PATCHES='$(SYNC_INV_PATCHES)'
+
+.PHONY: sync-inv-src sync-inv-synth sync-inv-layout sync-inv-gds sync-inv
+.PHONY: sync-inv-signoff sync-inv-march sync-inv-release sync-inv-case
+
+sync-inv-src:
+	@$(SYNC_INV_MAKE) metal-eco-src
+
+sync-inv-synth:
+	@$(SYNC_INV_MAKE) metal-eco-synth
+
+sync-inv-layout: spare-backend
+	@$(SYNC_INV_MAKE) metal-eco-layout
+
+sync-inv-gds: sync-inv-layout
+	@$(SYNC_INV_MAKE) metal-eco-gds
+
+sync-inv: sync-inv-synth sync-inv-gds
+
+sync-inv-signoff: sync-inv
+	signoff run $(SYNC_INV_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SYNC_INV_NAME)
+
+# Power and static drop over the March window of the BIST run
+sync-inv-march: sync-inv
+	signoff run $(SYNC_INV_MARCH) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-$(SYNC_INV_NAME)
+
+sync-inv-release:
+	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
+	signoff run $(SYNC_INV_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$(SYNC_INV_NAME)
+
+# The stage's bad ECO files on the 2.2 database, as the rehearsal runs them
+sync-inv-case: spare-backend
+	@$(SYNC_INV_MAKE) metal-eco-case
+
+# ------------------------------------------------------------------------------
+# Project checks of release 2.3
+# ------------------------------------------------------------------------------
+
+# The checks read the ECO's folder as the build folder, where the final files
+# are marked old so that no flow stage starts there. The chains are those of
+# 2.2, since no flip-flop moves, and the benches come from the patched copy.
+SYNC_INV_SRC   = $(SYNC_INV_DIR)/src
+SYNC_INV_FINAL = $(SYNC_INV_DIR)/1_synth.v $(SYNC_INV_DIR)/6_final.odb $(SYNC_INV_DIR)/6_final.def \
+                 $(SYNC_INV_DIR)/6_final.v $(SYNC_INV_DIR)/6_final.gds
+SYNC_INV_CHECK_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SYNC_INV_DIR) LAYOUT_VARIANT=spare \
+  METAL_ECO_DIR=$(SYNC_INV_DIR) COMPACT_DIR=$(SYNC_INV_DIR) \
+  VERILOG_FILES='$$(sort $$(wildcard $(SYNC_INV_SRC)/rtl/*.sv))' \
+  VIEWS_DIR=$(SYNC_INV_DIR)/views VERIFY_DIR=$(SYNC_INV_DIR)/verify PLACED_NETLIST=$(SYNC_INV_DIR)/6_final.v \
+  SCAN_CHAIN_FILE=$(SPARE_DIR)/5_scan_chains.txt \
+  RESET_X_BENCH=$(SYNC_INV_SRC)/tests/reset_x/reset_x_tb.sv \
+  RESET_X_CASE=$(SYNC_INV_SRC)/tests/cases/reset_x/vout_vsync_no_reset.patch \
+  BIST_BENCH=$(SYNC_INV_SRC)/tests/bist_netlist/bist_netlist_tb.sv \
+  BIST_STUCK=$(SYNC_INV_SRC)/tests/bist_netlist/bist_stuck.sv \
+  BIST_CASE=$(SYNC_INV_SRC)/tests/cases/bist_netlist/bank2_macro1_stuck.sv \
+  BIST_STUCK_CASE=$(SYNC_INV_SRC)/tests/cases/bist_netlist/bank1_macro1_stuck.sv \
+  $(foreach file,$(SYNC_INV_FINAL),-o $(file))
+
+.PHONY: sync-inv-verify sync-inv-check-floorplan sync-inv-check-floorplan-case
+.PHONY: sync-inv-pinout-check sync-inv-pinout-check-case sync-inv-spare-report sync-inv-spare-report-case
+.PHONY: sync-inv-views sync-inv-views-check sync-inv-views-check-case
+
+# Equivalence of the ECO netlist with the patched RTL, the reset simulation of
+# the copy's synthesized netlist and of the ECO netlist, the scan shift and the
+# netlist BIST on the ECO netlist, each with its bad case
+sync-inv-verify: sync-inv
+	@$(SYNC_INV_CHECK_MAKE) verify
+	@$(SYNC_INV_CHECK_MAKE) VERIFY_DIR=$(SYNC_INV_DIR)/verify_final SYNTH_NETLIST=$(SYNC_INV_DIR)/6_final.v \
+	  reset-x-netlist
+
+sync-inv-check-floorplan: sync-inv
+	@$(SYNC_INV_CHECK_MAKE) check_floorplan_routed FLOORPLAN_CHECK=$(SYNC_INV_SRC)/scripts/check_floorplan.tcl
+
+sync-inv-check-floorplan-case: sync-inv
+	@$(SYNC_INV_CHECK_MAKE) check_floorplan_small_outline FLOORPLAN_CHECK=$(SYNC_INV_SRC)/scripts/check_floorplan.tcl \
+	  FLOORPLAN_OUTLINE_CASE=tests/cases/check_floorplan/outline_too_small.awk
+
+# The pinout of the 2.3 layout must be that of 2.2, title and all.
+SYNC_INV_PINOUT_DIR = $(SYNC_INV_DIR)/pinout
+SYNC_INV_PINOUT_SED = -e 's/^\.\. pinout\.rst$$/.. pinout_2_2.rst/' \
+                      -e 's/^Dolerite-WRP pad list and pinout$$/Dolerite-WRP release 2.2 pad list and pinout/' \
+                      -e 's/^================================$$/============================================/'
+
+define sync_inv_pinout
+	$(call run_pinout,$(SYNC_INV_DIR)/6_final.def,$(SPARE_DIR)/5_scan_chains.txt,$(SYNC_INV_PINOUT_DIR)/generated.rst,sync_inv_pinout)
+	@sed $(SYNC_INV_PINOUT_SED) $(SYNC_INV_PINOUT_DIR)/generated.rst > $(SYNC_INV_PINOUT_DIR)/final.rst
+endef
+
+sync-inv-pinout-check: sync-inv-gds
+	$(sync_inv_pinout)
+	@diff -u doc/pinout_2_2.rst $(SYNC_INV_PINOUT_DIR)/final.rst \
+	  || { echo "sync-inv-pinout-check: doc/pinout_2_2.rst differs from the pinout of the 2.3 layout"; exit 1; }
+	@echo "sync-inv-pinout-check: doc/pinout_2_2.rst matches the 2.3 layout"
+
+sync-inv-pinout-check-case: sync-inv-gds
+	$(sync_inv_pinout)
+	@sed -f $(PINOUT_CASE_DIR)/swapped_pads.sed doc/pinout_2_2.rst > $(SYNC_INV_PINOUT_DIR)/swapped_pads.rst
+	@! cmp -s doc/pinout_2_2.rst $(SYNC_INV_PINOUT_DIR)/swapped_pads.rst \
+	  || { echo "sync-inv-pinout-check-case: swapped_pads.sed changes nothing"; exit 1; }
+	@! diff -q $(SYNC_INV_PINOUT_DIR)/swapped_pads.rst $(SYNC_INV_PINOUT_DIR)/final.rst > /dev/null \
+	  || { echo "sync-inv-pinout-check-case: the swapped copy matches the 2.3 layout"; exit 1; }
+	@echo "sync-inv-pinout-check-case: the swapped copy differs from the 2.3 layout"
+
+# The spare report of the 2.3 layout with its ECO file: the pins that the file
+# moves on its nets, every other spare pin in its spare state, REVISION 0x03
+# and the spares left. A copy of the file with one pin on another net must
+# fail it.
+SYNC_INV_SPARE_CASE = tests/cases/spare_report/eco_pin_moved.sed
+
+# sync_inv_spare_report(ECO file, output, log name)
+define sync_inv_spare_report
+	@mkdir -p $(dir $(2)) $(SPARE_LOG_DIR)
+	@ECO_FILE=$(abspath $(1)) $(call spare_report_env,$(abspath $(SYNC_INV_DIR))/6_final.def,$(abspath \
+	  $(SPARE_DIR))/5_scan_chains.txt,$(abspath $(SPARE_PLACES_FILE)),$(abspath $(2))) \
+	  $(OPEN_TOOL) $(SPARE_REPORT_SCRIPT) > $(SPARE_LOG_DIR)/$(3).log 2>&1
+endef
+
+sync-inv-spare-report: sync-inv-gds
+	$(call spare_inputs,$(SYNC_INV_DIR)/6_final.def $(SPARE_DIR)/5_scan_chains.txt $(SPARE_PLACES_FILE))
+	$(call sync_inv_spare_report,$(SYNC_INV_FILE),$(SYNC_INV_DIR)/reports/spare_report.txt,sync_inv_spare_report) \
+	  || { grep "^FAIL:\|^spare-report:" $(SPARE_LOG_DIR)/sync_inv_spare_report.log; exit 1; }
+	@grep "^spare-report:\|^pass:" $(SPARE_LOG_DIR)/sync_inv_spare_report.log
+	@grep -q "^pass: revision 0x03 set by the ties" $(SYNC_INV_DIR)/reports/spare_report.txt \
+	  || { echo "sync-inv-spare-report: REVISION is not 0x03 on the 2.3 layout"; exit 1; }
+
+sync-inv-spare-report-case: sync-inv-gds
+	$(call spare_inputs,$(SYNC_INV_DIR)/6_final.def $(SPARE_DIR)/5_scan_chains.txt $(SPARE_PLACES_FILE))
+	@mkdir -p $(SYNC_INV_DIR)/cases
+	@sed -f $(SYNC_INV_SPARE_CASE) $(SYNC_INV_FILE) > $(SYNC_INV_DIR)/cases/eco_pin_moved.txt
+	@! cmp -s $(SYNC_INV_FILE) $(SYNC_INV_DIR)/cases/eco_pin_moved.txt \
+	  || { echo "sync-inv-spare-report-case: $(SYNC_INV_SPARE_CASE) changes nothing"; exit 1; }
+	@message=$$(sed -n 's/^# Message: //p' $(SYNC_INV_SPARE_CASE)); \
+	test -n "$$message" || { echo "sync-inv-spare-report-case: $(SYNC_INV_SPARE_CASE) gives no message"; exit 1; }; \
+	if ( $(call sync_inv_spare_report,$(SYNC_INV_DIR)/cases/eco_pin_moved.txt,$(SYNC_INV_DIR)/cases/spare_report.txt,sync_inv_spare_report_case) ); then \
+	  echo "sync-inv-spare-report-case: the moved pin passed"; exit 1; \
+	fi; \
+	grep -xF "$$message" $(SPARE_LOG_DIR)/sync_inv_spare_report_case.log \
+	  || { echo "sync-inv-spare-report-case: failed without \"$$message\""; exit 1; }
+
+# Hand-off views of the 2.3 database in its own folder, and their read-backs
+sync-inv-views: sync-inv
+	@$(SYNC_INV_CHECK_MAKE) views
+
+sync-inv-views-check: sync-inv-views
+	@$(SYNC_INV_CHECK_MAKE) views-check
+
+sync-inv-views-check-case: sync-inv-views
+	@$(SYNC_INV_CHECK_MAKE) views-check-case
+
+# ------------------------------------------------------------------------------
 # Rules of one ECO (in the sub make of its targets)
 # ------------------------------------------------------------------------------
 
