@@ -89,7 +89,7 @@ SYNC_INV_MAKE = $(MAKE) --no-print-directory LAYOUT_VARIANT=spare METAL_ECO_DIR=
                 METAL_ECO_FILE=$(SYNC_INV_FILE) METAL_ECO_PATCHES='$(SYNC_INV_PATCHES)'
 
 .PHONY: sync-inv-src sync-inv-synth sync-inv-layout sync-inv-gds sync-inv
-.PHONY: sync-inv-signoff sync-inv-march sync-inv-release sync-inv-case
+.PHONY: sync-inv-signoff sync-inv-march sync-inv-release sync-inv-case sync-inv-paths sync-inv-picture
 
 sync-inv-src:
 	@$(SYNC_INV_MAKE) metal-eco-src
@@ -111,6 +111,21 @@ sync-inv-signoff: sync-inv
 # Power and static drop over the March window of the BIST run
 sync-inv-march: sync-inv
 	signoff run $(SYNC_INV_MARCH) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/march-$(SYNC_INV_NAME)
+
+# The new paths on the 2.3 layout, and the paths they change on 2.2
+sync-inv-paths: sync-inv-layout
+	@$(SYNC_INV_MAKE) METAL_ECO_PATHS=eco/sync_inv/paths.txt METAL_ECO_BASE_PATHS=eco/sync_inv/paths_2_2.txt \
+	  metal-eco-paths
+
+# The ECO's nets over the 2.3 layout around the cells that they join
+sync-inv-picture: $(SYNC_INV_DIR)/reports/eco_nets.png
+
+$(SYNC_INV_DIR)/reports/eco_nets.png: $(SYNC_INV_DIR)/6_final.def $(SYNC_INV_FILE) flow/eco_metal_picture.tcl
+	@mkdir -p $(@D) $(SYNC_INV_DIR)/logs
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(abspath $<) ECO_FILE=$(abspath $(SYNC_INV_FILE)) PICTURE=$(abspath $@) \
+	openroad -gui -exit -no_splash -no_init flow/eco_metal_picture.tcl > $(SYNC_INV_DIR)/logs/eco_picture.log 2>&1 \
+	  || { tail -20 $(SYNC_INV_DIR)/logs/eco_picture.log; exit 1; }
+	@grep "^eco_metal_picture:" $(SYNC_INV_DIR)/logs/eco_picture.log
 
 sync-inv-release:
 	@! grep -v "^#" signoff/pending | grep -q . || { echo "release: signoff/pending has open rows"; exit 1; }
@@ -194,17 +209,15 @@ sync-inv-pinout-check-case: sync-inv-gds
 # fail it.
 SYNC_INV_SPARE_CASE = tests/cases/spare_report/eco_pin_moved.sed
 
-# sync_inv_spare_report(ECO file, output, log name)
-define sync_inv_spare_report
-	@mkdir -p $(dir $(2)) $(SPARE_LOG_DIR)
-	@ECO_FILE=$(abspath $(1)) $(call spare_report_env,$(abspath $(SYNC_INV_DIR))/6_final.def,$(abspath \
-	  $(SPARE_DIR))/5_scan_chains.txt,$(abspath $(SPARE_PLACES_FILE)),$(abspath $(2))) \
-	  $(OPEN_TOOL) $(SPARE_REPORT_SCRIPT) > $(SPARE_LOG_DIR)/$(3).log 2>&1
-endef
+# sync_inv_spare_report(ECO file, output, log name): the command alone
+sync_inv_spare_report = ECO_FILE=$(abspath $(1)) $(call spare_report_env,$(abspath $(SYNC_INV_DIR))/6_final.def,$(abspath \
+  $(SPARE_DIR))/5_scan_chains.txt,$(abspath $(SPARE_PLACES_FILE)),$(abspath $(2))) \
+  $(OPEN_TOOL) $(SPARE_REPORT_SCRIPT) > $(SPARE_LOG_DIR)/$(3).log 2>&1
 
 sync-inv-spare-report: sync-inv-gds
 	$(call spare_inputs,$(SYNC_INV_DIR)/6_final.def $(SPARE_DIR)/5_scan_chains.txt $(SPARE_PLACES_FILE))
-	$(call sync_inv_spare_report,$(SYNC_INV_FILE),$(SYNC_INV_DIR)/reports/spare_report.txt,sync_inv_spare_report) \
+	@mkdir -p $(SYNC_INV_DIR)/reports
+	@$(call sync_inv_spare_report,$(SYNC_INV_FILE),$(SYNC_INV_DIR)/reports/spare_report.txt,sync_inv_spare_report) \
 	  || { grep "^FAIL:\|^spare-report:" $(SPARE_LOG_DIR)/sync_inv_spare_report.log; exit 1; }
 	@grep "^spare-report:\|^pass:" $(SPARE_LOG_DIR)/sync_inv_spare_report.log
 	@grep -q "^pass: revision 0x03 set by the ties" $(SYNC_INV_DIR)/reports/spare_report.txt \
@@ -218,7 +231,7 @@ sync-inv-spare-report-case: sync-inv-gds
 	  || { echo "sync-inv-spare-report-case: $(SYNC_INV_SPARE_CASE) changes nothing"; exit 1; }
 	@message=$$(sed -n 's/^# Message: //p' $(SYNC_INV_SPARE_CASE)); \
 	test -n "$$message" || { echo "sync-inv-spare-report-case: $(SYNC_INV_SPARE_CASE) gives no message"; exit 1; }; \
-	if ( $(call sync_inv_spare_report,$(SYNC_INV_DIR)/cases/eco_pin_moved.txt,$(SYNC_INV_DIR)/cases/spare_report.txt,sync_inv_spare_report_case) ); then \
+	if $(call sync_inv_spare_report,$(SYNC_INV_DIR)/cases/eco_pin_moved.txt,$(SYNC_INV_DIR)/cases/spare_report.txt,sync_inv_spare_report_case); then \
 	  echo "sync-inv-spare-report-case: the moved pin passed"; exit 1; \
 	fi; \
 	grep -xF "$$message" $(SPARE_LOG_DIR)/sync_inv_spare_report_case.log \
@@ -360,6 +373,29 @@ $(METAL_ECO_DIR)/6_final.gds: $(METAL_ECO_DIR)/6_final_refill.gds $(METAL_ECO_BA
 	@mv $@.tmp $@
 
 metal-eco-gds: $(METAL_ECO_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Paths and new nets
+# ------------------------------------------------------------------------------
+
+# Slack of the ECO's named paths on its layout and of the base's on the base,
+# and the slew and load of the new nets, on the parasitics of each stage.
+.PHONY: metal-eco-paths
+
+# run_eco_paths(database folder, paths file, report, log, ECO file or empty)
+define run_eco_paths
+	@mkdir -p $(dir $(3)) $(METAL_ECO_LOGS)
+	@CLOCK_TREE_BUILT=1 INPUT_DB=$(abspath $(1))/6_final.odb INPUT_SPEF=$(abspath $(1))/6_final.spef \
+	ECO_PATHS=$(abspath $(2)) ECO_PATHS_REPORT=$(abspath $(3)) ECO_FILE=$(if $(5),$(abspath $(5))) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	$(LAYOUT_TOOL) $(FLOW_DIR)/report_eco_paths.tcl > $(4) 2>&1 \
+	  || { grep -E "ERROR|Error|eco_paths:" $(4) | tail -20; exit 1; }
+	@cat $(3)
+endef
+
+metal-eco-paths: $(METAL_ECO_DIR)/6_final.odb
+	$(call run_eco_paths,$(METAL_ECO_DIR),$(METAL_ECO_PATHS),$(METAL_ECO_DIR)/reports/eco_paths.txt,$(METAL_ECO_LOGS)/eco_paths.log,$(METAL_ECO_FILE))
+	$(call run_eco_paths,$(METAL_ECO_BASE),$(METAL_ECO_BASE_PATHS),$(METAL_ECO_DIR)/reports/eco_paths_base.txt,$(METAL_ECO_LOGS)/eco_paths_base.log,)
 
 endif
 endif
