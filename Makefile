@@ -44,9 +44,10 @@ include tools/fast.mk
 include tools/spare.mk
 include tools/metal_eco.mk
 
-# Sign-off configurations and the databases that they read: release 2.2 is the
-# 120 MHz die laid out anew with spare cells, whose metal rehearsal is in
-# tools/metal_eco.mk, release 2.1 the die of 2.0 closed at 120 MHz and
+# Sign-off configurations and the databases that they read: release 2.3 is
+# the SYNC_INV metal ECO on the routed 2.2 database, in tools/metal_eco.mk
+# with 2.2's metal rehearsal, release 2.2 the
+# 120 MHz die laid out anew with spare cells, release 2.1 the die of 2.0 closed at 120 MHz and
 # release 2.0 the chip laid out anew on the compact die (all three in
 # tools/compact.mk), release 1.0 the routed chip of the
 # first die, and release 1.1 the frame_count ECO on it. The timing ECO round of
@@ -65,7 +66,8 @@ ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 # Layouts of releases 1.0 and 1.1 as runs r33 and r35 made them
 RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 
-.PHONY: place model ci lock early bench-signoff signoff release signoff-2-1 release-2-1 signoff-2-0 release-2-0
+.PHONY: place model ci lock early bench-signoff signoff release signoff-2-2 release-2-2 signoff-2-1 release-2-1
+.PHONY: signoff-2-0 release-2-0
 .PHONY: signoff-1x release-1x
 .PHONY: check-floorplan fast-period-case
 .PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-2-1 compare-2-1-case compare-2-2 compare-2-2-case compare-releases
@@ -155,7 +157,37 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off of release 2.2 from a clean checkout: its layout, then
+# The whole sign-off of release 2.3 from a clean checkout: the 2.2 layout,
+# the ECO on it and the stage's bad ECO files, then the sign-off command and
+# beside it power and drop in the March, the project's own checks on the ECO
+# netlist and layout, the pinout and spare report with their bad cases, and
+# the hand-off views with their read-backs.
+SYNC_INV_SIGNOFF_LOG = build/signoff_$(SYNC_INV_NAME).log
+
+signoff:
+	@status=0; \
+	$(MAKE) spare-backend || exit 1; \
+	$(MAKE) sync-inv || exit 1; \
+	$(MAKE) sync-inv-case || status=1; \
+	echo "sign-off $(SYNC_INV_NAME) (release 2.3) reads $(SYNC_INV_DIR)/6_final.def and its GDS"; \
+	signoff run $(SYNC_INV_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SYNC_INV_NAME) \
+	  > $(SYNC_INV_SIGNOFF_LOG) 2>&1 & release=$$!; \
+	$(MAKE) sync-inv-march || status=1; \
+	$(MAKE) sync-inv-verify || status=1; \
+	$(MAKE) sync-inv-check-floorplan sync-inv-check-floorplan-case || status=1; \
+	$(MAKE) sync-inv-pinout-check sync-inv-pinout-check-case || status=1; \
+	$(MAKE) sync-inv-spare-report sync-inv-spare-report-case || status=1; \
+	$(MAKE) sync-inv-views || status=1; \
+	$(MAKE) sync-inv-views-check || status=1; \
+	$(MAKE) sync-inv-views-check-case || status=1; \
+	wait $$release || status=1; \
+	tail -3 $(SYNC_INV_SIGNOFF_LOG); \
+	exit $$status
+
+# Release bars of 2.3
+release: sync-inv-release
+
+# Release 2.2 and its rehearsal as run r44 signed them off: the layout, then
 # the metal rehearsal on it with the rehearsal's bad ECO files, then the
 # sign-off of 2.2 with its project checks (compact-signoff in
 # tools/compact.mk, with the folder and configurations of 2.2), then the
@@ -163,7 +195,7 @@ bench-signoff:
 # the rehearsal's March and spare report. The two sign-offs run one after the
 # other: side by side the gate simulations of one timed out. The rehearsal's
 # is started without its make target, whose prerequisites are built already.
-signoff:
+signoff-2-2:
 	@status=0; \
 	$(MAKE) spare-backend || exit 1; \
 	$(MAKE) rehearsal rehearsal-case || status=1; \
@@ -178,7 +210,7 @@ signoff:
 	exit $$status
 
 # Release bars of 2.2, then of the rehearsal
-release:
+release-2-2:
 	@status=0; \
 	$(MAKE) spare-release || status=1; \
 	$(MAKE) rehearsal-release || status=1; \

@@ -279,7 +279,34 @@ R47  Coverage holds a module of kit cells to       medium    the revision module
                                                              in 2.2's own patches
 ===  ============================================  ========  ==================================  =========================
 
-7 Open items
+7 Active-low syncs by metal
+===========================
+
+The plan of release 2.3 (CTRL.SYNC_INV made as a metal-only ECO on the routed
+2.2 database) was reviewed in the same way before work on it began. The
+findings are listed below.
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R48  SOFT_RESET cleared the output registers and   medium    the two stages take rst_core_n      the bench's SOFT_RESET,
+     the synchronizer stages alike, so an active-            (RST_N alone), never SOFT_RESET.    RST_N and PCLK_IN-side
+     low panel saw both syncs at their active                Release is safe because the         reset cases, the reset
+     level for the whole reset                               register and both stages are 0,     simulation of the 2.3
+                                                             and the reset crossing has its own  netlist
+                                                             entry
+R49  Every CTRL write writes bit 3, so the         medium    read-modify-write of CTRL, stated   the bench's WARP_EN case,
+     WARP_EN write of the bring-up cleared                   once in the interface document      the bring-up and the
+     SYNC_INV on a running panel                             (section 6.2) and used in the       netlist BIST run with
+                                                             bring-up and BIST sequences         SYNC_INV at 1
+R50  Coverage and mutants would count the unused   medium,   the spare module holds kit-cell     coverage and mutants on
+     spare cells                                   not a     instances alone, with no line or    2.3's copy
+                                                   fault as  branch point, so 2.2's exclusion
+                                                   stated    of the revision module stands with
+                                                             its reason
+===  ============================================  ========  ==================================  =========================
+
+8 Open items
 ============
 
 R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19

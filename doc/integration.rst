@@ -219,6 +219,27 @@ Step  Action
       the PCLK_IN side is released.
 ====  =========================================================================
 
+A panel that takes active-low syncs needs release 2.3 and CTRL.SYNC_INV. Its
+sequence is listed below. RST_N leaves the sync pins low, which such a panel
+reads as active, so the panel is enabled only after step 3.
+
+====  =========================================================================
+Step  Action
+====  =========================================================================
+1     Steps 1 to 3 above. Read ID and check 0x5752_0301.
+2     Write CTRL = 0x0000_0008 (SYNC_INV = 1, WARP_EN = 0). The write is served
+      also while READY = 0.
+3     Read CTRL and check 0x0000_0008. Both sync pins are high from the third
+      PCLK_IN cycle after the write lands. Enable the panel.
+4     Load the mesh, then write CTRL = 0x0000_0009 to set WARP_EN.
+====  =========================================================================
+
+Every later CTRL write keeps bit 3 set (read-modify-write of CTRL): 0x0000_0008
+to clear WARP_EN, 0x0000_000A for SOFT_RESET and 0x0000_000C for BIST_START.
+A write with bit 3 clear makes both syncs active high again within 3 PCLK_IN
+cycles. SOFT_RESET and BIST keep SYNC_INV, and the sync pins stay at the
+panel's inactive level while the PCLK_IN side is in reset.
+
 4.2 Resets of one domain
 ------------------------
 

@@ -43,6 +43,12 @@ lengths, which its pinout document lists. Its REVISION field is set by metal
 alone, so a later metal revision of 2.2 changes ID and nothing else that
 software sees unless its own change says so.
 
+Release 2.3 is such a metal revision of 2.2. It reads ID 0x5752_0301 and adds
+CTRL.SYNC_INV (section 6.2), which inverts VOUT_HSYNC and VOUT_VSYNC for
+panels that take active-low syncs (section 4.6). With SYNC_INV at 0, its
+reset value, release 2.3 behaves as release 2.2 at every pin and register but
+ID. In releases before 2.3, CTRL bit 3 reads 0 and writes to it are ignored.
+
 2 Pins
 ======
 
@@ -66,7 +72,9 @@ VIN_RGB[18:0]    in   IOPadIn          west   PCLK_IN   input pixel, R[2:0], G a
                                                         VIN_RGB[7:0] are scan inputs 7 to 0
 PCLK_OUT         out  IOPadOut16mA     north  PCLK_IN   output pixel clock, PCLK_IN inverted
 VOUT_HSYNC       out  IOPadOut16mA     north  PCLK_IN   output line sync, active high
+                                                        (active low with SYNC_INV, 2.3)
 VOUT_VSYNC       out  IOPadOut16mA     north  PCLK_IN   output frame sync, active high
+                                                        (active low with SYNC_INV, 2.3)
 VOUT_DE          out  IOPadOut16mA     north  PCLK_IN   output data enable, active high
 VOUT_RGB[23:19]  out  IOPadOut16mA     north  PCLK_IN   output pixel, R[7:3]
 VOUT_RGB[18:0]   out  IOPadOut16mA     east   PCLK_IN   output pixel, R[2:0], G and B.
@@ -290,6 +298,44 @@ SOFT_RESET  video path reset when the       0 for a frame whose row 0 reaches
 The sweep after a BIST run resets neither side. It leaves the output raster
 running, and a frame whose row 0 reaches the core during it is ignored.
 
+4.6 Sync polarity
+-----------------
+
+In release 2.3, CTRL.SYNC_INV selects the polarity of VOUT_HSYNC and
+VOUT_VSYNC. With SYNC_INV = 0 both are active high as sections 4.1 to 4.5
+give. With SYNC_INV = 1 each pin shows the inverse of that level in every
+cycle, including the cycles in which the PCLK_IN side is in reset. VOUT_DE,
+VOUT_RGB and PCLK_OUT do not depend on SYNC_INV.
+
+The pins take a new SYNC_INV value at the second or third PCLK_IN rising edge
+after the CORE_CLK edge at which the CTRL write lands (section 5.2), and show
+the old polarity until then. Since a write lands within 100 ns after SCK edge
+48, the new polarity is at the pins within 100 ns and 3 PCLK_IN cycles after
+that edge, and both pins change at the same edge. A change while video runs therefore gives each
+sync pin the wrong level for at most 3 PCLK_IN cycles, and a panel may take
+one line or frame start from it. The host sets SYNC_INV while WARP_EN is 0 and
+before it enables the panel (integration notes, section 4.1). With SYNC_INV =
+1 the start of a sync pulse is a falling edge at the pin, and where sections
+6.11 and 10 speak of a VOUT_VSYNC rise they mean the start of its active
+level.
+
+The level of the sync pins in each reset is listed below.
+
+=========================  ==============================  =========================
+State                      SYNC_INV                        VOUT_HSYNC, VOUT_VSYNC
+=========================  ==============================  =========================
+RST_N low                  cleared at once                 0
+After RST_N                0 until the host writes it      active high
+SOFT_RESET, or the         kept                            SYNC_INV, the inactive
+PCLK_IN side in reset                                      level, until the PCLK_IN
+                                                           side is released. With
+                                                           PCLK_IN stopped the side
+                                                           enters reset at once
+BIST run and its sweep     kept                            as the raster gives,
+                                                           with SYNC_INV applied
+PCLK_IN stopped            kept                            held
+=========================  ==============================  =========================
+
 5 SPI port
 ==========
 
@@ -359,7 +405,7 @@ clears) or W1 (a written 1 acts, reads 0).
 Address  Name          Access   Contents
 =======  ============  =======  ==================================================
 0x00     ID            RO       chip identifier, 0x5752_0101
-0x01     CTRL          RW       WARP_EN, SOFT_RESET, BIST_START
+0x01     CTRL          RW       WARP_EN, SOFT_RESET, BIST_START, SYNC_INV (2.3)
 0x02     STATUS        RO, W1C  state and sticky fault bits
 0x03     FAULT_MASK    RW       fault mask for FAULT_N
 0x04     MESH_ADDR     RW       word address of the next mesh write
@@ -379,14 +425,15 @@ Bits   Field       Access  Value        Function
 =====  ==========  ======  ===========  ======================================
 7:0    DESIGN      RO      0x01         design number
 15:8   REVISION    RO      0x01         0x00 in release 1.0, 0x01 in 1.1 to 2.1,
-                                        0x02 in 2.2
+                                        0x02 in 2.2, 0x03 in 2.3
 31:16  PART        RO      0x5752       part code ("WR" in ASCII)
 =====  ==========  ======  ===========  ======================================
 
 6.2 CTRL (0x01)
 ---------------
 
-CTRL holds the enable and two self-clearing commands. Its fields are these.
+CTRL holds the enable, two self-clearing commands and, in release 2.3, the
+sync polarity. Its fields are these.
 
 =====  ==========  ======  =====  ===========================================
 Bits   Field       Access  Reset  Function
@@ -394,12 +441,23 @@ Bits   Field       Access  Reset  Function
 0      WARP_EN     RW      0      warp enable, taken at each frame start
 1      SOFT_RESET  W1      0      resets the video path, reads 0
 2      BIST_START  W1      0      starts the memory BIST, reads 0
-31:3   (none)      RO      0
+3      SYNC_INV    RW      0      1 inverts VOUT_HSYNC and VOUT_VSYNC
+                                  (section 4.6). Release 2.3 only, RO 0
+                                  before it
+31:4   (none)      RO      0
 =====  ==========  ======  =====  ===========================================
 
 A CTRL write is checked as a whole against the state before the write, by the
 rules of section 6.13. Each refused action sets STATUS.REFUSED, and accepted
 actions of the same write take effect.
+
+Every CTRL write loads SYNC_INV from data bit 3, also a write whose other
+actions are refused, a write during a sweep or a BIST run, and a write that
+only clears WARP_EN. Only RST_N clears it. SOFT_RESET and BIST keep it. The
+host therefore writes CTRL by read-modify-write, with bit 3 as last written
+in every CTRL write, so that setting or clearing WARP_EN, SOFT_RESET and
+BIST_START leaves the polarity as it is. A write with bit 3 clear sets the
+syncs active high again.
 
 6.3 STATUS (0x02)
 -----------------
@@ -696,7 +754,8 @@ Step  Access                               Expected
 ====  ===================================  =====================================
 1     write STATUS = 0x0001_1000           clears REFUSED and the BIST_ERROR of
                                            an earlier run
-2     write CTRL = 0x0000_0004             BIST_START with WARP_EN = 0
+2     write CTRL = 0x0000_0004, or         BIST_START with WARP_EN = 0, and
+      0x0000_000C with SYNC_INV = 1        SYNC_INV as it was (section 6.2)
 3     read STATUS                          REFUSED = 0, BIST_BUSY = 1. With
                                            REFUSED = 1 nothing has started
 4     read STATUS until BIST_DONE = 1      BIST_BUSY = 0
@@ -771,8 +830,9 @@ Reset                  Effect at the pins and registers
 =====================  ========================================================
 RST_N low              every domain is reset at once. VOUT_HSYNC, VOUT_VSYNC,
                        VOUT_DE and VOUT_RGB are 0, FAULT_N is 1, registers
-                       take their reset values, a BIST run stops, and SPI
-                       frames are ignored. PCLK_OUT keeps following PCLK_IN
+                       take their reset values (SYNC_INV 0 included), a BIST
+                       run stops, and SPI frames are ignored. PCLK_OUT keeps
+                       following PCLK_IN
 CORE_CLK domain        released on the second CORE_CLK rising edge after
 release                RST_N rises. The clear sweep starts (READY = 0,
                        SWEEP_BUSY = 1) and ends after about 1,000 cycles.
@@ -790,7 +850,8 @@ CTRL.SOFT_RESET        resets the video path in both domains and starts a
                        sampled after it. Registers, mesh, MESH_VALID, WARP_EN,
                        sticky bits and FRAME_COUNT are kept. VOUT_HSYNC
                        follows the input again within 16 PCLK_IN cycles after
-                       the write lands
+                       the write lands. SYNC_INV is kept, and the sync pins
+                       sit at its value while the PCLK_IN side is in reset
 PCLK_IN stopped        the core, the registers, SPI and BIST run on. The
                        output raster stops with the input, nothing is lost,
                        and a frame in progress continues when PCLK_IN
@@ -810,7 +871,9 @@ return the reset values of section 6, with READY = 0 and SWEEP_BUSY = 1 until
 the sweep ends. Writes of WARP_EN = 1, MESH_DATA and SOFT_RESET are refused
 until READY = 1, and a write that lands in the first cycle with READY = 1 is
 accepted. A frame whose first pixel reaches the core in that cycle is taken.
-The same holds after SOFT_RESET and after a BIST run.
+The same holds after SOFT_RESET and after a BIST run. A CTRL write served
+while READY = 0 still loads SYNC_INV (section 6.2), and a read of CTRL in the
+first frame after RST_N returns 0.
 
 10 Concurrent requests
 ======================
@@ -866,4 +929,11 @@ SOFT_RESET before a queued   the pulse is not sent and not counted
 VOUT_VSYNC pulse starts
 RST_N within 40 ns after a   FRAME_COUNT reads 0 after the reset, and the
 VOUT_VSYNC rise              frame is not counted
+SYNC_INV write while video   the sync pins show the old polarity for at most 3
+runs                         PCLK_IN cycles (section 4.6). VOUT_DE and VOUT_RGB
+                             are not disturbed
+CTRL write with a refused    the refused action only sets REFUSED, and
+action                       SYNC_INV takes bit 3 of the write
+SYNC_INV write during        SYNC_INV takes the write, and the pins show it
+SOFT_RESET or BIST           while the reset or run goes on
 ===========================  ==================================================

@@ -76,10 +76,10 @@ signoff_only() {
   signoff_config signoff/dolerite_wrp.toml "$@"
 }
 
-# The same on the patched copy of release 2.2, whose design file sets the
-# core clock to 8.333 ns
-signoff_spare() {
-  make spare-src && signoff_config signoff/dolerite_wrp_spare.toml "$@"
+# The same on the patched copy of release 2.3, the metal ECO on 2.2, whose
+# design file sets the core clock to 8.333 ns
+signoff_sync_inv() {
+  make sync-inv-src && signoff_config signoff/dolerite_wrp_sync_inv.toml "$@"
 }
 
 signoff_config() {
@@ -101,11 +101,11 @@ signoff_config() {
 # most of the 20 minutes.
 step lock        signoff lock
 step_start function      signoff_only function --only lock,design,bench,coverage,mutants
-step_start spare_function signoff_spare spare_function --only lock,design,bench,coverage,mutants
-step_end function spare_function
+step_start sync_inv_function signoff_sync_inv sync_inv_function --only lock,design,bench,coverage,mutants
+step_end function sync_inv_function
 
 # ------------------------------------------------------------------------------
-# Release 2.2 through placement
+# Release 2.2 through placement, the base of the 2.3 ECO
 # ------------------------------------------------------------------------------
 
 # The placement checks of 2.1 run in make signoff-2-1 and those of 2.0 in make

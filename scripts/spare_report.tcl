@@ -86,6 +86,40 @@ report "spare report of $::env(INPUT_DEF)"
 report "places $::env(SPARE_PLACES)"
 report "chains $::env(SCAN_CHAIN_REPORT)"
 report "distance rule $max_distance um (Manhattan, between cell centres)"
+
+# A metal ECO's file names the pins that it moved. Those pins must be on the
+# nets that it gives, and every other spare pin keeps its spare state.
+set eco_pins [dict create]
+set eco_cells [dict create]
+if {[info exists ::env(ECO_FILE)] && [string trim $::env(ECO_FILE)] ne ""} {
+  report "ECO file $::env(ECO_FILE)"
+  if {![file readable $::env(ECO_FILE)]} {
+    fail "cannot read $::env(ECO_FILE)"
+    finish
+  }
+  set line_number 0
+  set file [open $::env(ECO_FILE)]
+  while {[gets $file line] >= 0} {
+    incr line_number
+    set fields [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+    if {[llength $fields] == 0 || ([llength $fields] == 2 && [lindex $fields 0] eq "net")} {
+      continue
+    }
+    if {[llength $fields] != 3} {
+      fail "line $line_number of the ECO file is not understood"
+      report "  $line"
+      continue
+    }
+    lassign $fields inst pin net
+    dict set eco_pins $inst/$pin $net
+    dict set eco_cells $inst 1
+  }
+  close $file
+  if {[dict size $eco_pins] == 0} {
+    fail "the ECO file moves no pin"
+  }
+  finish
+}
 report ""
 
 # ------------------------------------------------------------------------------
@@ -210,6 +244,37 @@ report ""
 foreach name [lsort -dictionary [dict keys $spare_insts]] {
   if {![dict exists $places $name]} {
     fail "spare $name is not in the places file"
+  }
+}
+
+# Every pin of the ECO file, spare or not, on the net that the file gives
+if {[dict size $eco_pins] > 0} {
+  set inst_by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set inst_by_name [plain_name $inst] $inst
+  }
+  set eco_problems $problems
+  dict for {key wanted} $eco_pins {
+    set cut [string last / $key]
+    set name [string range $key 0 [expr {$cut - 1}]]
+    set pin [string range $key [expr {$cut + 1}] end]
+    if {![dict exists $inst_by_name $name]} {
+      fail "cell $name of the ECO file is missing"
+      continue
+    }
+    set iterm [[dict get $inst_by_name $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "cell $name of the ECO file has no pin $pin"
+      continue
+    }
+    set net [$iterm getNet]
+    set actual [expr {$net eq "NULL" ? "-" : [plain_name $net]}]
+    if {$actual ne $wanted} {
+      fail "pin $key is on [expr {$actual eq "-" ? "no net" : "net $actual"}], not on $wanted as the ECO file gives"
+    }
+  }
+  if {$problems == $eco_problems} {
+    pass "[dict size $eco_pins] pins of [dict size $eco_cells] cells on the nets of the ECO file"
   }
 }
 
@@ -542,12 +607,16 @@ proc flop_pins {inst} {
   set states {}
   foreach {pin value} {D low RESET_B high} {
     set iterm [pin_of $inst $pin]
-    if {$iterm ne "NULL"} {
+    if {$iterm ne "NULL" && [eco_named $iterm]} {
+      lappend states $pin eco
+    } elseif {$iterm ne "NULL"} {
       lappend states $pin [tied_state $iterm $value]
     }
   }
   set iterm [pin_of $inst Q_N]
-  if {$iterm ne "NULL"} {
+  if {$iterm ne "NULL" && [eco_named $iterm]} {
+    lappend states Q_N eco
+  } elseif {$iterm ne "NULL"} {
     lappend states Q_N [open_state $iterm]
   }
   lappend states CLK [expr {[domain_of $inst] ne "" ? [domain_of $inst] : "none"}]
@@ -626,6 +695,10 @@ proc flop_pins {inst} {
   return $states
 }
 
+proc eco_named {iterm} {
+  return [dict exists $::eco_pins [pin_name $iterm]]
+}
+
 proc gate_pins {inst} {
   set inputs {}
   set outputs {}
@@ -634,7 +707,9 @@ proc gate_pins {inst} {
     if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$mterm getIoType] eq "INPUT"} {
+    if {[eco_named $iterm]} {
+      lappend [expr {[$mterm getIoType] eq "INPUT" ? "inputs" : "outputs"}] [$mterm getName] eco
+    } elseif {[$mterm getIoType] eq "INPUT"} {
       lappend inputs [$mterm getName] [tied_state $iterm ""]
     } else {
       lappend outputs [$mterm getName] [open_state $iterm]
@@ -661,7 +736,8 @@ proc pin_line {name states} {
 report "2 Pins"
 report ""
 report "Inputs are tied low or high by one tie cell, outputs open, and each"
-report "flip-flop is clocked by its domain and stitched into a chain."
+report "flip-flop is clocked by its domain and stitched into a chain. A pin"
+report "marked eco is one that the ECO file moved, checked in the design section."
 report ""
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   foreach name [dict get $clusters $cluster cells] {
@@ -709,7 +785,8 @@ if {$revision_read} {
   pass "revision [format 0x%02X $revision] set by the ties, one driving and one open per bit"
 }
 if {$problems == $problems_before_pins} {
-  pass "every spare pin in its expected state"
+  pass [expr {[dict size $eco_pins] > 0 ? "every spare pin that the ECO file leaves in its spare state"
+                                       : "every spare pin in its expected state"}]
 }
 report ""
 
@@ -899,6 +976,47 @@ foreach {unit pattern} $unit_list {
     [microns $distance] $cluster]
 }
 report ""
+
+# ------------------------------------------------------------------------------
+# Spares left after an ECO
+# ------------------------------------------------------------------------------
+
+if {[dict size $eco_pins] > 0} {
+  report "5 Spares left"
+  report ""
+  report "Cells that the ECO file uses, and the spares left, by cluster:"
+  report ""
+  report [format "%-34s %-9s %9s %9s  %-24s %s" cluster domain "x (um)" "y (um)" used left]
+  set gates [lrange $cell_order 0 7]
+  set used_count [dict create]
+  set left_count [dict create]
+  foreach {domain x y cluster} $cluster_places {
+    set used {}
+    set left 0
+    foreach cell $gates {
+      if {[dict exists $eco_cells $cluster/$cell]} {
+        lappend used [string range $cell 2 end]
+        dict incr used_count $cell
+      } else {
+        incr left
+        dict incr left_count $cell
+      }
+    }
+    if {[llength $used] > 0} {
+      report [format "%-34s %-9s %9s %9s  %-24s %d" $cluster $domain [microns $x] [microns $y] [join $used {, }] $left]
+    }
+  }
+  report ""
+  report "Spares by type over the [dict size $clusters] clusters:"
+  report ""
+  report [format "%-8s %5s %5s" type used left]
+  foreach cell $gates {
+    report [format "%-8s %5d %5d" [string range $cell 2 end] \
+      [expr {[dict exists $used_count $cell] ? [dict get $used_count $cell] : 0}] \
+      [expr {[dict exists $left_count $cell] ? [dict get $left_count $cell] : 0}]]
+  }
+  report ""
+}
 
 # ------------------------------------------------------------------------------
 # Verdict
