@@ -104,6 +104,10 @@ figures before and after, and what was not checked. The runs are listed below.
    r44_release_2_2.rst            release 2.2 and its rehearsal,        sign-off, release   +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
                                   SIGNOFF PASS, 1.0 to 2.1 rebuilt                                                                                          (55.68%)
                                   equal to r33, r35, r39 and r42
+   r45_sync_inv_eco.rst           2.3 SYNC_INV ECO on 2.2: new nets,    sign-off in parts   +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
+                                  35 nets rerouted, Metal1 to Metal5                                                                                        (55.68%)
+                                  change, frozen table holds the top
+                                  metals
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.
