@@ -101,3 +101,20 @@ dolerite_wrp-spare,setup_slack_ns,0.062418
 dolerite_wrp-spare,synth_cells,32545
 dolerite_wrp-spare,timed_endpoints,82300
 dolerite_wrp-spare,wire_length_um,3.03359e+06
+dolerite_wrp-sync_inv,bench_bist_cycles,20484
+dolerite_wrp-sync_inv,bench_bist_end_ns,2.31367e+06
+dolerite_wrp-sync_inv,bench_bist_start_ns,2.13223e+06
+dolerite_wrp-sync_inv,bench_cycles_per_kpixel,3000
+dolerite_wrp-sync_inv,cell_area_um2,849052
+dolerite_wrp-sync_inv,core_area_um2,3.71618e+06
+dolerite_wrp-sync_inv,die_area_um2,7.12356e+06
+dolerite_wrp-sync_inv,excepted_endpoints,17974
+dolerite_wrp-sync_inv,exceptions,18
+dolerite_wrp-sync_inv,hold_slack_ns,0.070793
+dolerite_wrp-sync_inv,max_delays_ns,18.333
+dolerite_wrp-sync_inv,period_ns,8.333
+dolerite_wrp-sync_inv,power_mw,46.3976
+dolerite_wrp-sync_inv,setup_slack_ns,0.062418
+dolerite_wrp-sync_inv,synth_cells,32641
+dolerite_wrp-sync_inv,timed_endpoints,82318
+dolerite_wrp-sync_inv,wire_length_um,3.03563e+06

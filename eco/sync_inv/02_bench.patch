@@ -33,7 +33,7 @@
  
    // ----------------------------------------------------------------------------
    // Pins
-@@ -196,13 +196,133 @@
+@@ -196,13 +196,145 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -130,28 +130,40 @@
 +    end
 +  endtask
 +
-+  // Both sync pins held at fixed levels, checked at every change
++  // Both sync pins held at fixed levels, checked at every change. The gate
++  // simulation is two-state, so a pin left free is marked by a flag, not by X.
 +  bit    sync_hold_on;
-+  logic  sync_hold_hsync;
-+  logic  sync_hold_vsync;
++  bit    sync_hold_hsync_free;
++  bit    sync_hold_hsync;
++  bit    sync_hold_vsync;
 +  string sync_hold_what;
 +
-+  // An unknown level leaves that pin unchecked.
 +  always @(VOUT_HSYNC, VOUT_VSYNC, sync_hold_on) begin
-+    if (sync_hold_on && ((!$isunknown(sync_hold_hsync) && VOUT_HSYNC !== sync_hold_hsync)
-+                         || (!$isunknown(sync_hold_vsync) && VOUT_VSYNC !== sync_hold_vsync))) begin
-+      fail($sformatf("%s: VOUT_HSYNC %b VOUT_VSYNC %b, expected %b and %b", sync_hold_what, VOUT_HSYNC, VOUT_VSYNC,
-+                     sync_hold_hsync, sync_hold_vsync));
++    if (sync_hold_on && ((!sync_hold_hsync_free && VOUT_HSYNC !== sync_hold_hsync)
++                         || VOUT_VSYNC !== sync_hold_vsync)) begin
++      fail($sformatf("%s: VOUT_HSYNC %b VOUT_VSYNC %b, expected %s and %b", sync_hold_what, VOUT_HSYNC, VOUT_VSYNC,
++                     sync_hold_hsync_free ? "either" : (sync_hold_hsync ? "1" : "0"), sync_hold_vsync));
 +    end
 +  end
 +
-+  task automatic hold_sync_pins(logic hsync, logic vsync, real duration_ns, string what);
-+    sync_hold_hsync = hsync;
-+    sync_hold_vsync = vsync;
-+    sync_hold_what  = what;
-+    sync_hold_on    = 1'b1;
++  task automatic hold_sync_pins(bit hsync, bit vsync, real duration_ns, string what);
++    sync_hold_hsync_free = 1'b0;
++    sync_hold_hsync      = hsync;
++    sync_hold_vsync      = vsync;
++    sync_hold_what       = what;
++    sync_hold_on         = 1'b1;
 +    #(duration_ns);
-+    sync_hold_on    = 1'b0;
++    sync_hold_on         = 1'b0;
++  endtask
++
++  // VOUT_VSYNC alone held, with VOUT_HSYNC free to take either level
++  task automatic hold_vsync_pin(bit vsync, real duration_ns, string what);
++    sync_hold_hsync_free = 1'b1;
++    sync_hold_vsync      = vsync;
++    sync_hold_what       = what;
++    sync_hold_on         = 1'b1;
++    #(duration_ns);
++    sync_hold_on         = 1'b0;
 +  endtask
 +
 +  // ----------------------------------------------------------------------------
@@ -168,7 +180,7 @@
    localparam real COUNT_INCLUDED_NS = 40.0;
    localparam real COUNT_EXCLUDED_NS = 100.0;
  
-@@ -220,14 +340,15 @@
+@@ -220,14 +352,15 @@
    realtime     spi_edge48_time;
    bit          spi_reset_seen;
  
@@ -186,7 +198,7 @@
      vsync_rises.delete();
      count_base       = 16'h0;
      count_base_time  = $realtime;
-@@ -255,6 +376,9 @@
+@@ -255,6 +388,9 @@
        end
        if (spi_edges == 48) begin
          spi_edge48_time = $realtime;
@@ -196,7 +208,7 @@
        end
      end
    end
-@@ -374,6 +498,15 @@
+@@ -374,6 +510,15 @@
      end
    endtask
  
@@ -212,7 +224,7 @@
    task automatic expect_frame_count(logic [15:0] value, string what);
      expect_register(REG_FRAME_COUNT, 32'hffff_ffff, {16'h0, value}, what);
    endtask
-@@ -808,17 +941,15 @@
+@@ -808,17 +953,15 @@
  
      if (now > SYNC_DELAY) begin
        sync_entry = history[(now - SYNC_DELAY) % HISTORY];
@@ -233,7 +245,7 @@
          if (VOUT_DE !== video_entry.de) begin
            fail($sformatf("VOUT_DE is %b at PCLK cycle %0d, expected %b (row %0d, column %0d)",
                           VOUT_DE, now, video_entry.de, video_entry.row, $signed(video_entry.column)));
-@@ -877,8 +1008,8 @@
+@@ -877,8 +1020,8 @@
    endtask
  
    task automatic start_warp();
@@ -244,7 +256,7 @@
      expect_status(REFUSED, 1'b0, "warp enable not refused");
    endtask
  
-@@ -909,11 +1040,12 @@
+@@ -909,11 +1052,12 @@
    task automatic run_bist(output logic [31:0] fail_bits, output logic [31:0] cycles);
      logic [31:0] status;
      $display("FIGURE bist_start_ns %0d", longint'($realtime));
@@ -258,7 +270,7 @@
      pause_video_clock();
      wait_status(BIST_DONE, 1'b1, 80, "BIST end");
      $display("FIGURE bist_end_ns %0d", longint'($realtime));
-@@ -926,6 +1058,7 @@
+@@ -926,6 +1070,7 @@
      end
      wait_status(READY, 1'b1, 10, "ready after the BIST sweep");
      expect_status(SWEEP_BUSY, 1'b0, "sweep over after BIST");
@@ -266,7 +278,7 @@
      read_register(REG_BIST_FAIL, fail_bits);
      read_register(REG_BIST_CYCLES, cycles);
      $display("FIGURE bist_cycles %0d", cycles[15:0]);
-@@ -1081,7 +1214,7 @@
+@@ -1081,7 +1226,7 @@
      wait_line(1, 24);
      #(pclk_period * 300);
      fork
@@ -275,7 +287,7 @@
        begin
          #(sck_period * 48.1 - 1.0);
          stop_checks();
-@@ -1089,7 +1222,7 @@
+@@ -1089,7 +1234,7 @@
          expect_no_output(20);
        end
      join
@@ -284,7 +296,7 @@
      expect_frame_count(16'h1235, "SOFT_RESET after one output frame adds no count");
      expect_status(MESH_VALID, 1'b1, "mesh kept by SOFT_RESET");
      wait_status(READY, 1'b1, 10, "ready after SOFT_RESET");
-@@ -1115,7 +1248,7 @@
+@@ -1115,7 +1260,7 @@
      join
      expect_frame_count(16'h0, "first access after RST_N");
      expect_register(REG_FAULT_MASK, 32'hffff_ffff, 32'h0, "write cut by RST_N");
@@ -293,7 +305,7 @@
      expect_register(REG_LINE_LOAD, 32'hffff_ffff, 32'h0, "LINE_LOAD reset");
      expect_status(MESH_VALID, 1'b0, "mesh not valid after RST_N");
      wait_status(READY, 1'b1, 10, "ready after RST_N");
-@@ -1131,7 +1264,7 @@
+@@ -1131,7 +1276,7 @@
      // SOFT_RESET with the output VSYNC of frame 4 still queued. The pulse is
      // never sent, and frame 5 is the first frame after the reset.
      wait_line(4, 3);
@@ -302,7 +314,7 @@
      expect_frame_count(16'h1, "queued output VSYNC dropped by SOFT_RESET");
      wait_status(READY, 1'b1, 10, "ready after SOFT_RESET with a queued VSYNC");
      write_register(REG_STATUS, 32'h0000_0400);
-@@ -1142,7 +1275,7 @@
+@@ -1142,7 +1287,7 @@
      for (int trial = 0; trial < 3; trial++) begin
        wait_output_vsync(5 + trial, 5000.0, rise_time);
        rises_before = vsync_rises_total;
@@ -311,7 +323,7 @@
        $display("SOFT_RESET edge 48 at %0.0f ns from the output VSYNC of frame %0d, %0d rises at the pins",
                 SOFT_RESET_AFTER_VSYNC[trial], 5 + trial, vsync_rises_total - rises_before);
        if (vsync_rises_total > rises_before) begin
-@@ -1251,7 +1384,7 @@
+@@ -1251,7 +1396,7 @@
  
      // RST_N stops a run and resets its results. PCLK_IN is stopped, and RST_N
      // still clears the count.
@@ -320,7 +332,7 @@
      expect_status(BIST_BUSY, 1'b1, "second BIST run started");
      pclk_stopped = 1'b1;
      expect_no_output(16);
-@@ -1305,7 +1438,7 @@
+@@ -1305,7 +1450,7 @@
      #(200.0);
      RST_N = 1'b1;
      #(60.0);
@@ -329,7 +341,7 @@
      read_register(REG_STATUS, data);
      if (data[SWEEP_BUSY] !== 1'b1 || data[READY] !== 1'b0) begin
        fail($sformatf("sweep after reset not seen: STATUS 0x%08h", data));
-@@ -1322,13 +1455,13 @@
+@@ -1322,13 +1467,13 @@
      // Requests during BIST
      mesh_typical();
      load_mesh();
@@ -346,7 +358,7 @@
      expect_status(REFUSED, 1'b1, "WARP_EN during BIST flagged");
      write_register(REG_STATUS, 32'h0001_0000);
      write_register(REG_MESH_ADDR, 32'h0000_0005);
-@@ -1336,11 +1469,11 @@
+@@ -1336,11 +1481,11 @@
      expect_register(REG_MESH_ADDR, 32'h1ff, 32'h5, "mesh write during BIST refused");
      expect_status(REFUSED, 1'b1, "mesh write during BIST flagged");
      write_register(REG_STATUS, 32'h0001_0000);
@@ -360,7 +372,7 @@
      expect_status(REFUSED, 1'b1, "BIST start during BIST flagged");
      write_register(REG_STATUS, 32'h0001_0000);
      write_register(REG_FAULT_MASK, 32'h0000_0400);
-@@ -1359,15 +1492,15 @@
+@@ -1359,15 +1504,15 @@
  
      // Warp enable needs a mesh after BIST
      write_register(REG_STATUS, 32'h0001_0000);
@@ -379,7 +391,7 @@
      expect_status(REFUSED, 1'b1, "BIST start with WARP_EN refused");
      expect_status(BIST_BUSY, 1'b0, "no BIST while the warp is enabled");
      write_register(REG_STATUS, 32'h0001_0000);
-@@ -1379,8 +1512,8 @@
+@@ -1379,8 +1524,8 @@
      check_clean_status("after the frame behind BIST");
  
      // BIST start with WARP_EN cleared while the warped frame is still in progress
@@ -390,7 +402,7 @@
      read_register(REG_STATUS, data);
      if (data[REFUSED] !== 1'b1 || data[BIST_BUSY] !== 1'b0 || data[READY] !== 1'b1) begin
        fail($sformatf("BIST start during a warped frame not refused: STATUS 0x%08h", data));
-@@ -1427,7 +1560,7 @@
+@@ -1427,7 +1572,7 @@
      // was aborted. Writes come from 100 ns before to 40 ns after a rise in
      // steps of one core cycle, so that one meets the increment in its cycle.
      // Reads come from 100 ns before to 40 ns after a rise.
@@ -399,7 +411,7 @@
      for (int k = 0; k < TRAIN_WRITES + TRAIN_READS; k++) begin
        queue_frame(1'b0, 0, 53 + k, k < TRAIN_WRITES + TRAIN_READS - 1 ? 0 : -1);
      end
-@@ -1506,7 +1639,7 @@
+@@ -1506,7 +1651,7 @@
      wait_line(1, 14);
      wait_position(LINE_CYCLES - 200);
      fork
@@ -408,7 +420,7 @@
        begin
          #(sck_period * 48.1 - 1.0);
          stop_checks();
-@@ -1524,7 +1657,7 @@
+@@ -1524,7 +1669,7 @@
      // release, so the rows are sent without an output VSYNC, and the frame
      // does not count.
      wait_line(2, 14);
@@ -417,7 +429,7 @@
      frame_dropped       = 1'b0;
      frame_unchecked     = 1'b0;
      frame_without_vsync = 1'b1;
-@@ -1579,15 +1712,17 @@
+@@ -1579,15 +1724,17 @@
      expect_register(REG_BIST_CYCLES, 32'hffff_ffff, 32'h0, "BIST_CYCLES is read only");
      write_register(REG_STATUS, 32'hffff_ffff);
      expect_register(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS state bits ignore writes");
@@ -438,7 +450,7 @@
      write_register(REG_FRAME_COUNT, 32'hffff_ffff);
      expect_register(REG_FRAME_COUNT, 32'hffff_ffff, 32'h0000_ffff, "FRAME_COUNT width");
      write_register(REG_FRAME_COUNT, 32'hffff_0000);
-@@ -1644,10 +1779,164 @@
+@@ -1644,10 +1791,164 @@
      write_register(REG_MESH_ADDR, 32'h0000_0010);
      write_register(REG_MESH_DATA, mesh[16]);
      expect_status(MESH_VALID, 1'b1, "MESH_VALID kept by a partial write");
@@ -577,7 +589,7 @@
 +    hold_sync_pins(1'b0, 1'b1, 1000.0, "PCLK_IN stopped in an output HSYNC pulse");
 +    fork
 +      soft_reset_at($realtime + 5000.0, ctrl_write_word(3'b010));
-+      hold_sync_pins(1'bx, 1'b1, 5300.0, "SOFT_RESET with PCLK_IN stopped");
++      hold_vsync_pin(1'b1, 5300.0, "SOFT_RESET with PCLK_IN stopped");
 +    join
 +    wait_status(READY, 1'b1, 10, "core side ready with PCLK_IN stopped");
 +    expect_ctrl(1'b0, "first access with READY and PCLK_IN stopped");
@@ -607,7 +619,7 @@
    endtask
  
    // Under TEST_MODE the PCLK_IN logic runs on CORE_CLK and RST_N reaches every
-@@ -1730,9 +2019,39 @@
+@@ -1730,9 +2031,39 @@
    // Main sequence
    // ----------------------------------------------------------------------------
  
@@ -647,7 +659,7 @@
      $timeformat(-9, 1, " ns", 12);
      errors         = 0;
      pixel_errors   = 0;
-@@ -1742,8 +2061,11 @@
+@@ -1742,8 +2073,11 @@
      pclk_period    = 30.3;
      sck_period     = 100.0;
      core_period    = 10.0;
@@ -659,7 +671,7 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-@@ -1751,16 +2073,17 @@
+@@ -1751,16 +2085,17 @@
        $display("no +period_ns given, CORE_CLK at %0.1f ns", core_period);
      end
  
@@ -687,7 +699,7 @@
      fork
        begin
          #(watchdog_us * 1000.0);
-@@ -1769,29 +2092,39 @@
+@@ -1769,29 +2104,39 @@
        end
      join_none
  
