@@ -110,7 +110,8 @@ figures before and after, and what was not checked. The runs are listed below.
                                   metals
    r46_sync_inv_signoff.rst       first whole sign-off of 2.3: 29       sign-off            +0.062 ns         0         +0.071 ns       n/a          0      849,052 um2
                                   passed, gatesim failed on the                                                                                             (55.68%)
-                                  bench's X in a two-state hold
+                                  bench's X in a two-state hold and
+                                  passed with the bench fixed
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

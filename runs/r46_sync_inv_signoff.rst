@@ -36,7 +36,16 @@ free there. It did so by passing X as the expected level and skipping an
 unknown one, but the simulator is two-state, so the X becomes a level, and
 which one depends on the start. From seed3 it became 0, and the pin's 1 was
 taken as a failure; on the RTL run and from the other starts it matched. The bench patch now marks a free pin by a flag of its
-own, and the function checks are to run again (``signoff/pending``).
+own. CI then passed the bench, coverage and mutants on a clean clone of
+commit 729f042, and on this build ``signoff run ... --only
+lock,design,bench,gatesim`` passed every start on both netlists::
+
+   PASS  bench        17 of 17 items passed, 68 s
+   FAIL  gatesim      24 of 25 items passed, 1858 s
+         fail pending/*: nothing fails under the pending row dolerite_wrp-sync_inv:gatesim:*: remove the row
+
+The one failed item is the row of ``signoff/pending`` written for this fault,
+which the run found with nothing under it, so the row was removed.
 
 Project checks
 --------------
@@ -76,5 +85,7 @@ No marker stands outside the black boxes of the SRAMs and pads.
 Not checked
 -----------
 
-The whole sign-off has not passed, and the release bars have not run. The
+Every check of sign-off has now passed on this layout, but in two runs and
+not in one whole run, so 2.3 is not signed off. The release bars have not
+run. The
 SRAMs and pads stay black boxes in DRC and LVS, as in every release.
