@@ -43,6 +43,7 @@ include tools/compact.mk
 include tools/fast.mk
 include tools/spare.mk
 include tools/metal_eco.mk
+include tools/release_2_3.mk
 
 # Sign-off configurations and the databases that they read: release 2.3 is
 # the SYNC_INV metal ECO on the routed 2.2 database, in tools/metal_eco.mk

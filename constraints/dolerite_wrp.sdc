@@ -87,10 +87,12 @@ set_input_delay -clock CORE_CLK -min 0.0                [get_ports SCAN_EN]
 
 set async_bound $core_period
 
-# RST_N comes from the board with no clock. Its paths to the reset synchronizers
-# and the SCK registers are bounded to one core period. The removal check is
-# dropped because the synchronizers release the core and PCLK_IN domains, and no
-# SCK edge comes within 55 ns of the release.
+# RST_N comes from the board with no clock. Its paths to the synchronizers and
+# the SCK registers are bounded to one core period. The removal check is dropped
+# because RST_N releases only synchronizers and the SCK request registers, which
+# keep their reset value until the frame logic counts an edge. The frame logic
+# stays held after RST_N until the core has seen SPI_CS_N high, so only a
+# SPI_CS_N fall releases it.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports RST_N]
 set_false_path -hold -from [get_ports RST_N]
 

@@ -59,6 +59,9 @@ sg13g2_IOPadOut16mA and 10 pF for sg13g2_IOPadTriOut16mA."""
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
+# The entry for RST_N into the SPI port stands in a file of each release's
+# own, included ahead of this one, since it must come before the reset entry.
+
 # Test mode first, since it leaves out the main mode
 [[crossing]]
 scheme = "other"
@@ -107,15 +110,6 @@ from   = ["u_core.u_regs.read_data_q*"]
 to     = ["u_core.u_spi.tx_shift*"]
 reason = """The read holding register is loaded after SCK edge 8 and is stable 800 ns \
 before edge 16, where the SCK logic loads it into the transmit shift register."""
-
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["RST_N"]
-to     = ["u_core.u_spi.*"]
-reason = """The SCK framing and request registers take RST_N with no synchronizer, because \
-SCK runs only inside a frame and a frame starts at least 55 ns after RST_N rises. The \
-port's maximum delay bounds the release to one core period."""
 
 [[crossing]]
 scheme = "reset"

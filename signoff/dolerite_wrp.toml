@@ -3,7 +3,8 @@
 # Sign-off configuration of the chip
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml",
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml",
            "signoff/dolerite_wrp.modes.toml"]
 design  = "design.json"
 

@@ -3,7 +3,8 @@
 # Sign-off configuration of release 2.0 on the compact die
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml",
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml",
            "signoff/dolerite_wrp.modes.toml"]
 name    = "dolerite_wrp-compact"
 design  = "build/compact/design.json"

@@ -3,7 +3,8 @@
 # Sign-off configuration of the frame_count ECO (release 1.1)
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml",
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml",
            "signoff/dolerite_wrp.modes.toml", "signoff/dolerite_wrp_frame_count.except.toml"]
 name    = "dolerite_wrp-frame_count"
 design  = "build/eco/frame_count/design.json"

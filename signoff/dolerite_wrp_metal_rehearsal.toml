@@ -3,7 +3,8 @@
 # Sign-off configuration of the metal-only rehearsal on 2.2
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml"]
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml"]
 name    = "dolerite_wrp-metal_rehearsal"
 design  = "build/rehearsal/design.json"
 

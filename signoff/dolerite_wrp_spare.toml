@@ -3,7 +3,8 @@
 # Sign-off configuration of release 2.2 with spare cells
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml"]
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml"]
 name    = "dolerite_wrp-spare"
 design  = "build/spare/design.json"
 

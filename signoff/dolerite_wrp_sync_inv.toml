@@ -3,7 +3,8 @@
 # Sign-off configuration of release 2.3, the SYNC_INV metal ECO on 2.2
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml",
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml",
            "signoff/dolerite_wrp_sync_inv.common.toml"]
 name    = "dolerite_wrp-sync_inv"
 

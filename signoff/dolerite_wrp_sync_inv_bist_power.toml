@@ -3,7 +3,8 @@
 # Power and IR drop of release 2.3 with BIST activity
 # ==============================================================================
 
-include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.common.toml",
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp.spi_reset.toml",
+           "signoff/dolerite_wrp.common.toml",
            "signoff/dolerite_wrp_sync_inv.common.toml"]
 name    = "dolerite_wrp-sync_inv"
 

@@ -1,0 +1,13 @@
+# ==============================================================================
+# dolerite_wrp_2_3.toml
+# Sign-off configuration of release 2.3
+# ==============================================================================
+
+include = ["signoff/dolerite_wrp.limits.toml", "signoff/dolerite_wrp_2_3.common.toml",
+           "signoff/dolerite_wrp.common.toml"]
+name    = "dolerite_wrp-2_3"
+
+# The bench has a second workload run with SYNC_INV at 1, so the power run is
+# named: the workload with SYNC_INV at 0, as in 2.2.
+[power]
+workload = "+test=workload"
