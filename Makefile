@@ -46,8 +46,9 @@ include tools/metal_eco.mk
 include tools/release_2_3.mk
 
 # Sign-off configurations and the databases that they read: release 2.3 is
-# the SYNC_INV metal ECO on the routed 2.2 database, in tools/metal_eco.mk
-# with 2.2's metal rehearsal, release 2.2 the
+# the 2.2 die laid out anew with SYNC_INV and the port mends, in
+# tools/release_2_3.mk, the SYNC_INV metal ECO on the routed 2.2 database
+# stands in tools/metal_eco.mk with 2.2's metal rehearsal, release 2.2 is the
 # 120 MHz die laid out anew with spare cells, release 2.1 the die of 2.0 closed at 120 MHz and
 # release 2.0 the chip laid out anew on the compact die (all three in
 # tools/compact.mk), release 1.0 the routed chip of the
@@ -67,7 +68,7 @@ ECO_MARCH_CONFIG = signoff/dolerite_wrp_frame_count_bist_power.toml
 # Layouts of releases 1.0 and 1.1 as runs r33 and r35 made them
 RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 
-.PHONY: place model ci lock early bench-signoff signoff release signoff-2-2 release-2-2 signoff-2-1 release-2-1
+.PHONY: place model ci lock early bench-signoff signoff release signoff-sync-inv-eco signoff-2-2 release-2-2 signoff-2-1 release-2-1
 .PHONY: signoff-2-0 release-2-0
 .PHONY: signoff-1x release-1x
 .PHONY: check-floorplan fast-period-case
@@ -158,19 +159,36 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench
 
-# The whole sign-off of release 2.3 from a clean checkout: the 2.2 layout,
-# the ECO on it and the stage's bad ECO files, then the sign-off command and
-# beside it power and drop in the March, the project's own checks on the ECO
-# netlist and layout, the pinout and spare report with their bad cases, and
-# the hand-off views with their read-backs.
+# The whole sign-off of release 2.3 from a clean checkout: its layout to GDS,
+# the sign-off command, and beside it power and drop in the March, the
+# project's own checks, the pinout check and the hand-off views with their
+# read-backs (compact-signoff in tools/compact.mk, with the folder and
+# configurations of 2.3), then the spare report and spare list with their bad
+# cases.
+signoff:
+	@status=0; \
+	$(MAKE) r23-signoff || status=1; \
+	$(MAKE) r23-spare-report r23-spare-report-case || status=1; \
+	$(MAKE) r23-spare-list r23-spare-list-check r23-spare-list-check-case || status=1; \
+	exit $$status
+
+# Release bars of 2.3
+release: r23-release
+
+# The SYNC_INV metal ECO on the routed 2.2 database, which carried SYNC_INV
+# before release 2.3 was laid out anew (runs r45 and r46): the 2.2 layout, the
+# ECO on it and the stage's bad ECO files, then its sign-off with power and
+# drop in the March, the project's own checks on the ECO netlist and layout,
+# the pinout and spare report with their bad cases, and the hand-off views
+# with their read-backs. Neither make signoff nor CI runs it.
 SYNC_INV_SIGNOFF_LOG = build/signoff_$(SYNC_INV_NAME).log
 
-signoff:
+signoff-sync-inv-eco:
 	@status=0; \
 	$(MAKE) spare-backend || exit 1; \
 	$(MAKE) sync-inv || exit 1; \
 	$(MAKE) sync-inv-case || status=1; \
-	echo "sign-off $(SYNC_INV_NAME) (release 2.3) reads $(SYNC_INV_DIR)/6_final.def and its GDS"; \
+	echo "sign-off $(SYNC_INV_NAME) reads $(SYNC_INV_DIR)/6_final.def and its GDS"; \
 	signoff run $(SYNC_INV_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SYNC_INV_NAME) \
 	  > $(SYNC_INV_SIGNOFF_LOG) 2>&1 & release=$$!; \
 	$(MAKE) sync-inv-march || status=1; \
@@ -185,10 +203,8 @@ signoff:
 	tail -3 $(SYNC_INV_SIGNOFF_LOG); \
 	exit $$status
 
-# Release bars of 2.3
-release: sync-inv-release
-
-# Release 2.2 and its rehearsal as run r44 signed them off: the layout, then
+# Release 2.2 and its rehearsal as run r44 signed them off: the layout and
+# the checks of its placement that CI ran until 2.3 took its place, then
 # the metal rehearsal on it with the rehearsal's bad ECO files, then the
 # sign-off of 2.2 with its project checks (compact-signoff in
 # tools/compact.mk, with the folder and configurations of 2.2), then the
@@ -199,6 +215,8 @@ release: sync-inv-release
 signoff-2-2:
 	@status=0; \
 	$(MAKE) spare-backend || exit 1; \
+	$(MAKE) spare-equivalence spare-early spare-check-floorplan-placed spare-pinout-placed-check \
+	  spare-pinout-placed-check-case spare-report-placed || status=1; \
 	$(MAKE) rehearsal rehearsal-case || status=1; \
 	$(MAKE) spare-signoff || status=1; \
 	signoff run $(REHEARSAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(REHEARSAL_NAME) \

@@ -58,6 +58,14 @@ made for 2.1 takes 2.2 unchanged. ID reads 0x5752_0201, so software can tell
 2.2 from 2.0 and 2.1. Its scan chains hold 993 or 994 flip-flops, as its own
 pad list and pinout gives.
 
+Release 2.3 is the die of 2.2, with its spare clusters, laid out anew. It adds
+CTRL.SYNC_INV for panels that take active-low syncs, and mends four faults of
+the earlier releases at the SPI, mesh load, drop count and frame error (the
+interface document, section 1). Every mask is new. Pins, pads, die, bond pads,
+package, pin timing, loads and the register map are those of 2.2 with
+CTRL.SYNC_INV added, and a board made for 2.2 takes 2.3 unchanged. ID reads
+0x5752_0301. Its scan chain lengths are given in its own pad list and pinout.
+
 2 Supplies
 ==========
 

@@ -386,7 +386,9 @@ frame sees it.
 SPI_CS_N high resets the frame logic, so every frame starts at edge 1. A frame
 with fewer than 48 rising edges writes nothing, and a read in it has no side
 effect. Edges after edge 48 are ignored. A frame during which RST_N is low at
-any time writes nothing and its read data are not valid. A frame whose
+any time writes nothing and its read data are not valid. After RST_N rises,
+the frame logic stays in reset until SPI_CS_N has been high, so the rest of a
+frame that was in progress is ignored whatever SCK does. A frame whose
 SPI_CS_N falls at least 55 ns after RST_N rises is served in full.
 
 6 Registers

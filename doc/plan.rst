@@ -139,8 +139,9 @@ Domain       Reset                        Release
 CORE_CLK     rst_core_n from u_rst_core   second CORE_CLK edge after RST_N
                                           rises, then a clear sweep
 PCLK_IN      rst_pclk_n from u_rst_pclk   second PCLK_IN edge after RST_N rises
-SCK          asynchronous, RST_N low or   SPI_CS_N falling
-             SPI_CS_N high
+SCK          asynchronous, RST_N low,     SPI_CS_N falling, once SPI_CS_N
+             SPI_CS_N high or frame arm   has been high after RST_N rose
+             clear
 SCK request  RST_N only                   with RST_N, so that a write survives
                                           SPI_CS_N rising
 Video path   rst_video_n and its PCLK_IN  end of the SOFT_RESET pulse, then a
@@ -162,6 +163,18 @@ so that frame would be seen two bits short. The falling edge of SPI_CS_N is
 timed against the first SCK edge instead. Under TEST_MODE the reset
 synchronizers are bypassed to RST_N, and the SPI frame logic takes RST_N only,
 so that scan can shift through it.
+
+A frame may be in progress when RST_N rises, with SCK running. The frame
+logic must then stay held, or the next edge would count as edge 1 and the
+rest of the frame would write, possibly with its bits shifted by a release
+inside the recovery window. The arm register u_frame_arm, a flip-flop with
+asynchronous set and clear (set_clear_flop), is cleared by RST_N and set by
+SPI_CS_N high while RST_N is high, and the frame reset is released only while
+it is set. The first frame after RST_N is therefore released by a SPI_CS_N
+fall alone, at least 55 ns before SCK edge 1. The request registers take RST_N
+only, and keep their reset value until the frame logic counts an edge, so
+their release needs no removal check. The arm register holds its own value
+on SCK and joins a scan chain, and under TEST_MODE its set is off.
 
 Every core-side video unit keeps its own modulo-3 phase counter, which counts
 0, 1, 2 from the release of rst_video_n, so all counters agree. After RST_N,

@@ -76,10 +76,10 @@ signoff_only() {
   signoff_config signoff/dolerite_wrp.toml "$@"
 }
 
-# The same on the patched copy of release 2.3, the metal ECO on 2.2, whose
-# design file sets the core clock to 8.333 ns
-signoff_sync_inv() {
-  make sync-inv-src && signoff_config signoff/dolerite_wrp_sync_inv.toml "$@"
+# The same on the patched copy of release 2.3, whose design file sets the
+# core clock to 8.333 ns
+signoff_release_2_3() {
+  make r23-src && signoff_config signoff/dolerite_wrp_2_3.toml "$@"
 }
 
 signoff_config() {
@@ -101,25 +101,26 @@ signoff_config() {
 # most of the 20 minutes.
 step lock        signoff lock
 step_start function      signoff_only function --only lock,design,bench,coverage,mutants
-step_start sync_inv_function signoff_sync_inv sync_inv_function --only lock,design,bench,coverage,mutants
-step_end function sync_inv_function
+step_start function_2_3 signoff_release_2_3 function_2_3 --only lock,design,bench,coverage,mutants
+step_end function function_2_3
 
 # ------------------------------------------------------------------------------
-# Release 2.2 through placement, the base of the 2.3 ECO
+# Release 2.3 through placement
 # ------------------------------------------------------------------------------
 
-# The placement checks of 2.1 run in make signoff-2-1 and those of 2.0 in make
-# signoff-2-0, and their layouts are held by make compare-releases.
-step spare_flow              make spare-place
-step spare_equivalence       make spare-equivalence
-step spare_early             signoff_config signoff/dolerite_wrp_spare.toml spare_early \
-                               --early build/spare/4_dpl.def
-step spare_floorplan         make spare-check-floorplan-placed
-step spare_pinout            make spare-pinout-placed-check
-step spare_pinout_case       make spare-pinout-placed-check-case
+# The placement checks of 2.2, 2.1 and 2.0 run in make signoff-2-2,
+# signoff-2-1 and signoff-2-0, and their layouts are held by make
+# compare-releases.
+step flow_2_3                make r23-place
+step equivalence_2_3         make r23-equivalence
+step early_2_3               signoff_config signoff/dolerite_wrp_2_3.toml early_2_3 \
+                               --early build/release_2_3/4_dpl.def
+step floorplan_2_3           make r23-check-floorplan-placed
+step pinout_2_3              make r23-pinout-placed-check
+step pinout_case_2_3         make r23-pinout-placed-check-case
 step spare_pin_list          make spare-pin-list-check spare-pin-list-check-case
-step spare_report            make spare-report-placed
-step spare_report_case       make spare-report-case
+step spare_report_2_3        make r23-spare-report-placed
+step spare_report_case_2_3   make r23-spare-report-case
 
 # ------------------------------------------------------------------------------
 # Fill stage
