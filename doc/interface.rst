@@ -21,9 +21,12 @@ The pixel arithmetic, the mesh rule and the internal timing are given in the
 design specification. This document gives what is seen at the pins and
 registers, with the outcome wherever two requests meet.
 
-This document describes release 1.1. Release 1.0 differs in two registers
-and in the scan chain lengths, as listed below. Its pins, pin timing and all
-other behaviour are those of release 1.1.
+This document describes release 2.3, and this section lists how earlier
+releases differ from it.
+
+Release 1.0 differs from release 1.1 in two registers and in the scan chain
+lengths, as listed below. Its pins, pin timing and all other behaviour are
+those of release 1.1.
 
 =========================  ==========================  ======================
 Item                       Release 1.0                 Release 1.1
@@ -406,7 +409,7 @@ clears) or W1 (a written 1 acts, reads 0).
 =======  ============  =======  ==================================================
 Address  Name          Access   Contents
 =======  ============  =======  ==================================================
-0x00     ID            RO       chip identifier, 0x5752_0101
+0x00     ID            RO       chip identifier, 0x5752_0301
 0x01     CTRL          RW       WARP_EN, SOFT_RESET, BIST_START, SYNC_INV (2.3)
 0x02     STATUS        RO, W1C  state and sticky fault bits
 0x03     FAULT_MASK    RW       fault mask for FAULT_N
@@ -426,7 +429,7 @@ releases apart. Its fields are listed below.
 Bits   Field       Access  Value        Function
 =====  ==========  ======  ===========  ======================================
 7:0    DESIGN      RO      0x01         design number
-15:8   REVISION    RO      0x01         0x00 in release 1.0, 0x01 in 1.1 to 2.1,
+15:8   REVISION    RO      0x03         0x00 in release 1.0, 0x01 in 1.1 to 2.1,
                                         0x02 in 2.2, 0x03 in 2.3
 31:16  PART        RO      0x5752       part code ("WR" in ASCII)
 =====  ==========  ======  ===========  ======================================
