@@ -723,7 +723,8 @@ MESH_DATA write                  READY = 0
 
 Writing WARP_EN = 1 while it is already 1, and clearing it, are never refused.
 A warped frame is in progress from its first pixel reaching the core until its
-output row 479 has been sent, or until it is aborted. A refused MESH_DATA write
+output row 479 has been sent or, when VIN_VSYNC aborts it, until the first
+pixel of the next frame reaches the core. A refused MESH_DATA write
 leaves MESH_ADDR unchanged, so the host can repeat it.
 
 7 Memory BIST
