@@ -843,10 +843,14 @@ CORE_CLK domain        released on the second CORE_CLK rising edge after
 release                RST_N rises. The clear sweep starts (READY = 0,
                        SWEEP_BUSY = 1) and ends after about 1,000 cycles.
                        Register reads and writes are served from then on
-PCLK_IN domain         released on the second PCLK_IN rising edge after RST_N
-release                rises, or after PCLK_IN starts. VOUT_HSYNC follows the
-                       input from then on, and the first frame is that of
-                       the first VSYNC rise sampled after release (4.5)
+PCLK_IN domain         released on the second PCLK_IN rising edge after the
+release                third CORE_CLK rising edge after RST_N rises (the
+                       second or third PCLK_IN edge after RST_N rises at the
+                       rated clocks), or after PCLK_IN starts. The first
+                       input sample is taken at the next PCLK_IN edge.
+                       VOUT_HSYNC follows the input from then on, and the
+                       first frame is that of the first VSYNC rise sampled
+                       after release (4.5)
 SPI_CS_N high          resets the SPI frame logic only. A write that reached
                        edge 48 is not lost
 CTRL.SOFT_RESET        resets the video path in both domains and starts a

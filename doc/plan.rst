@@ -138,7 +138,13 @@ Domain       Reset                        Release
 ===========  ===========================  =====================================
 CORE_CLK     rst_core_n from u_rst_core   second CORE_CLK edge after RST_N
                                           rises, then a clear sweep
-PCLK_IN      rst_pclk_n from u_rst_pclk   second PCLK_IN edge after RST_N rises
+PCLK_IN      rst_pclk_n from u_rst_pclk   second PCLK_IN rising edge after the
+                                          third CORE_CLK rising edge after
+                                          RST_N rises (the second or third
+                                          PCLK_IN edge after RST_N rises at
+                                          the rated clocks), or after PCLK_IN
+                                          starts. The first input sample is
+                                          taken at the next PCLK_IN edge
 SCK          asynchronous, RST_N low,     SPI_CS_N falling, once SPI_CS_N
              SPI_CS_N high or frame arm   has been high after RST_N rose
              clear
