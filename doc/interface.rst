@@ -273,7 +273,8 @@ The PCLK_IN side is reset by RST_N and by SOFT_RESET and is released as
 section 9.1 gives. From its release VOUT_HSYNC follows VIN_HSYNC by 4.1, while
 VOUT_VSYNC, VOUT_DE and VOUT_RGB stay 0 until the first output frame. That is
 the frame of the first VIN_VSYNC rise sampled after release. A frame in
-progress at release sends no further row.
+progress at release sends no further row. A VIN_HSYNC that is high at the
+first sample after release makes a line start at that sample.
 
 The first output frame is sent as section 4.1 gives, with its VOUT_VSYNC pulse
 and every row, when its VIN_VSYNC rise is sampled at or after the first line
