@@ -337,7 +337,15 @@ PCLK_IN side in reset                                      level, until the PCLK
                                                            enters reset at once
 BIST run and its sweep     kept                            as the raster gives,
                                                            with SYNC_INV applied
-PCLK_IN stopped            kept                            held
+PCLK_IN stopped            kept                            held. A SYNC_INV write
+                                                           reaches the pins at the
+                                                           second or third PCLK_IN
+                                                           edge after PCLK_IN
+                                                           restarts, and a soft
+                                                           reset meanwhile sets
+                                                           them to the inactive
+                                                           level of the old
+                                                           polarity
 =========================  ==============================  =========================
 
 5 SPI port
