@@ -920,7 +920,9 @@ Soft reset during a frame    the rest of the frame is dropped. Its pixels that
                              next frame is correct
 Two resets overlapping       RST_N wins. RST_N during a soft reset or a sweep
                              gives one full reset and one sweep. A soft reset
-                             written during a sweep is refused. SPI_CS_N high
+                             written while READY = 0 is refused. One written
+                             during the sweep after an aborted frame is
+                             accepted and starts a new sweep. SPI_CS_N high
                              during RST_N adds nothing
 BIST start during a sweep    refused (READY = 0), including the sweep after
                              RST_N
