@@ -550,8 +550,10 @@ Bits   Field       Access  Reset  Function
 MESH_DATA reads 0. STATUS.MESH_VALID is set when a write lands at word 415 and
 the writes since MESH_ADDR was last written with 0 covered words 0 to 415 in
 order. It is cleared by RST_N and by every BIST run, and not by a new load.
-Every point must keep the mesh rule of the design specification, section 4,
-or the pixels outside the band are dropped and MESH_RANGE is set.
+Only a write of 0 to MESH_ADDR starts a load. Its reset value and its wrap
+from 511 to 0 do not. Every point must keep the mesh rule of the design
+specification, section 4, or the pixels outside the band are dropped and
+MESH_RANGE is set.
 
 6.7 LINE_LOAD (0x06)
 --------------------
