@@ -289,10 +289,10 @@ banks with READY = 0 after each reset. They are listed below.
 ==========  ==============================  ===================================
 Reset       CORE_CLK side                   Pixels of the first output frames
 ==========  ==============================  ===================================
-RST_N       released on the second          0. A frame whose row 0 reaches
-            CORE_CLK edge after RST_N       the core while READY = 0 is
-            rises, then a sweep of about    ignored, and later frames are
-            1,000 cycles                    bypassed until WARP_EN is set
+RST_N       released, then a sweep, as      0. A frame whose row 0 reaches
+            section 9.1 gives               the core while READY = 0 is
+                                            ignored, and later frames are
+                                            bypassed until WARP_EN is set
 SOFT_RESET  video path reset when the       0 for a frame whose row 0 reaches
             write lands, then a sweep       the core while READY = 0, then
                                             warped or bypassed by WARP_EN,
@@ -759,7 +759,7 @@ Step  Event
 3     BIST_FAIL and BIST_CYCLES are final. BIST_DONE = 1, BIST_BUSY = 0,
       MESH_VALID = 0, and BIST_ERROR is set if any fail bit is set.
       SWEEP_BUSY = 1
-4     the clear sweep ends (about 1,000 cycles). SWEEP_BUSY = 0, READY = 1
+4     the clear sweep ends (section 9.1). SWEEP_BUSY = 0, READY = 1
 ====  ==========================================================================
 
 The host starts a run and reads its result with the SPI accesses listed below.
@@ -851,9 +851,10 @@ RST_N low              every domain is reset at once. VOUT_HSYNC, VOUT_VSYNC,
                        run stops, and SPI frames are ignored. PCLK_OUT keeps
                        following PCLK_IN
 CORE_CLK domain        released on the second CORE_CLK rising edge after
-release                RST_N rises. The clear sweep starts (READY = 0,
-                       SWEEP_BUSY = 1) and ends after about 1,000 cycles.
-                       Register reads and writes are served from then on
+release                RST_N rises (the release edge), and register reads
+                       and writes are served from then on. The clear sweep
+                       starts (READY = 0, SWEEP_BUSY = 1) and ends as given
+                       below the table
 PCLK_IN domain         released on the second PCLK_IN rising edge after the
 release                third CORE_CLK rising edge after RST_N rises (the
                        second or third PCLK_IN edge after RST_N rises at the
@@ -864,21 +865,27 @@ release                third CORE_CLK rising edge after RST_N rises (the
                        after release (4.5)
 SPI_CS_N high          resets the SPI frame logic only. A write that reached
                        edge 48 is not lost
-CTRL.SOFT_RESET        resets the video path in both domains and starts a
-                       clear sweep. The frame in progress is dropped, the
-                       video outputs are 0 while the PCLK_IN side is in reset,
-                       and output resumes with the first frame whose VSYNC is
-                       sampled after it. Registers, mesh, MESH_VALID, WARP_EN,
-                       sticky bits and FRAME_COUNT are kept. VOUT_HSYNC
-                       follows the input again within 16 PCLK_IN cycles after
-                       the write lands. SYNC_INV is kept, and the sync pins
-                       sit at its value while the PCLK_IN side is in reset
+CTRL.SOFT_RESET        resets the video path in both domains and starts a clear
+                       sweep, which ends as given below the table. The frame in
+                       progress is dropped, the video outputs are 0 while the
+                       PCLK_IN side is in reset, and output resumes with the
+                       first frame whose VSYNC is sampled after it. Registers,
+                       mesh, MESH_VALID, WARP_EN, sticky bits and FRAME_COUNT
+                       are kept. VOUT_HSYNC follows the input again within 16
+                       PCLK_IN cycles after the write lands. SYNC_INV is kept,
+                       and the sync pins sit at its value while the PCLK_IN
+                       side is in reset
 PCLK_IN stopped        the core, the registers, SPI and BIST run on. The
                        output raster stops with the input, nothing is lost,
                        and a frame in progress continues when PCLK_IN
                        restarts. No underflow or overflow is flagged, and
                        FRAME_COUNT holds
 =====================  ========================================================
+
+The clear sweep after RST_N, after SOFT_RESET and after a BIST run ends at a
+fixed CORE_CLK edge. READY = 1 and SWEEP_BUSY = 0 from the 1,004th CORE_CLK
+rising edge after the release edge, or after the edge at which a SOFT_RESET
+write lands, and from the 1,003rd after the edge at which BIST_DONE is set.
 
 With PCLK_IN stopped, a SOFT_RESET resets the core side at once and the
 PCLK_IN side before it takes its first pixel after PCLK_IN restarts. Pixels
