@@ -503,6 +503,10 @@ Bits   Field          Access  Reset  Function
 31:17  (none)         RO      0
 =====  =============  ======  =====  ==========================================
 
+A sticky bit is set within 0.5 us after the PCLK_IN edge that samples its
+cause (for a DE burst of the wrong length, the first edge with VIN_DE low
+after it), and BIST_ERROR with BIST_DONE.
+
 SWEEP_BUSY is 1 during every clear sweep, including the one after an aborted
 frame. READY is 0 during the sweeps after RST_N, SOFT_RESET and BIST, and
 during BIST, but not during the sweep after an aborted frame.
