@@ -18,13 +18,14 @@ the host loads over SPI. The die is 2,676 um square with 81 pads for an
 document, and the pins and registers in the pin and register interface
 document. This document gives what the board and the package must provide.
 
-This document describes release 1.1, which adds the FRAME_COUNT register and
-a new ID to release 1.0 (pin and register interface, section 1). The pins,
-supplies, pin timing, loads and modes are the same in both releases, and so
-is everything that the board and the package must provide. The scan chain
-lengths differ, as section 7 gives. The figures come from the sign-off run of
-release 1.1 (run r35). Those of release 1.0 (run r33) are given beside them
-where they differ.
+This document covers releases 1.0 to 2.3. Release 1.1 adds the FRAME_COUNT
+register and a new ID to release 1.0 (pin and register interface, section 1).
+The pins, supplies, pin timing, loads and modes are the same in both releases,
+and so is everything that the board and the package must provide. The scan
+chain lengths differ, as section 7 gives. The figures come from the sign-off
+run of release 1.1 (run r35), unless a later release is named. Those of
+release 1.0 (run r33) are given beside them where they differ. The later
+releases are described below.
 
 Release 2.0 is the design of release 1.1 laid out anew on a die of 2,669 um
 square. Its pins, registers, pin timing and modes are those of 1.1, and its
@@ -221,7 +222,8 @@ Step  Action
 2     Start CORE_CLK. Raise RST_N. The core is released on the second CORE_CLK
       rising edge and starts the clear sweep of the banks.
 3     The first SPI frame may start 55 ns after RST_N rises. Poll STATUS until
-      READY = 1, about 1,000 core cycles (10 us).
+      READY = 1, at the CORE_CLK edge that the pin and register interface
+      gives in section 9.1 (about 8.4 us at 120 MHz).
 4     Load the mesh over SPI, then set CTRL.WARP_EN. Video may be sent at any
       time and is taken from the first frame whose VIN_VSYNC is sampled after
       the PCLK_IN side is released.

@@ -46,11 +46,29 @@ lengths, which its pinout document lists. Its REVISION field is set by metal
 alone, so a later metal revision of 2.2 changes ID and nothing else that
 software sees unless its own change says so.
 
-Release 2.3 is such a metal revision of 2.2. It reads ID 0x5752_0301 and adds
+Release 2.3 is the die of 2.2 laid out anew. It reads ID 0x5752_0301 and adds
 CTRL.SYNC_INV (section 6.2), which inverts VOUT_HSYNC and VOUT_VSYNC for
-panels that take active-low syncs (section 4.6). With SYNC_INV at 0, its
-reset value, release 2.3 behaves as release 2.2 at every pin and register but
-ID. In releases before 2.3, CTRL bit 3 reads 0 and writes to it are ignored.
+panels that take active-low syncs (section 4.6). In releases before 2.3, CTRL
+bit 3 reads 0 and writes to it are ignored. The earlier releases also break
+this document in the four cases below, which release 2.3 serves as specified.
+
+=============================  ==============================  ====================
+Case                           Releases 1.0 to 2.2             Release 2.3
+=============================  ==============================  ====================
+An SPI frame in progress when  the rest of the frame is taken  nothing is written
+RST_N rises (section 5.3)      as a new frame from the next
+                               SCK edge, and can write
+A MESH_ADDR write of the       ends the load, so MESH_VALID    the load goes on
+address held, or a refused     stays 0
+MESH_DATA write, during a
+load (section 6.6)
+Pixels of an open bypassed     not counted in DROP_COUNT       counted
+frame while READY is 0
+(section 9.1)
+Row 479's VIN_DE falls at the  that line start is not counted  counted
+sample of a line start         as blank, so FRAME_ERROR is
+(section 3.2)                  set after 11 line starts
+=============================  ==============================  ====================
 
 2 Pins
 ======
@@ -937,13 +955,14 @@ Two resets overlapping       RST_N wins. RST_N during a soft reset or a sweep
                              during the sweep after an aborted frame is
                              accepted and starts a new sweep. SPI_CS_N high
                              during RST_N adds nothing
-BIST start during a sweep    refused (READY = 0), including the sweep after
-                             RST_N
+BIST start during a sweep    refused, by READY = 0 in the sweep after a reset
+                             or a BIST run, and by SWEEP_BUSY = 1 in the sweep
+                             after an aborted frame
 WARP_EN, mesh write or soft  refused and flagged. The BIST run goes on
 reset during BIST            unchanged
 BIST start during BIST       refused
-Frame abort                  section 4.4. The banks are cleared during lines 0
-                             and 1 of the new frame, READY stays 1
+Frame abort                  section 4.4. The banks are cleared during line 0
+                             of the new frame, READY stays 1
 Sticky bit set and cleared   the bit stays set
 in one cycle
 DROP_COUNT clear and count   the clear wins

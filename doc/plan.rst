@@ -18,10 +18,11 @@ holds the pad ring and one instance ``u_core`` of ``wrp_core``. It has about
 31,000 cells, nine SRAMs and 81 pads, and the core runs at 100 MHz. The pins
 and registers are specified in the interface document.
 
-This specification describes release 1.1. It adds the output frame counter
-(FRAME_COUNT) and a new ID to release 1.0, as a functional ECO on the routed
-database of 1.0. The rest of the chip, its floorplan and its budgets are those
-of 1.0, and section 14 gives the change.
+This specification describes release 2.3. Sections 1 to 13 give the chip as
+release 1.0 built it, with the mends of release 2.3 in place, and sections 14
+to 18 give each later release: the output frame counter of 1.1 (a functional
+ECO on the routed 1.0 database), the compact die of 2.0, the 120 MHz grade of
+2.1, the spare cells of 2.2, and the sync polarity and port mends of 2.3.
 
 1.1 Data flow
 -------------
@@ -1288,136 +1289,87 @@ ID.
 ==============
 
 Release 2.3 adds CTRL.SYNC_INV, which inverts VOUT_HSYNC and VOUT_VSYNC for
-panels that take active-low syncs, and sets REVISION to 0x03 (ID 0x5752_0301).
-It is a metal-only ECO on the routed 2.2 database: every cell, filler, decap,
-tap and front-end fill shape of 2.2 keeps its place and size, and only metal
-and via layers change, so that a 2.2 wafer held before metal can be finished
-as 2.3. Pins, pad ring, outline, die, package, pinout and every target are
-those of 2.2 (section 17). The register, its reset and its timing at the pins
-are given in the interface document, sections 4.6 and 6.2.
+panels that take active-low syncs, and mends four faults of the earlier
+releases at the ports. ID reads 0x5752_0301. It is the die of 2.2 laid out
+anew with the flow and settings of section 17, its 52 spare clusters and
+revision ties included, so every mask is new. Pins, pad ring, outline, die,
+package, pinout and every target are those of 2.2, and the scan chains hold
+993 or 994 flip-flops. The register, its reset and its timing at the pins are
+given in the interface document, sections 4.6 and 6.2.
 
-The function is written in RTL as the patch of eco/sync_inv/, applied to the
-copy of 2.2 after the patches of eco/frame_count/ and eco/spare/: the register
-bit and its read-back in the register file, the synchronizer behind sync_2ff
-in the core, and the inversion after the output registers. The same patch
-drops from the spare clusters exactly the cells that the ECO takes into
-function, by their keep attribute, so that the patched copy and the ECO
-netlist hold the same 7,945 registers and the remaining spares under their own
-names. The bench, the reset simulation and the BIST netlist bench have patches
-of their own.
+The RTL is 2.2's copy with the patches of eco/sync_inv/ and eco/port_fixes/,
+applied after those of eco/frame_count/ and eco/spare/. The first adds the
+SYNC_INV register and its read-back in the register file, the synchronizer
+u_sync_inv (sync_2ff on PCLK_IN, reset by rst_core_n alone, never by
+SOFT_RESET) and the inversion after the output registers, since VOUT_VSYNC's
+register holds its own level. The second holds the mends below and keeps
+every spare cell, which the first patch marks as taken by its metal ECO
+(section 18.3). The bench, the reset simulation and the BIST netlist bench
+have patches of their own.
 
-18.1 Logic
-----------
+18.1 Port mends
+---------------
 
-The logic that the ECO builds from spares is listed below. No net of the
-routed 2.2 netlist is write_ctrl or decodes ADDR_CTRL alone, so the mux takes
-the inverse of write_ctrl, which a NAND3 of the netlist gives, and a NAND2 and
-a NOR2 join the three address terms that the netlist has.
+The four mends are listed below with the rule of the interface document that
+each restores.
 
-===============================  ==================================================
-Function                         Spare cells and their inputs
-===============================  ==================================================
-SYNC_INV register                MUX2 (A0 cmd_data_q[3], A1 the register, S the
-                                 inverse of write_ctrl) into the flip-flop, reset
-                                 by a branch of rst_core_n
-ADDR_CTRL decode                 NAND2 of cmd_addr_q[3:2] = 0 and cmd_addr_q[1:0] =
-                                 1, then NOR2 with cmd_addr_q[6:4] != 0
-Read-back                        AOI21 of (decode AND SYNC_INV) OR bit 3 of the 2.2
-                                 read word, then INV, onto the A1 input of the
-                                 enable mux of read_data_q[3]. Bit 3 of the 2.2
-                                 read word is 0 at ADDR_CTRL
-Synchronizer                     two PCLK_IN flip-flops in series, both reset by a
-                                 branch of rst_core_n, never by SOFT_RESET
-Inversion                        one XOR2 per sync output, between the output
-                                 register and its pad, with the second stage on
-                                 the other input
-REVISION bit 0                   its two ties swap nets, as in the rehearsal
-===============================  ==================================================
+=================  ===========================  ==========================================
+Unit               Rule (interface section)     Mend
+=================  ===========================  ==========================================
+spi_slave          5.3, a frame during which    the arm register u_frame_arm holds the
+                   RST_N is low writes nothing  frame logic after RST_N until SPI_CS_N has
+                                                been high (section 2.3)
+reg_file           6.6 and 6.13, MESH_VALID     a MESH_ADDR write of the address already
+                   after a load in order        held and a refused MESH_DATA write keep the
+                                                load's order. Any other MESH_ADDR write
+                                                and a BIST start end it
+mesh_interp        9.1, pixels that reach the   a pixel or line start of an open frame
+                   core while READY is 0 are    counts as dropped while READY is 0, as one
+                   counted in DROP_COUNT        that no frame takes does
+vin_capture        3.1 and 3.2, a line start    a line start in the cycle in which row
+                   before VIN_VSYNC counts as   479's DE falls counts as the first blank
+                   a blank line                 line and pushes a blank line marker
+=================  ===========================  ==========================================
 
-VOUT_VSYNC's register holds its own level, so an inverter on its D input
-would make it toggle, and both outputs are inverted on the pad side.
+The arm register is the only new flip-flop. The kit has an asynchronous set
+only on its scan flip-flop, so set_clear_flop places sg13g2_sdfbbp_1, whose
+scan enable takes SCAN_EN in the RTL, and the stitch puts it on a chain like
+the swapped registers. Its set is held off under TEST_MODE. RST_N's removal
+check stays dropped, because RST_N releases only synchronizers and SCK
+registers that keep their value until the frame logic counts an edge, which
+it does only after a SPI_CS_N fall. The SDC and the crossing entry of the
+2.3 sign-off configuration give that reason.
 
-18.2 Spares used
-----------------
+18.2 Layout
+-----------
 
-The cells taken from the spares are listed below with the distance from each
-to its farthest load and source, Manhattan between cell centres. Every input
-of the cluster cells that the ECO leaves is still tied, and every output open.
+The layout runs the stages, settings and scripts of 2.2 unchanged on the 2.3
+netlist. The cells that the mends need could not be made in metal on the
+2.2 database, since no spare cluster holds a flip-flop with an asynchronous
+set, and the 9-bit address compare of the mesh load alone takes nine XOR2
+gates beside the register file, where each cluster holds one. Its figures
+stand in the README and in run r47.
 
-============================  =======  ===========================  =========  =========
-Cluster                       Cell     Carries                      Load (um)  Source (um)
-============================  =======  ===========================  =========  =========
-core 44, by the register      flop     sync_inv_q                   427        59
-file                          mux      sync_inv_next                12         84
-core 46, by read_data_q[3]    nand     ctrl_addr_low_n              2          143
-                              nor      ctrl_addr_hit                6          133
-                              aoi      read_word_n[3]               4          236
-                              inv      read_word[3]                 81         4
-video output 0                flop     u_sync_inv/stage1_q          107        427
-                              xor      vout_vsync                   309        166
-video output 1                flop     u_sync_inv/q                 87         349
-                              xor      vout_hsync                   325        186
-============================  =======  ===========================  =========  =========
+18.3 The SYNC_INV metal ECO on 2.2
+----------------------------------
 
-The pad distances run to the pad cell's centre, about 90 um beyond its core
-pin. The ECO takes 3 of the 52 spare flip-flops, 1 of the MUX2, 1 NAND2, 1
-NOR2, 1 AOI21, 1 INV and 2 of the XOR2. The spare report of the 2.3 layout
-lists those left by cluster and type.
+SYNC_INV was first made as a metal-only ECO on the routed 2.2 database
+(runs r45 and r46), the first on 2.2 that carried new logic. Its ECO file
+eco/sync_inv/connections.txt makes ten nets on ten spare cells (the register
+and its load mux in the core cluster beside the register file, the
+read-back gates in the next one east, and the two synchronizer stages and
+the two XORs in the video output clusters), and moves REVISION bit 0 by its
+ties. It changed no cell and routed 35 nets again on Metal1 to Metal5. Its
+targets (``make signoff-sync-inv-eco``), patches and configurations stay
+as they ran at commit 50d283b, outside ``make signoff`` and CI.
 
-18.3 Nets and layers
---------------------
-
-The ECO file makes ten nets, each named after the RTL signal that it carries
-(sync_inv_next, sync_inv_q, ctrl_addr_low_n, ctrl_addr_hit, read_word_n[3]
-and read_word[3] of the register file, stage1_q and q of u_sync_inv, and the
-pad nets vout_hsync and vout_vsync), and reconnects 39 pins. The router lays
-the short nets on Metal2 and Metal3. SYNC_INV runs 430 um from the register
-file to the first stage, the rst_core_n branch 330 um to the two stages, and
-each XOR output about 230 um north to its pad, and those spans go onto Metal4
-and Metal5, where the router puts every long wire of the chip. Metal1 to
-Metal5 and Via1 to Via4 therefore change, 9 of the 13 metal and via masks,
-and TopVia1, TopMetal1, TopVia2 and TopMetal2 stay. Two runs that held the
-change to Metal3 did not serve: guides limited to Metal3 left the same
-routes, and the router held to Metal3 flagged the base's wires above it.
-
-18.4 Timing of the new paths
-----------------------------
-
-No cell is added, moved or resized, so no repair, sizing or hold buffer is
-available, and the new paths meet their targets by the choice of spares and
-routing alone. The new paths have the slack below on the extracted wires of
-the ECO stage (run r45, ``make sync-inv-paths``), setup at the slow corner
-and hold at the fast one, in func and bist alike.
-
-============================================  ===========  ==========  ==========
-Path                                          2.2          2.3 setup   2.3 hold
-============================================  ===========  ==========  ==========
-Write strobe and data to the SYNC_INV         none         +5.358 ns   +0.304 ns
-register
-SYNC_INV register to the read holding         none         +6.352 ns   +0.416 ns
-register
-Worst path to read_data_q[3]                  +5.327 ns    +4.775 ns   +0.257 ns
-First to second synchronizer stage            none         +29.137 ns  +0.159 ns
-VOUT_HSYNC register to the pin                +6.534 ns    +5.537 ns   +10.412 ns
-Second stage to VOUT_HSYNC                    none         +5.629 ns   +10.403 ns
-VOUT_VSYNC register to the pin                +6.516 ns    +5.536 ns   +10.418 ns
-Second stage to VOUT_VSYNC                    none         +5.644 ns   +10.403 ns
-VOUT_DE register to the pin                   +6.534 ns    +6.535 ns   +10.266 ns
-============================================  ===========  ==========  ==========
-
-The pin paths are held to the video output budget of 8 ns before and 4 ns
-after PCLK_OUT at 10 pF. The XOR and its wire cost the sync outputs about
-1.0 ns of setup slack against VOUT_DE, which keeps its 2.2 figure. The
-crossing from SYNC_INV into the first stage is asynchronous and has no
-timing path.
-
-18.5 Differences from release 2.2
+18.4 Differences from release 2.2
 ---------------------------------
 
-* The patch of eco/sync_inv/ on the copy, and ID 0x5752_0301.
-* The ECO file eco/sync_inv/connections.txt, applied by the metal-only ECO
-  stage of section 17.7, which gained its ``net`` line for this change.
-* 35 nets routed again, Metal1 to Metal5 and Via1 to Via4 changed.
+* CTRL.SYNC_INV and ID 0x5752_0301.
+* The four mends of section 18.1, with the arm register u_frame_arm.
+* A new layout on the 2.2 die, every mask new, and scan chains of 993 or 994
+  flip-flops.
 
 .. include:: bank_models.rst
 
