@@ -39,6 +39,9 @@ endif
 ifeq ($(LAYOUT_VARIANT),spare)
 include flow/spare.mk
 endif
+ifeq ($(LAYOUT_RELEASE),2.3)
+include flow/release_2_3.mk
+endif
 include tools/compact.mk
 include tools/fast.mk
 include tools/spare.mk

@@ -306,7 +306,33 @@ R50  Coverage and mutants would count the unused   medium,   the spare module ho
                                                              its reason
 ===  ============================================  ========  ==================================  =========================
 
-8 Open items
+8 Port faults of release 2.3
+============================
+
+The RTL of release 2.3, before its release, was checked case by case against
+the interface document. The faults below were found, each with a legal input.
+They stood in every earlier release, and release 2.3 mends them and is laid
+out anew (design specification, section 18).
+
+===  ============================================  ========  ==================================  =========================
+ID   Failing case                                  Severity  Fix                                 Covered by
+===  ============================================  ========  ==================================  =========================
+R51  An SPI frame in progress across an RST_N      serious   the arm register holds the frame    the bench's SPI case of a
+     pulse writes: the frame logic was released              logic after RST_N until SPI_CS_N    write frame across RST_N,
+     as RST_N rose with SPI_CS_N low, and the                has been high, and the RST_N        the crossing entry and
+     next SCK edge counted as edge 1                         removal reason and crossing entry   the timing of the 2.3
+                                                             state what then holds               layout
+R52  MESH_VALID stayed 0 after a load in order     serious   a MESH_ADDR write of the address    the bench's row-by-row
+     that rewrote MESH_ADDR with the address it              held and a refused MESH_DATA write  load and the load across
+     held, or that had a refused word                        keep the load's order               a SOFT_RESET
+R53  DROP_COUNT missed the pixels of an open       medium    open-frame pixels and line starts   the bench's BIST start in
+     bypassed frame while READY was 0                        count while READY is 0              a bypassed frame
+R54  FRAME_ERROR after the least blanking when     medium    a line start at row 479's DE fall   the bench's raster with
+     the DE bursts end on the last cycle of the              counts as the first blank line      DE to the end of each line
+     line
+===  ============================================  ========  ==================================  =========================
+
+9 Open items
 ============
 
 R1 to R30 and R32 to R37 are fixed and covered by the tests and runs listed. R18 and R19
@@ -315,18 +341,20 @@ laid out again and signed off (runs r30 and r33). R38 to R42 are fixed in
 release 2.1 and covered by runs r39 to r41 and by CI. R43 to R47 are fixed in
 release 2.2 and covered by runs r42 to r44 and by CI, with R43's fix a rule
 of 175 um in place of the 150 um of the plan (design specification, section
-17.2). The items below are open.
+17.2). R48 to R54 are fixed in release 2.3 and covered by its bench, run r47
+and CI. The items below are open.
 
 * R31 is covered only loosely. The SPI capture hides most of the count's
   latency at the pins, so the bench passes a copy of the RTL with three extra
   core cycles before the count and fails one with eight (run r34).
-* The review of the changed text noted that section 10 of the interface
-  document gives lines 0 and 1 for the bank clear after an abort, where
-  section 4.4 gives line 0, and that no section states whether a VIN_VSYNC
-  that is already high when the PCLK_IN side is released starts a frame. Both
-  statements belong to release 1.0, and neither was changed by this release.
+* No section of the interface document states whether a VIN_VSYNC that is
+  already high when the PCLK_IN side is released starts a frame.
 * The plan's SPI fence holds the SCK registers, but the scan swap replaces
   each register with a new instance, which leaves the fence's group. In every
   release the fence holds only the SCK mux, the SPI_MISO inverter and the SCK
   tree buffers, and the SCK registers stand by the register file (found on the
-  2.2 layout, run r42). The SPI port timing passes in every mode.
+  2.2 layout, run r42). The SPI port timing passes in every mode. In release
+  2.3 the SPI frame arm register, a scan flip-flop from the netlist on, stays
+  in the fence, so the SCK tree runs the length of the spine. Its test clock
+  in shift is balanced against CORE_CLK by the clock tree stage instead (run
+  r47).

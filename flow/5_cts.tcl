@@ -339,6 +339,7 @@ foreach inst [$block getInsts] {
   }
 }
 set walked [concat $pclk_flops $core_flops $sck_flops]
+set core_clock_flops $core_flops
 if {[llength $walked] != $scan_flops || [llength [lsort -unique $walked]] != $scan_flops} {
   error "the tree walk reaches [llength $walked] of $scan_flops scan flops"
 }
@@ -414,6 +415,85 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SCK test clock balance
+# ------------------------------------------------------------------------------
+
+# Only a build that sets a reach does this. In shift the SCK registers are
+# clocked through the mux and the whole SCK tree, so the nearest leaf leaves
+# them late when that tree is deep. The test input then moves to the CORE_CLK
+# net within reach of the mux at which the SCK registers' mean arrival in
+# shift comes nearest to the CORE_CLK registers' mean. The arrival at each
+# net's driver stands for the net, and the shift mode's first scene is the
+# slow corner.
+if {[info exists ::env(SCK_TEST_CLOCK_REACH)]} {
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+
+  proc driver_arrival {net} {
+    return [get_property [get_pins [[net_driver $net] getName]/X] arrival_max_rise]
+  }
+
+  set_mode shift
+  set sck_pins [lmap inst $sck_flops {get_pins [$inst getName]/CLK}]
+  set core_pins [lmap inst $core_clock_flops {get_pins [$inst getName]/CLK}]
+  if {[llength $sck_pins] == 0 || [llength $core_pins] == 0} {
+    error "SCK test clock balance: [llength $sck_pins] SCK and [llength $core_pins] CORE_CLK registers found"
+  }
+  set core_mean [mean_arrival $core_pins]
+  set sck_offset [expr {[mean_arrival $sck_pins] - [driver_arrival $leaf_net]}]
+
+  set sck_mux [$sck_test_input getInst]
+  lassign [$sck_mux getLocation] mux_x mux_y
+  set reach [expr {round($::env(SCK_TEST_CLOCK_REACH) * $dbu)}]
+  set best_net ""
+  set best_error -1
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root_net} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$net ne $leaf_net} {
+      incr loads
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $mux_x) + abs($y - $mux_y) > $reach || $loads > $::env(CTS_CLUSTER_SIZE)
+        || ![buffered_from_root $net $root_net]} {
+      continue
+    }
+    set error [expr {abs([driver_arrival $net] + $sck_offset - $core_mean)}]
+    if {$best_error < 0 || $error < $best_error} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  if {$best_net eq ""} {
+    error "SCK test clock balance: no CORE_CLK net within $::env(SCK_TEST_CLOCK_REACH) um of the mux"
+  }
+  puts [format "SCK test clock balance: SCK registers %.3f ns after the CORE_CLK mean of %.3f ns from %s" \
+    [expr {[mean_arrival $sck_pins] - $core_mean}] $core_mean [$leaf_net getName]]
+  $sck_test_input disconnect
+  $sck_test_input connect $best_net
+  estimate_parasitics -placement
+  puts [format "SCK test clock balance: mux test input on %s, SCK registers %.3f ns after the CORE_CLK mean" \
+    [$best_net getName] [expr {[mean_arrival $sck_pins] - [mean_arrival $core_pins]}]]
+}
+
 report_stage 5_cts_tree
 
 # ------------------------------------------------------------------------------

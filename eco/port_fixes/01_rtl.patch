@@ -76,7 +76,7 @@ index 2c075e0..9df5b70 100644
  
 diff --git a/rtl/set_clear_flop.sv b/rtl/set_clear_flop.sv
 new file mode 100644
-index 0000000..fb3ca2d
+index 0000000..a4e0666
 --- /dev/null
 +++ b/rtl/set_clear_flop.sv
 @@ -0,0 +1,29 @@
@@ -86,8 +86,8 @@ index 0000000..fb3ca2d
 +// ==============================================================================
 +
 +// The kit has an asynchronous set only on its scan flip-flop, so the cell is
-+// placed here and joins a chain like the swapped registers. Its data input
-+// takes its own output, and the stitch replaces the tied scan input. Set and
++// placed here and joins a chain like the swapped registers. Its data and scan
++// inputs take its own output until the stitch puts it on a chain. Set and
 +// clear must never be low together.
 +module set_clear_flop (
 +  input  logic clk,
@@ -100,7 +100,7 @@ index 0000000..fb3ca2d
 +  sg13g2_sdfbbp_1 u_cell (
 +    .CLK     (clk),
 +    .D       (q),
-+    .SCD     (1'b0),
++    .SCD     (q),
 +    .SCE     (scan_en),
 +    .SET_B   (set_n),
 +    .RESET_B (clear_n),
