@@ -50,6 +50,13 @@ LIBS_vin  = $(STDCELL_LIB_SLOW)
 FLAGS_vin =
 JOB_vin   = tools/mutant_vin.yaml
 
+# The interpolator of release 2.3's patched copy (make r23-src writes it)
+TOP_interp23   = mesh_interp
+FILES_interp23 = $(addprefix $(R23_DIR)/src/rtl/,mesh_interp.sv sram_512x32.sv mbist_collar.sv)
+LIBS_interp23  = $(LIBS_interp)
+FLAGS_interp23 =
+JOB_interp23   = tools/mutant_interp.yaml
+
 # The core around an interpolator of any behaviour
 TOP_boxed   = wrp_core
 FILES_boxed = $(FILES_core)
@@ -71,7 +78,11 @@ JOB_boxed   = tools/mutant_core.yaml
 # matters only while carry_valid_q is set. The interp bad case is a mutant that
 # the bench catches, which must be found unequal at frame_abort. The vin bad
 # case moves the same inverted compare into the clear of carry_valid_q too,
-# which must be found unequal at fifo_word.
+# which must be found unequal at fifo_word. m29 of the 2.3 draw sets waiting
+# for a blank line marker too, which only adds to the load count of a line
+# that the marker closes in the same cycle, and whose count is not kept. Its
+# proof ended undecided after 836 s (run r47), so it fails here and the
+# mutant stands as a survivor.
 MUTANT_PROOFS = \
   interp_original:interp:none:0:none \
   m24_fetch_idle_sent:interp:m24_fetch_idle_sent.patch:0:none \
@@ -86,10 +97,12 @@ MUTANT_PROOFS = \
   vin_original:vin:none:0:none \
   m35_carry_kind_marker:vin:m35_carry_kind_marker.patch:0:none \
   m101_abort_dropped:interp:m101_abort_dropped.patch:1:frame_abort \
-  carry_clear_on_marker:vin:carry_clear_on_marker.patch:1:fifo_word
+  carry_clear_on_marker:vin:carry_clear_on_marker.patch:1:fifo_word \
+  interp23_original:interp23:none:0:none \
+  m29_marker_waiting:interp23:m29_marker_waiting.patch:0:none
 
 MUTANT_NAMES  = $(foreach proof,$(MUTANT_PROOFS),$(firstword $(subst :, ,$(proof))))
-MUTANT_SCOPES = interp core observed boxed vin
+MUTANT_SCOPES = interp core observed boxed vin interp23
 
 # Every proof runs even when one before it fails, and the target fails if any
 # did. results.txt keeps one line for each.
