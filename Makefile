@@ -75,7 +75,7 @@ RELEASE_1X_DIGESTS = runs/release_1x_digests.txt
 .PHONY: signoff-2-0 release-2-0
 .PHONY: signoff-1x release-1x
 .PHONY: check-floorplan fast-period-case
-.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-2-1 compare-2-1-case compare-2-2 compare-2-2-case compare-releases
+.PHONY: compare-1x compare-1x-case compare-2-0 compare-2-0-case compare-2-1 compare-2-1-case compare-2-2 compare-2-2-case compare-2-3 compare-2-3-case compare-releases
 .PHONY: pinout pinout-check pinout-check-case
 
 # ------------------------------------------------------------------------------
@@ -417,9 +417,35 @@ compare-2-2-case: spare-backend
 	@rm -f build/digest_case_2_2.def
 	@echo "compare-2-2-case: moved dates keep the digest, a moved shape or component changes it"
 
-# Every earlier release against its recorded layout, after a change to a
-# shared file
-compare-releases: compare-1x compare-2-0 compare-2-1 compare-2-2
+# The DEF and GDS of 2.3, rebuilt from this checkout, against the digests of
+# its release run from an empty folder (run r47)
+RELEASE_2_3_DIGESTS = runs/release_2_3_digests.txt
+
+compare-2-3: r23-backend
+	@python3 scripts/layout_digest.py 2.3_def=$(R23_DIR)/6_final.def 2.3_gds=$(R23_DIR)/6_final.gds \
+	  > build/release_2_3_digests.txt
+	@grep -v "^#" $(RELEASE_2_3_DIGESTS) | diff - build/release_2_3_digests.txt \
+	  || { echo "compare-2-3: the rebuilt layout differs from run r47"; exit 1; }
+	@echo "compare-2-3: DEF and GDS of 2.3 equal those of run r47"
+
+# The digest's bad cases on the 2.3 layout
+compare-2-3-case: r23-backend
+	@python3 $(LAYOUT_DIGEST_CASE) dates $(R23_DIR)/6_sealring.gds build/digest_case_2_3_dates.gds
+	@python3 $(LAYOUT_DIGEST_CASE) shape $(R23_DIR)/6_sealring.gds build/digest_case_2_3_shape.gds
+	@python3 $(LAYOUT_DIGEST_CASE) def $(R23_DIR)/6_final.def build/digest_case_2_3.def
+	@python3 scripts/layout_digest.py case=$(R23_DIR)/6_sealring.gds > build/digest_case_2_3.txt
+	@python3 scripts/layout_digest.py case=build/digest_case_2_3_dates.gds | diff -q build/digest_case_2_3.txt - > /dev/null \
+	  || { echo "compare-2-3-case: moved dates changed the digest"; exit 1; }
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_3_shape.gds | diff -q build/digest_case_2_3.txt - > /dev/null \
+	  || { echo "compare-2-3-case: a moved shape kept the digest"; exit 1; }
+	@python3 scripts/layout_digest.py case=$(R23_DIR)/6_final.def > build/digest_case_2_3_def.txt
+	@! python3 scripts/layout_digest.py case=build/digest_case_2_3.def | diff -q build/digest_case_2_3_def.txt - > /dev/null \
+	  || { echo "compare-2-3-case: a moved component kept the DEF digest"; exit 1; }
+	@rm -f build/digest_case_2_3.def
+	@echo "compare-2-3-case: moved dates keep the digest, a moved shape or component changes it"
+
+# Every release against its recorded layout, after a change to a shared file
+compare-releases: compare-1x compare-2-0 compare-2-1 compare-2-2 compare-2-3
 
 early: $(BUILD_DIR)/4_dpl.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
