@@ -112,6 +112,9 @@ figures before and after, and what was not checked. The runs are listed below.
                                   passed, gatesim failed on the                                                                                             (55.68%)
                                   bench's X in a two-state hold and
                                   passed with the bench fixed
+   r47_release_2_3.rst            release 2.3 laid out anew with four   sign-off            +0.125 ns         0         +0.062 ns       n/a          0      846,762 um2
+                                  port mends, SCK test clock balanced                                                                                       (55.53%)
+                                  in shift, release run
    =============================  ====================================  ==================  ================  ========  ==============  ===========  =====  =============
 
 Each row gives the figures of the last run in its record, at the stage reached.

@@ -16,6 +16,23 @@ dolerite_wrp,setup_slack_ns,1.40095
 dolerite_wrp,synth_cells,31662
 dolerite_wrp,timed_endpoints,81873
 dolerite_wrp,wire_length_um,2.92467e+06
+dolerite_wrp-2_3,bench_bist_cycles,20484
+dolerite_wrp-2_3,bench_bist_end_ns,4.41031e+06
+dolerite_wrp-2_3,bench_bist_start_ns,4.22887e+06
+dolerite_wrp-2_3,bench_cycles_per_kpixel,3000
+dolerite_wrp-2_3,cell_area_um2,846762
+dolerite_wrp-2_3,core_area_um2,3.71618e+06
+dolerite_wrp-2_3,die_area_um2,7.12356e+06
+dolerite_wrp-2_3,excepted_endpoints,17980
+dolerite_wrp-2_3,exceptions,18
+dolerite_wrp-2_3,hold_slack_ns,0.062419
+dolerite_wrp-2_3,max_delays_ns,18.333
+dolerite_wrp-2_3,period_ns,8.333
+dolerite_wrp-2_3,power_mw,47.6689
+dolerite_wrp-2_3,setup_slack_ns,0.125228
+dolerite_wrp-2_3,synth_cells,32536
+dolerite_wrp-2_3,timed_endpoints,82342
+dolerite_wrp-2_3,wire_length_um,2.99032e+06
 dolerite_wrp-compact,bench_bist_cycles,20484
 dolerite_wrp-compact,bench_bist_end_ns,2.34895e+06
 dolerite_wrp-compact,bench_bist_start_ns,2.13223e+06
