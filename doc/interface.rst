@@ -573,7 +573,9 @@ MESH_DATA reads 0. STATUS.MESH_VALID is set when a write lands at word 415 and
 the writes since MESH_ADDR was last written with 0 covered words 0 to 415 in
 order. It is cleared by RST_N and by every BIST run, and not by a new load.
 Only a write of 0 to MESH_ADDR starts a load. Its reset value and its wrap
-from 511 to 0 do not. Every point must keep the mesh rule of the design
+from 511 to 0 do not. A MESH_ADDR write of the address that it holds and a
+refused MESH_DATA write leave a load going, and a MESH_ADDR write of any other
+value and a BIST start end it. Every point must keep the mesh rule of the design
 specification, section 4, or the pixels outside the band are dropped and
 MESH_RANGE is set.
 
